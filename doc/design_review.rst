@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below has its failing case, the fix now in the
+specification, and the bench run or flow run that covers it. Bench runs are
+named by their plusargs (``+test=NAME``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two identical digests accepted on consecutive cycles. The second read
+       of the bank issues on the edge that loads the write-back register with
+       the first result, so a forward decided at read issue misses it, the
+       flag is wrong, and with different bits in one word the second
+       write-back drops the first bit.
+     - serious
+     - Stage T compares its word with the word that the write-back register
+       holds while T runs. The match is computed a cycle early and
+       registered, so the forward select is a flop.
+     - ``directed`` (back-to-back identical, same word with different bits);
+       bank pipeline model check
+   * - R2
+     - Lanes 0, 1 and 2 decode to one bank (1.49% of bank patterns). A
+       collector that looks at only two return-FIFO entries never counts
+       four answers, retire stops and intake stops for good.
+     - serious
+     - Running lane count and AND for the oldest tag. Answered entries of
+       that tag are popped, up to two per FIFO a cycle, and the tag retires
+       at a count of four.
+     - ``directed`` (three and four lanes in one bank); ``workload``,
+       ``random``; dispatch model check
+   * - R3
+     - Clock-gate enables missed wake, clear and reset. A wake flop behind the
+       root gate never wakes an idle partition, ``clear_start`` and the
+       synchronous reset reach flops behind closed gates, and a gate that
+       closes when internal busy falls leaves a stale ``ans_valid``.
+     - serious
+     - Every gate's enable is the OR of the inputs captured behind it, its
+       domain's reset, and busy including boundary output registers and the
+       pending write-back. ``req_wake`` is dropped.
+     - ``directed`` (idle partition, clear from idle, burst after an idle
+       gap); gate-level simulation from random starts
+   * - R4
+     - A two-entry egress caps results at two in three cycles (0.667 a
+       cycle), because the store read cannot be held and transfers are
+       counted one cycle late.
+     - serious
+     - Three entries counting the egress output register.
+     - ``workload`` (measured rate); ``backpressure`` (``res_ready``
+       toggling)
+   * - R5
+     - ``fp_ready`` is a flop with a synchronous reset, so it is still high on
+       the edge after reset asserts and a beat is taken into logic that is in
+       reset.
+     - serious
+     - ``fp_ready``, ``res_valid`` and ``apb_pready`` are ANDed after their
+       flops with the synchronized reset, which asserts asynchronously.
+     - ``core_reset``, ``apb_reset`` (beat on the asserting edge, transfer
+       in the first cycle after release)
+   * - R6
+     - The partition outline assumed 26,000 cells, where the listed units
+       give about 11,000, and two stacked SRAMs need 168 um of height.
+     - serious
+     - The outline is sized from the first synthesis and never below
+       84 x 168 um. A macro-bound partition lists its utilization as a miss
+       and no logic is added.
+     - first synthesis cell counts in the runs table; placed utilization
+   * - R7
+     - The return FIFOs were marked in the cycle the answer left the
+       partition, putting a 300 um wire twice in the one-cycle retire loop.
+     - minor
+     - Answers are registered beside the partition and marked one edge later;
+       requests get a dispatch register beside each partition. Latency is
+       11 cycles.
+     - placed timing of the top
+   * - R8
+     - ``req_wake`` could not be known a cycle before dispatch.
+     - minor
+     - Dropped with R3. The root enable uses the ``req_valid`` pins.
+     - as R3
+   * - R9
+     - With all four lanes in one bank the last answer retires at edge 13,
+       so counting that case as uncontended leaves no margin under 14.
+     - minor
+     - Two lanes of one fingerprint in one bank count as contention.
+     - ``latency``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``res_ready`` reached only a flop, so the output register could not
+       know of a transfer at the edge where it happened. With ``res_ready``
+       held high the index engine takes the same result twice.
+     - serious
+     - ``res_ready`` controls the output register's load and the next
+       ``res_valid`` in the same cycle. The path has about 550 ps after the
+       590 ps budget, and its control is buffered along the east column. The
+       two buffer entries stay, and the collector still counts transfers one
+       cycle late.
+     - ``backpressure`` and every run's scoreboard (a repeated result
+       fails); placed timing of ``res_ready``
+   * - S2
+     - The APB enables had no defined effect or reset value, so the RTL and
+       the reference model could disagree, and an APB reset alone could stop
+       a running core.
+     - serious
+     - ``CTRL.INTAKE_EN`` holds ``fp_ready`` low and ``CTRL.COUNT_EN`` stops
+       the counters. Both reset to 1, so an APB reset alone leaves the core
+       running. They act within 5 core edges of the write.
+     - ``registers``, ``apb_reset``
+   * - S3
+     - Results leave in order, so a fingerprint behind one whose four lanes
+       share a bank leaves 16 cycles after acceptance while meeting no
+       contention itself. A bench written from the plan reports 16 against
+       the limit of 14.
+     - serious
+     - No contention also requires that every earlier result has left and
+       that ``res_ready`` has not held results back. The 14-cycle limit
+       stands.
+     - ``latency``

@@ -1,0 +1,42 @@
+include = "signoff/cancrinite_bf.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cancrinite_bf/synth.v"
+odb = "build/cancrinite_bf/final.odb"
+gds = "build/cancrinite_bf/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "bank_partition"
+lef = "build/bank_partition/views/bank_partition.lef"
+gds = "build/bank_partition/final.gds"
+lib = { slow = "build/bank_partition/views/bank_partition_ss.lib", typical = "build/bank_partition/views/bank_partition_tt.lib", fast = "build/bank_partition/views/bank_partition_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/cancrinite_bf/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cancrinite_bf/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_reset_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through the reset synchronizers"
