@@ -1,0 +1,30 @@
+// Behavioural model of the fakeram_256x128 macro with plain writes.
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [127:0] rd_out;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input      [127:0] wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [127:0] mem [0:255];
+
+  // The read returns the old word on a write, and rd_out holds while ce_in is low.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
