@@ -53,9 +53,11 @@ on ``fp_valid`` in the same cycle. ``fp_valid`` may rise or fall in any cycle.
 An accepted fingerprint is never lost, except by a core reset.
 
 ``fp_ready`` is low while the core is in reset and through the clear that
-follows, while ``CTRL.INTAKE_EN`` is 0, from the moment the core takes a clear
-request until the clear is done, and whenever the in-flight store or the index
-FIFO is full.
+follows, while ``CTRL.INTAKE_EN`` is 0, and from the moment the core takes a
+clear request until the clear is done. It is also low whenever the index FIFO
+or the in-flight store is full. The index FIFO fills when the crossbar is held
+by bank credits, and with ``res_ready`` low the credits run out well before
+128 fingerprints are in flight (after about 50 at a queue depth of 16).
 
 Result port
 -----------
@@ -104,9 +106,9 @@ two lanes of one fingerprint      counts as one bit: the flag is 1 only if the
 on one bit                        bit was set before the fingerprint
 a fingerprint and an earlier one  results still leave in acceptance order
 held by contention
-``res_ready`` low for long        results wait in order; intake stops when 128
-                                  fingerprints are in flight, and nothing is
-                                  lost or repeated
+``res_ready`` low for long        results wait in order and intake stops,
+                                  at the latest when 128 fingerprints are in
+                                  flight; nothing is lost or repeated
 ================================  ==============================================
 
 Registers
@@ -186,8 +188,10 @@ Status
 ~~~~~~
 
 ``CORE_RESET`` is 1 while the core domain is in reset, seen through a
-synchronizer. It resets to 1 and reads the true state within 3 ``apb_clk``
-cycles. ``CLEAR_BUSY`` and ``SNAPSHOT_BUSY`` reset to 0.
+synchronizer, and reads the true state within 3 ``apb_clk`` cycles of a change.
+``CLEAR_BUSY`` and ``SNAPSHOT_BUSY`` are the OR of the APB request and the
+core's synchronized acknowledge. After an APB reset they read 0 once an
+acknowledge that the core had raised has fallen, within 3 ``apb_clk`` cycles.
 
 Resets
 ------
