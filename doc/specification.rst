@@ -153,9 +153,12 @@ answers with one bit and no tag. The answer is registered beside the partition
 and marks the oldest unanswered entry of that bank one edge later at the
 collector.
 
-The collector works on the oldest tag in flight with a running lane count and a
-running AND. Each cycle it pops the answered entries of that tag, up to two
-from each return FIFO, and it retires the tag when the count reaches four. A
+The collector works on the oldest tag in flight with a running AND. Each
+return-FIFO entry also holds its lane number. Each cycle the collector pops the
+answered entries of that tag, up to two from each return FIFO, and it retires
+the tag once all four lanes have been popped. Keeping a mask of popped lanes in
+place of a lane count keeps an adder over sixteen FIFOs out of the one-cycle
+retire loop. A
 fingerprint with two lanes in one bank still retires in one cycle, and one with
 three or four lanes in one bank takes one more. Retiring applies the tag as the
 in-flight store's read address. The store's read data and the flag are loaded
@@ -183,7 +186,8 @@ at once, in 256 cycles.
   ``res_ready`` holds results back.
 - A core reset (``rst_n``) loses every fingerprint in flight and every result
   not yet transferred. The SRAMs hold random data after power-up, so a clear
-  always follows a core reset. ``fp_ready`` and ``res_valid`` stay low during
+  always follows a core reset. It starts 8 cycles after the release, because
+  the partitions leave reset two edges after the top. ``fp_ready`` and ``res_valid`` stay low during
   the reset and that clear.
 - An APB reset (``apb_reset_n``) alone returns the registers to their reset
   values. The core keeps running, and a clear or snapshot request that the core
