@@ -1,0 +1,18 @@
+set design(top) bank_partition
+set design(period) 1176
+set design(sdc) flow/bank_partition/func.sdc
+
+# FLOORPLAN
+set design(utilization) 0.54
+set design(aspect) 2.0
+set design(min_core) {84.0 168.0}
+set design(core_margin) 1.08
+set design(macro_halo) 2.0
+set design(tap_distance) 25
+
+# Cell area that repair, the clock tree and hold buffers are expected to add
+# to the synthesized area. Scan flops are counted exactly.
+set design(growth) 0.10
+
+# PLACEMENT
+set design(density) 0.65
