@@ -144,6 +144,26 @@ request in stage T, and is registered, so the select of that forward mux is a
 flop. That forward is exactly one cycle and is the only bypass. It sits beside
 the SRAM's output pins and is the bank's critical path.
 
+Ordering rules settled by the model check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models (Cancrinite-BF protocol check) settled these points, which
+the RTL follows:
+
+- The write-back register loads on every test, and its pending flag is set only
+  when the tested bit was clear. Loading it only on a write gives a wrong flag
+  for a word tested, then another word, then the first word twice.
+- The queue's bypass to stage R acts only on an edge where the SRAM reads. With
+  a write pending, the first request is stored.
+- Of two requests to one bank in a cycle, the lower lane is first, and only the
+  first can take the bypass.
+- A return-FIFO entry is pushed before its answer can arrive, since two edges
+  lie between the arbitration register and the bank.
+- The collector pops only entries of the oldest tag in flight, and it can pop
+  and retire in one cycle.
+- For every bank, free credits, credits in the return register, grants in the
+  arbitration register and return-FIFO entries always add up to QUEUE_DEPTH.
+
 Collector and egress
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -352,13 +372,18 @@ over M9, each rail's bumps 50 um apart, fed along the strap under each bump.
 Cell budget
 ~~~~~~~~~~~
 
+The first synthesis of the partition gave 10,789 cells at a queue depth of 8,
+13,960 at 16 and 16,951 at 24, against the planned 26,000. Depth 24 comes
+nearest, so it is the design's depth, and the partition's planned size is
+corrected to the measured one. No logic is added to reach 26,000.
+
 ===============  ===============================  ===========================
 item             budget                           basis
 ===============  ===============================  ===========================
 partition cells  about 26,000                     requirements' estimate
 top cells        about 18,000 of its own          requirements' estimate
 SLVT             at most 25% of each level        requirements
-QUEUE_DEPTH      16 planned, 8 to 24 accepted     set after trial synthesis
+QUEUE_DEPTH      24, from 8 to 24 accepted        nearest the planned size
 ===============  ===============================  ===========================
 
 Units

@@ -14,7 +14,7 @@ package cancrinite_pkg;
   localparam int INDEX_WIDTH = 19;
 
   // REQUEST QUEUE
-  localparam int QUEUE_DEPTH = 16;  // accepted range 8 to 24
+  localparam int QUEUE_DEPTH = 24;  // accepted range 8 to 24, nearest the planned size
 
   // FINGERPRINT
   localparam int DIGEST_WIDTH = 256;
