@@ -45,3 +45,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after placement"
+
+# the floorplan target script must see a pin moved off the south edge
+[[fault]]
+name = "pin_on_north_edge"
+build = "openroad -no_init -exit tests/faults/pin_north.tcl"
+command = "CHECK_DB=build/bank_partition/4_placed.odb BLOCK=bank_partition openroad -no_init -exit flow/checks/floorplan_targets.tcl"
+says = "target pin sides: FAIL"
+needs = ["build/bank_partition/4_placed.odb"]

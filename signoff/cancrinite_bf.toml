@@ -29,6 +29,16 @@ sdc = ["flow/cancrinite_bf/func.sdc"]
 name = "shift"
 sdc = ["flow/cancrinite_bf/shift.sdc"]
 
+# clocks, resets and scan ports in func: quiet inputs driven from the package
+# pins, and scan ports held to the shift budget
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

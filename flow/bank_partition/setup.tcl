@@ -14,5 +14,10 @@ set design(tap_distance) 25
 # to the synthesized area. Scan flops are counted exactly.
 set design(growth) 0.10
 
+# ROUTING
+# The partition routes on M1 to M6, with its supply pins on M6.
+set design(signal_layers) M2-M6
+set design(clock_layers) M4-M6
+
 # PLACEMENT
 set design(density) 0.65

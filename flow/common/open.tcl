@@ -35,8 +35,9 @@ proc set_parasitics {} {
     global kit
     source $kit(platform)/setRC.tcl
     set_wire_rc -clock -layer M5
-    set_routing_layers -signal M2-M6 -clock M4-M6
-    set_global_routing_layer_adjustment M2-M6 0.25
+    global design
+    set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
+    set_global_routing_layer_adjustment $design(signal_layers) 0.25
 }
 
 proc read_constraints {{sdc ""}} {

@@ -1,0 +1,43 @@
+# Cancrinite-BF build: make ci for the landing checks, make signoff for the full run
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+NUM_THREADS ?= 4
+export NUM_THREADS
+
+SIGNOFF_LEVELS := bank_partition cancrinite_bf
+
+help:
+	@echo "make ci        landing checks: lock, design, bench, mutants, partition flow to global placement, early sign-off"
+	@echo "make model     protocol model checks (rumur)"
+	@echo "make bench     the bench on the RTL through signoff"
+	@echo "make place     both levels through placement"
+	@echo "make signoff   every level to GDS, then the sign-off command and the project's own scripts"
+
+-include flow/flow.mk
+-include flow/*/block.mk
+-include protocol/model.mk
+
+# FUNCTION
+bench:
+	signoff run signoff/cancrinite_bf.toml --only lock,design,bench --out build/signoff/bench
+
+place: place-bank_partition place-cancrinite_bf
+
+# LANDING CHECKS
+# Mutants and the partition's flow to global placement run on every landing,
+# with the early sign-off of both levels and the floorplan target script.
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/cancrinite_bf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/bank_partition.toml -j $(NUM_THREADS) --only lock,design --out build/signoff/ci-partition
+
+ci-flow: ci-bank_partition place-bank_partition
+	CHECK_DB=build/bank_partition/4_placed.odb BLOCK=bank_partition $(OPENROAD) -no_init -exit flow/checks/floorplan_targets.tcl
+
+ci-early: build/bank_partition/4_placed.odb build/bank_partition/views.done build/cancrinite_bf/synth.v
+	signoff run signoff/bank_partition.toml -j $(NUM_THREADS) --early build/bank_partition/4_placed.odb --out build/signoff/early-bank_partition
+	signoff run signoff/cancrinite_bf.toml -j $(NUM_THREADS) --early build/cancrinite_bf/synth.v --out build/signoff/early-cancrinite_bf
+
+.PHONY: help bench place ci ci-function ci-flow ci-early signoff
