@@ -1,0 +1,182 @@
+Top-level floorplan
+===================
+
+The top level ``cancrinite_bf`` places four copies of the hardened partition
+``bank_partition`` in one row, west to east, above a band of standard cells
+that holds the crossbar, the collector, the in-flight store and the APB logic.
+A column on the west holds the fingerprint pins and the ingress registers, and
+one on the east holds the result pins and the egress. This note derives the
+die from the partition's outline and records the placed result. The layout is
+built by ``make place-cancrinite_bf`` with the scripts in
+``flow/cancrinite_bf``.
+
+Outline
+-------
+
+Every size is snapped upward to a grid of 0.432 um in x (8 sites, 9 M5
+tracks) and 2.16 um in y (8 rows, 45 M4 tracks). The partitions' signal pins
+are on M5 at their south edge and on the partition's own track grid, so with
+origins on this grid they stay on the top's tracks, and the rows line up with
+every macro edge.
+
+The partition's outline is read from its LEF. The run below used the view of
+89.64 x 177.12 um.
+
+=====================  ==============  ===================  ==================================
+item                   planned         placed               derivation
+=====================  ==============  ===================  ==================================
+core margin            2.16 um         2.16 um              one y grid step on every side
+west and east column   20 um           20.304 um            47 x 0.432
+partition pitch        width + 8 um    98.064 um            89.64 + 8, up to 227 x 0.432
+channel                8 um            8.424 um             pitch less partition width
+band                   40 um           41.04 um             19 x 2.16
+core width                             424.656 um           2 columns, 3 pitches, 1 partition
+core height                            218.16 um            band + 177.12
+die                    near 400 x 230  428.98 x 222.48 um   core + 2 margins
+=====================  ==============  ===================  ==================================
+
+With the partition's smallest outline of 84 x 168 um the same rules give a die
+of 405.2 x 213.8 um. The die grows about 4 um in x and 1 um in y for every um
+that the partition grows.
+
+Partitions sit at the top of the band, their south edges on y = 43.2 um, so
+that every pin faces the band. The channels carry no rows. They take power
+straps and routing only, and keep the placer from spreading logic into narrow
+strips far from the pins that it serves.
+
+Band and columns
+----------------
+
+The band is 41.04 um high. Each partition's pins lie 22 to 66 um from its
+west edge, and the dispatch registers are placed along the top of the band.
+Those of ``u_partition1`` and ``u_partition2`` stand right under their pins.
+Those of ``u_partition0`` spread up to 70 um east, toward the crossbar, and
+those of ``u_partition3`` stand 12 to 65 um west of its pins, beside the
+store SRAMs. The five SRAMs (8.36 x 33.6 um) stand on the core's south edge
+at the east end of the band, slice 0 westmost, with their pins facing west.
+Each has a 6.3 um channel on its pin side for the address and data buffers,
+and the strip of 7.4 um above them holds 1,852 cells.
+
+The ingress registers (``u_ingress.ingress_*``, ``write_pointer_q``,
+``fp_ready_q``), the cells that drive their D pins and the fingerprint port
+buffers are held in the west column by a region during global placement. The
+region is removed before repair, so that repair buffers can go anywhere. The
+egress needs no region, because the placer keeps it at the east end of the
+band and in the lower east column, beside the store SRAMs, where the
+``res_ready`` load select over 321 output register bits stays compact.
+
+Rows exist only in the band and the columns. Taps (``TAPCELL_ASAP7_75t_R``)
+are placed every 25 um in those rows, with a 2 um halo beside the macros and
+0.54 um under the partitions.
+
+Pins
+----
+
+========================================  =====  =====  =============================
+ports                                     edge   layer  span
+========================================  =====  =====  =============================
+``fp_*``                                  west   M4     whole edge, 0.6 um apart
+``res_*``                                 east   M4     whole edge, 0.6 um apart
+``apb_p*``, ``apb_clk``, ``apb_reset_n``  south  M5     under the two west partitions
+``clk``, ``rst_n``, ``scan_*``            south  M5     whole edge
+========================================  =====  =====  =============================
+
+Pins are placed after a first global placement without them, so that they
+follow the cells that they serve, and the final global placement then pulls
+the cells to the pins. Each port's buffer is moved to the core edge beside its
+pin before repair. Left among the registers, a buffer drove a long wire to its
+pin, and the slew at ``res_digest[7]`` reached 444 ps, since repair does not
+check slew at ports.
+
+Power grid
+----------
+
+=========  ============  ===========  ===========================================
+layer      width (um)    pitch (um)   use
+=========  ============  ===========  ===========================================
+M1, M2     0.018         0.54         rails on every row
+M5         0.12          5.4          straps over the band, columns and SRAMs
+M8         1.6           10.8         mesh over the whole die
+M9         1.6           50           mesh, VDD and VSS 25 um apart, bump straps
+=========  ============  ===========  ===========================================
+
+The rails reach M5 through stacked vias, M5 reaches M8 through stacks over M6
+and M7, and M8 reaches M9. The partitions' M6 supply pins are reached from M9
+through stacks at every crossing (66 stacks on VDD and 33 on VSS for each
+partition). The store SRAMs' M4 rails are joined to the M5 straps that pass
+over them. The top has no M6 straps. With them in place, pdngen made no M5 to
+M8 stack on VDD, and the band's VDD was joined to the mesh only through the
+partitions. The cut pitches of the V5, V6 and V8 arrays follow the kit's
+spacing rules. Every placement session gives M8 and M9 the extraction rules'
+resistance (8.4e-3 and 8.9e-3), which the platform leaves out.
+
+Signals route on M2 to M7. The partitions' obstructions cover M1 to M6, so
+only M7 crosses them.
+
+Placed result
+-------------
+
+We ran ``make place-cancrinite_bf`` on 4 threads, with the partition's views
+current (an earlier call had rebuilt them through ``views-bank_partition`` in
+1 min 44 s). The top's floorplan took 10 s, global placement 3 min 33 s, and
+repair with detailed placement 12 min 2 s, 15 min 50 s in all. The top's
+synthesis (46,485 cells, of which 7,459 are flops) was current and did not
+run.
+
+===================  =========  ====================  ====================
+figure               floorplan  global placement      placed
+===================  =========  ====================  ====================
+standard cells       46,485     57,213                58,910
+cell area            6,325 um2  7,350 um2             7,613 um2
+LVT cells            4,675      1,697                 3,484
+setup WNS, SS                   -368.9 ps             -56.7 ps
+setup TNS, SS                   -49,248 ps            -457.4 ps
+setup WNS, FF                   193.7 ps              253.6 ps
+hold WNS, SS and FF             -123.7 and -188.9 ps  -123.7 and -189.0 ps
+worst slew                      before repair         135.3 ps
+===================  =========  ====================  ====================
+
+Timing is with ideal clocks and the long-life derates, and scan flops already
+swapped. Utilization over the core is 78.5%, of which the macros are 70.1%.
+The band and columns hold 7,613 um2 of cells and 153 um2 of taps in
+21,600 um2 of rows. No cell is SLVT.
+
+The worst setup paths run from the collector's read pointers
+(``u_collector.read_q``) through the retire decision to the store SRAMs'
+``ren_in`` and to the ``store_read_address`` flops, 14 gates and 10 buffers
+that end in a buffer tree over the five SRAMs. All 18 failing endpoints are
+on this path (the D and SI pins of a flop count apart). The
+collector's 3,840 return FIFO flops spread over the whole band, because each
+bank's FIFO is written from the arbitration register in the middle and marked
+from the answer register beside its partition, so the retire logic gathers
+its inputs from 300 um.
+
+Hold is not repaired before the clock tree. The top's own worst hold is
++37.5 ps at SS and -11.7 ps at FF, at the store SRAMs' ``wdata_in``, which
+need 50 ps. The figures in the table are set by the partitions' answers
+(``ans_hit`` into ``u_collector.answer_hit_q``). The partition's views carry
+a clock-tree delay from its unbuilt tree (236 ps early and 2.4 ns late at
+SS), which the top subtracts with ideal clocks. Its answers then arrive up to
+1.9 ns before the edge, so those hold figures are not real and the answer
+setup paths are not timed at all. The request paths into the partitions are
+236 ps pessimistic for the same reason.
+
+Each change below was made after a run failed or missed.
+
+====================================  ============================  ====================
+change                                before                        after
+====================================  ============================  ====================
+tie cells made after placement        placer diverged (GPL-0305)    converged
+timing-driven placement only          diverged with routability     converged
+target density 0.70 (46,000 cells)    diverged at 0.60              converged
+port buffers moved to their pins      444 ps slew at res_digest[7]  159 ps at a cell pin
+slew margin, repair after legalizing  159 ps                        135 ps
+second setup repair                   -105.3 ps                     -56.7 ps
+====================================  ============================  ====================
+
+With SLVT allowed in repair the same run reached -16.6 ps, with 581 SLVT
+cells (1.0%), but repair then chose LVT for 12,300 of its buffers. We keep
+the project's RVT and LVT flavours.
+
+Not checked yet: the clock tree, routing and congestion, hold repair, IR drop
+on the grid, and the scan chains, which are not stitched.

@@ -1,0 +1,73 @@
+BLOCKS += cancrinite_bf
+NUM_THREADS ?= 4
+
+# The partition's views. Another set can be named for a trial, and one with a LEF alone places the top with the
+# partitions untimed.
+PARTITION_VIEWS ?= $(BUILD)/bank_partition/views
+export PARTITION_VIEWS
+
+cancrinite_bf_DIR := $(BUILD)/cancrinite_bf
+cancrinite_bf_STUB := $(cancrinite_bf_DIR)/bank_partition_stub.v
+cancrinite_bf_LEF := $(PARTITION_VIEWS)/bank_partition.lef
+cancrinite_bf_LIBERTY := $(PARTITION_VIEWS)/bank_partition_ss.lib $(PARTITION_VIEWS)/bank_partition_ff.lib
+
+cancrinite_bf_RTL ?= rtl/cancrinite_pkg.sv $(cancrinite_bf_STUB) \
+                     $(addprefix rtl/,clock_gate.sv reset_synchronizer.sv bit_synchronizer.sv sram_128x64.sv \
+                     inflight_store.sv fp_ingress.sv bank_crossbar.sv collector.sv result_egress.sv \
+                     event_counters.sv clear_control.sv apb_registers.sv cancrinite_bf.sv)
+cancrinite_bf_FILES := $(wildcard flow/cancrinite_bf/*.tcl flow/cancrinite_bf/*.sdc)
+cancrinite_bf_SETTINGS := VT_FLAVOURS=$(VT_FLAVOURS)
+
+# PARTITION BLACK BOX
+# Declared from the partition's own RTL, so that the ports always match and the top never synthesizes its contents.
+# The file is replaced only when its text changes.
+$(cancrinite_bf_DIR)/stub.key: $(KIT_DIR)/lib.done FORCE
+	$(call update_key,$(bank_partition_RTL) flow/cancrinite_bf/partition_stub.tcl flow/common/kit.tcl)
+
+$(cancrinite_bf_STUB): $(cancrinite_bf_DIR)/stub.key
+	@PARTITION_RTL="$(bank_partition_RTL)" STUB=$@ $(YOSYS) -q -l $(@D)/stub.log \
+	    -c flow/cancrinite_bf/partition_stub.tcl > /dev/null || { tail -n 20 $(@D)/stub.log; exit 1; }
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+
+$(cancrinite_bf_DIR)/synth.key: $(cancrinite_bf_STUB)
+
+# PARTITION VIEWS
+# The floorplan takes the partitions' outline and pins from the LEF, and placement times them by their Liberty.
+# Both are part of the stage keys, so a new view reruns the stages that read it.
+ifeq ($(PARTITION_VIEWS),$(BUILD)/bank_partition/views)
+cancrinite_bf_TIMING := $(cancrinite_bf_LIBERTY)
+$(cancrinite_bf_LEF) $(cancrinite_bf_LIBERTY): $(BUILD)/bank_partition/views.done ;
+else
+cancrinite_bf_TIMING := $(wildcard $(cancrinite_bf_LIBERTY))
+endif
+
+# STAGES
+# The top runs its own stage scripts. They follow the common ones, read the partitions' views and keep the reset
+# synchronizers out of the scan swap.
+$(cancrinite_bf_DIR)/2_floorplan.key: $(cancrinite_bf_DIR)/synth.v $(cancrinite_bf_LEF) FORCE
+	$(call update_key,$< $(cancrinite_bf_LEF) $(SESSION) $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS))
+
+$(cancrinite_bf_DIR)/2_floorplan.odb: $(cancrinite_bf_DIR)/2_floorplan.key
+	@echo "floorplan cancrinite_bf"
+	@$(call run_openroad,cancrinite_bf,flow/cancrinite_bf/run_floorplan.tcl,2_floorplan)
+	@cat $(@D)/2_floorplan.summary
+
+$(cancrinite_bf_DIR)/3_global_place.key: $(cancrinite_bf_DIR)/2_floorplan.odb $(cancrinite_bf_TIMING) FORCE
+	$(call update_key,$< $(cancrinite_bf_TIMING) $(SESSION) $(CONSTRAINTS) $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) \
+	    NUM_THREADS=$(NUM_THREADS))
+
+$(cancrinite_bf_DIR)/3_global_place.odb: $(cancrinite_bf_DIR)/3_global_place.key
+	@echo "global placement cancrinite_bf"
+	@$(call run_openroad,cancrinite_bf,flow/cancrinite_bf/run_global_place.tcl,3_global_place)
+	@cat $(@D)/3_global_place.summary
+
+$(cancrinite_bf_DIR)/4_placed.key: $(cancrinite_bf_DIR)/3_global_place.odb $(cancrinite_bf_TIMING) FORCE
+	$(call update_key,$< $(cancrinite_bf_TIMING) $(SESSION) $(CONSTRAINTS) $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) \
+	    NUM_THREADS=$(NUM_THREADS))
+
+$(cancrinite_bf_DIR)/4_placed.odb: $(cancrinite_bf_DIR)/4_placed.key
+	@echo "repair and detailed placement cancrinite_bf"
+	@$(call run_openroad,cancrinite_bf,flow/cancrinite_bf/run_place.tcl,4_placed)
+	@cat $(@D)/4_placed.summary
+
+.PRECIOUS: $(cancrinite_bf_DIR)/stub.key $(cancrinite_bf_STUB)
