@@ -13,7 +13,7 @@ fingerprint and result interfaces, the in-flight store, the crossbar, the
 collector and the APB registers. It holds four copies of one hardened
 partition, ``bank_partition``, each of which owns four filter banks. Ports,
 registers and the outcome of every request that meets another are given in the
-interface specification (``doc/interface.rst``).
+Cancrinite-BF interface note.
 
 Normal operation
 ----------------
@@ -264,7 +264,7 @@ Long-life timing grade
 
 The controller is sold for a ten-year continuous-duty life, so the block closes
 on a grade derived from the installed kit at build time by
-``flow/longlife.tcl``. Every SDC sources it. The grade only tightens the kit.
+``flow/common/longlife.tcl``. Every SDC sources it. The grade only tightens the kit.
 
 =====================  =============  =============  ===============
 derate                 SS late        SS early       FF

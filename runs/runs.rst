@@ -1,0 +1,85 @@
+Runs
+====
+
+Every run below was made with the committed flow on 4 threads. Timing is at
+SS with the long-life derates, OCV and uncertainty, with ideal clocks until the
+tree is built. Hold is not repaired before the clock tree.
+
+==== ============== ================ ========== ========= ========= ============= ======== ===== ================
+run  level          stage            WNS (ps)   TNS (ps)  hold (ps) hold at       overflow DRC   cell area (um2)
+==== ============== ================ ========== ========= ========= ============= ======== ===== ================
+P1   bank_partition synthesis x3     ,          ,         ,         ,             ,        ,     see P1
+P2   bank_partition placed, depth 16 +134.3     0         +1.6      FF            ,        ,     1949
+P3   bank_partition placed, depth 24 +137.4     0         +1.5      FF            ,        ,     2384
+T1   cancrinite_bf  global placement -368.9     -49,248   -188.9    FF            ,        ,     7350
+T2   cancrinite_bf  placed           -56.7      -457.4    -189.0    FF (views)    ,        ,     7613
+==== ============== ================ ========== ========= ========= ============= ======== ===== ================
+
+No run has reached global routing yet, so overflow and DRC have no figures.
+
+P1: first synthesis and queue depth
+-----------------------------------
+
+``make depths-bank_partition`` synthesized the partition from copies of the
+package at three depths, with the committed script (commit ``78cebd2``).
+
+===========  ======  ===== =====
+QUEUE_DEPTH  cells   RVT   LVT
+===========  ======  ===== =====
+8            10,789  9685  1104
+16           13,960  12519 1441
+24           16,951  14989 1962
+===========  ======  ===== =====
+
+The requirements estimate about 26,000 cells. Depth 24 comes nearest and is
+the largest accepted, so the package was set to 24 (commit ``b76e347``). The
+partition's planned size is corrected to the measured one, and nothing was
+added to reach the estimate. The top grew with it: its return FIFOs follow the
+depth, and it synthesizes to 46,485 cells against an estimate of 18,000.
+
+P2 and P3: partition through placement
+--------------------------------------
+
+``make place-bank_partition``. The outline is derived from the synthesized
+area (Partition floorplan, Outline) and the partition is not macro-bound. From the
+placement summary at depth 24::
+
+    die 89.64 x 177.12 um, core 87.48 x 174.96 um (15306 um2)
+    cells 16968 (2384 um2), taps 1634 (48 um2), macros 5618 um2
+    utilization 52.6%
+    flavours RVT 16107, LVT 861, SLVT 0 (SLVT 0.0%)
+    ss, ideal clocks: setup WNS 137.4 ps, TNS 0.0 ps, hold WNS 17.5 ps, TNS 0.0 ps
+    ff, ideal clocks: setup WNS 452.8 ps, TNS 0.0 ps, hold WNS 1.5 ps, TNS 0.0 ps
+    worst slew 133.17 ps against 150.00 ps at place4462/A
+
+The worst setup paths run from the clear sequencer's busy flop and from the
+lane registers into the queue heads and the one-hot test select. The SRAM read
+path into stage T has over 400 ps to spare. Utilization is 1.4 points under
+the 54% target before the tree and hold buffers; it is judged on the final
+database. The floorplan target script passes on this database.
+
+T1 and T2: top through placement
+--------------------------------
+
+``make place-cancrinite_bf`` against the partition's views from P3. The record
+of each failed attempt and its fix is in Top-level floorplan, Placed
+result: the placer diverged until tie cells were made after placement and
+routability mode was dropped, port buffers left among the registers gave
+444 ps of slew until they were moved to their pins, and a second setup repair
+took the slack from -105.3 ps to -56.7 ps.
+
+The 18 failing endpoints all lie on one path, from the collector's read
+pointers through the retire decision to the store SRAMs' read enable and
+address. The collector's 3,840 return-FIFO flops spread over the whole band,
+because each FIFO is written from the arbitration register in the middle and
+marked from the answer register beside its partition. That is the first RTL
+and floorplan item for the clock-tree run.
+
+The hold figures of T1 and T2 are not real. The partition's views were
+written from the placed database with its tree unbuilt, so they carry a
+clock latency that the top, with ideal clocks, subtracts. The top's own hold
+paths read +37.5 ps at SS and -11.7 ps at FF, at the store SRAMs' 50 ps hold
+on ``wdata_in``, which hold repair after the tree must cover.
+
+Not run yet: the clock trees, routing, GDS, the full sign-off at either level,
+flat timing, power and IR drop.
