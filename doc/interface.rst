@@ -205,10 +205,12 @@ event                            outcome
                                  transfer happens on the edge where reset
                                  asserts or while it is held.
 ``rst_n`` released               two ``clk`` edges of synchronization, then a
-                                 clear of 256 cycles with ``fp_ready`` low, then
-                                 ``fp_ready`` rises (if ``INTAKE_EN`` is 1). The
-                                 first fingerprint accepted then sees an empty
-                                 filter. Counters start from 0.
+                                 clear of 256 cycles with ``fp_ready`` low.
+                                 ``fp_ready`` rises on the 274th rising edge of
+                                 ``clk`` after the release (if ``INTAKE_EN`` is
+                                 1 and no clear request is pending). The first
+                                 fingerprint accepted then sees an empty filter.
+                                 Counters start from 0.
 ``apb_reset_n`` low, in traffic  ``apb_pready`` falls at once. Registers return
                                  to their reset values at the next ``apb_clk``
                                  edges. The core keeps running, and a clear or

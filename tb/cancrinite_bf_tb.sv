@@ -35,6 +35,7 @@ module cancrinite_bf_tb;
   localparam int TAGS = 128;
   localparam int EGRESS_SLOTS = 3;
   localparam int CLEAR_CYCLES = 256;
+  localparam int RECOVERY_EDGES = 274;         // rising edge of clk after the rst_n release that raises fp_ready
   localparam int CONTROL_EDGES = 5;
   localparam int APB_RESET_EDGES = 24;         // next apb_clk edge, then CONTROL_EDGES
   localparam int LATENCY_LIMIT = 14;
@@ -139,9 +140,23 @@ module cancrinite_bf_tb;
   endfunction
 
   function automatic void model_clear();
-    for (int bank = 0; bank < 16; bank++)
+    for (int bank = 0; bank < 16; bank++) begin
       for (int word = 0; word < 256; word++)
         filter_words[bank][word] = '0;
+      set_count[bank] = 0;
+      set_next[bank] = 0;
+    end
+  endfunction
+
+  function automatic void note_set_bits(input logic [255:0] digest);
+    logic [18:0] index;
+    for (int lane = 0; lane < 4; lane++) begin
+      index = lane_index(digest, lane);
+      set_index[index[3:0]][set_next[index[3:0]]] = index;
+      set_next[index[3:0]] = (set_next[index[3:0]] + 1) % 8;
+      if (set_count[index[3:0]] < 8)
+        set_count[index[3:0]]++;
+    end
   endfunction
 
   // All four bits are tested before any is set, so two lanes on one bit count once.
@@ -198,6 +213,7 @@ module cancrinite_bf_tb;
   int ready_percent = 100;
   int repeat_percent = 0;
   int crowd_percent = 0;
+  int probe_percent = 0;
   logic [3:0] hot_banks [2] = '{4'd3, 4'd12};
   bit rotate_hot = 1'b1;                     // move the crowded banks every 50 cycles, so every bank queue fills
   bit scramble_idle = 1'b0;
@@ -209,6 +225,9 @@ module cancrinite_bf_tb;
   logic [255:0] history [64];
   int history_count = 0;
   int history_next = 0;
+  logic [18:0] set_index [16][8];              // indices set since the last clear, per bank
+  int set_count [16];
+  int set_next [16];
 
   // CORE OBSERVATION
   int edge_index = 0;
@@ -233,10 +252,12 @@ module cancrinite_bf_tb;
   // CORE RESET TRACKING
   realtime rst_change_time = 0.0;
   int release_edges = 1000000;
+  int clk_edges = 0;
+  int release_clk_edge = 0;
   bit recovery_active = 1'b0;
   int recovery_edges = 0;
-  int recovery_min = CLEAR_CYCLES + 2;
-  int recovery_max = 330;
+  int recovery_min = RECOVERY_EDGES;
+  int recovery_max = RECOVERY_EDGES;
   int recovery_seen = 0;
 
   // CONTROL TRACKING
@@ -277,6 +298,7 @@ module cancrinite_bf_tb;
     #(CORE_PHASE);
     forever begin
       clk = 1'b1;
+      clk_edges++;
       #(half_period);
       clk = 1'b0;
       #(half_period);
@@ -301,11 +323,38 @@ module cancrinite_bf_tb;
   end
 
   // CORE DRIVER
+  function automatic logic [18:0] set_bit_in(input logic [3:0] bank);
+    if (set_count[bank] == 0)
+      return {8'(random_below(8)), 7'(random_below(128)), bank};
+    return set_index[bank][random_below(set_count[bank])];
+  endfunction
+
+  // A probe has three lanes on bits already set, so its flag is the answer of the
+  // fourth lane alone. The probe lane goes to a crowded bank, often behind a second
+  // lane of the same fingerprint, and tests a new bit or a set one.
+  function automatic logic [255:0] probe_digest(input logic [3:0] bank, input int share);
+    logic [255:0] digest;
+    int probe;
+    digest = {random64(), random64(), random64(), random64()};
+    probe = random_below(4);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == probe && chance(50))
+        digest[19*lane +: 19] = {8'(random_below(8)), 7'(random_below(128)), bank};
+      else if (lane == probe || chance(share))
+        digest[19*lane +: 19] = set_bit_in(bank);
+      else
+        digest[19*lane +: 19] = set_bit_in(4'(random_below(16)));
+    end
+    return digest;
+  endfunction
+
   function automatic logic [255:0] random_digest();
     logic [255:0] digest;
     digest = {random64(), random64(), random64(), random64()};
     if (history_count > 0 && chance(repeat_percent)) begin
       digest = history[random_below(history_count)];
+    end else if (chance(probe_percent)) begin
+      digest = probe_digest(hot_banks[random_below(2)], 50);
     end else if (chance(crowd_percent)) begin
       // Crowded digests also share four words, so the filter there is dense and a misrouted test shows in its flag.
       for (int lane = 0; lane < 4; lane++) begin
@@ -457,15 +506,16 @@ module cancrinite_bf_tb;
 
     // recovery from a core reset
     if (recovery_active) begin
-      recovery_edges++;
+      recovery_edges = clk_edges - release_clk_edge;
       if (fp_ready) begin
         recovery_active = 1'b0;
-        recovery_seen = recovery_edges - 1;
-        $display("fp_ready rose %0d cycles after rst_n release", recovery_seen);
-        if (recovery_seen < recovery_min)
-          fail($sformatf("fp_ready rose %0d cycles after rst_n release, expected at least %0d", recovery_seen, recovery_min));
-      end else if (recovery_edges > recovery_max) begin
-        fail($sformatf("fp_ready still low %0d cycles after rst_n release", recovery_edges));
+        recovery_seen = recovery_edges;
+        $display("fp_ready rose on clk edge %0d after rst_n release", recovery_seen);
+        if (recovery_seen < recovery_min || recovery_seen > recovery_max)
+          fail($sformatf("fp_ready rose on clk edge %0d after rst_n release, expected edge %0d to %0d",
+                         recovery_seen, recovery_min, recovery_max));
+      end else if (recovery_edges >= recovery_max) begin
+        fail($sformatf("fp_ready still low %0d clk edges after rst_n release", recovery_edges));
       end
     end
 
@@ -537,6 +587,7 @@ module cancrinite_bf_tb;
       entry.uncontended = expected.size() == 0 && distinct_banks(fp_digest);
       entry.accept_edge = edge_index;
       expected.push_back(entry);
+      note_set_bits(fp_digest);
       if (expected.size() > TAGS + EGRESS_SLOTS)
         fail($sformatf("%0d fingerprints outstanding, more than %0d tags and %0d egress slots", expected.size(), TAGS, EGRESS_SLOTS));
       history[history_next] = fp_digest;
@@ -606,13 +657,15 @@ module cancrinite_bf_tb;
     scramble_idle = 1'b0;
     offers.delete();
     gap_started = 1'b0;
+    probe_percent = 0;
   endtask
 
-  task automatic start_random(input int valid, input int ready, input int repeats, input int crowd);
+  task automatic start_random(input int valid, input int ready, input int repeats, input int crowd, input int probes = 0);
     valid_percent = valid;
     ready_percent = ready;
     repeat_percent = repeats;
     crowd_percent = crowd;
+    probe_percent = probes;
     scramble_idle = 1'b1;
     source_random = 1'b1;
   endtask
@@ -666,6 +719,7 @@ module cancrinite_bf_tb;
     rst_n = 1'b1;
     rst_change_time = $realtime;
     release_edges = 0;
+    release_clk_edge = clk_edges;
     recovery_edges = 0;
     recovery_active = 1'b1;
   endtask
@@ -895,7 +949,7 @@ module cancrinite_bf_tb;
     apb_step();
     @(negedge clk);
     #(0.2);
-    release_core_reset(CLEAR_CYCLES + 2, 330);
+    release_core_reset(RECOVERY_EDGES, RECOVERY_EDGES);
     wait_recovered(400);
   endtask
 
@@ -969,6 +1023,19 @@ module cancrinite_bf_tb;
       fail($sformatf("only %0d uncontended fingerprints measured", uncontended_count));
     $display("FIGURE uncontended_latency_cycles %0d", uncontended_latency_max);
     $display("uncontended latency %0d to %0d cycles over %0d fingerprints", uncontended_latency_min, uncontended_latency_max, uncontended_count);
+
+    // lone fingerprints crowded into one bank, so that its answers arrive apart
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int lane = 0; lane < 4; lane++)
+        digest[19*lane +: 19] = {8'(4 * lane + random_below(4)), 7'(random_below(128)), 4'(bank)};
+      queue_offer(digest, next_descriptor(), 30);
+      queue_offer(digest, next_descriptor(), 30);
+      digest = {random64(), random64(), random64(), random64()};
+      for (int lane = 0; lane < 4; lane++)
+        digest[19*lane +: 19] = {8'(random_below(256)), 7'(random_below(128)), 4'(lane == 2 ? bank ^ 9 : bank)};
+      queue_offer(digest, next_descriptor(), 30);
+    end
+    wait_drained(4000);
     take_snapshot(1'b1);
   endtask
 
@@ -1068,7 +1135,7 @@ module cancrinite_bf_tb;
       fail("no STATUS read while the core was in reset");
     queue_offer(digest, next_descriptor(), 0);
     queue_offer(digest, next_descriptor(), 0);
-    release_core_reset(CLEAR_CYCLES + 2, 330);
+    release_core_reset(RECOVERY_EDGES, RECOVERY_EDGES);
     wait_recovered(400);
     if (last_accept_edge != edge_index)
       fail("first fingerprint not accepted in the first cycle of fp_ready");
@@ -1090,7 +1157,7 @@ module cancrinite_bf_tb;
     if (!status[1])
       fail("STATUS.SNAPSHOT_BUSY low while the core is in reset");
     wait_cycles(20);
-    release_core_reset(CLEAR_CYCLES + 2, 330);
+    release_core_reset(RECOVERY_EDGES, RECOVERY_EDGES);
     wait_recovered(400);
     finish_snapshot(1'b1);
     for (int counter = 0; counter < 4; counter++)
@@ -1238,6 +1305,7 @@ module cancrinite_bf_tb;
   // CLEAR
   task automatic run_clear();
     logic [31:0] status;
+    logic [255:0] digest;
     int longest;
 
     // clear in traffic, with a second request while busy
@@ -1295,6 +1363,31 @@ module cancrinite_bf_tb;
     wait_drained(400);
     if (clears_seen != 4)
       fail($sformatf("%0d clears seen, expected 4", clears_seen));
+
+    // one bit in every word of every bank, then the same bits after each of three clears
+    for (int round = 0; round < 4; round++) begin
+      if (round != 0) begin
+        // A few lone fingerprints first, so that each clear starts after a different idle history.
+        for (int extra = 0; extra < round; extra++) begin
+          digest = {random64(), random64(), random64(), random64()};
+          for (int lane = 0; lane < 4; lane++)
+            digest[19*lane +: 4] = 4'(4 * lane + extra);
+          queue_offer(digest, next_descriptor(), 40);
+        end
+        clear_from_idle();
+      end
+      for (int partition = 0; partition < 4; partition++) begin
+        for (int word = 0; word < 256; word++) begin
+          digest = {random64(), random64(), random64(), random64()};
+          for (int lane = 0; lane < 4; lane++)
+            digest[19*lane +: 19] = {8'(word), 7'(word + 32 * lane), 4'(4 * partition + lane)};
+          queue_offer(digest, next_descriptor(), 0);
+        end
+      end
+      wait_drained(3000);
+    end
+    if (clears_seen != 7)
+      fail($sformatf("%0d clears seen, expected 7", clears_seen));
     wait_cycles(20);
     take_snapshot(1'b1);
   endtask
@@ -1320,11 +1413,11 @@ module cancrinite_bf_tb;
     wait_cycles(500);
 
     // random res_ready against random fp_valid
-    start_random(60, 50, 30, 20);
+    start_random(60, 50, 30, 20, 20);
     wait_cycles(2500);
-    start_random(100, 15, 30, 20);
+    start_random(100, 15, 30, 20, 20);
     wait_cycles(1500);
-    start_random(30, 90, 30, 20);
+    start_random(30, 90, 30, 20, 20);
     wait_cycles(1000);
     stop_traffic();
     ready_percent = 50;
@@ -1439,8 +1532,37 @@ module cancrinite_bf_tb;
   endtask
 
   // RANDOM
+  // A burst fills the queues of one or two banks. Fillers put four new bits into one bank,
+  // which serves them one every two cycles, so the probes behind them are pushed at every
+  // depth of the queues, often two a cycle into one queue.
+  logic [18:0] burst_index [16][$];
+
+  task automatic queue_burst(input logic [3:0] first, input logic [3:0] second, input int fillers, input int probes);
+    logic [255:0] digest;
+    logic [3:0] in_first;
+    logic [3:0] bank;
+    int probe;
+    for (int n = 0; n < fillers + probes; n++) begin
+      digest = {random64(), random64(), random64(), random64()};
+      in_first = n < fillers ? {4{n[0]}} : 4'(random_below(16));
+      probe = random_below(4);
+      for (int lane = 0; lane < 4; lane++) begin
+        bank = in_first[lane] ? first : second;
+        if (n < fillers)
+          digest[19*lane +: 19] = {8'(random_below(256)), 7'(random_below(128)), bank};
+        else if (lane == probe && chance(50))
+          digest[19*lane +: 19] = {8'(random_below(8)), 7'(random_below(128)), bank};
+        else
+          digest[19*lane +: 19] = set_bit_in(bank);
+        burst_index[bank].push_back(digest[19*lane +: 19]);
+      end
+      queue_offer(digest, next_descriptor(), n == 0 ? 12 : 0);
+    end
+  endtask
+
   task automatic run_random();
-    start_random(70, 70, 30, 20);
+    logic [255:0] digest;
+    start_random(70, 70, 30, 20, 25);
     wait_cycles(6000);
     repeat (4) begin
       ready_percent = 0;
@@ -1448,9 +1570,31 @@ module cancrinite_bf_tb;
       ready_percent = 60;
       wait_cycles(400);
     end
+
+    // bursts into every bank, alone and paired with a bank of another partition
+    stop_traffic();
+    ready_percent = 100;
+    for (int burst = 0; burst < 16 * 16; burst++)
+      queue_burst(4'(burst), (burst / 16) % 2 ? 4'(burst) ^ (4'd8 | 4'(burst / 16)) : 4'(burst), 1 + (burst / 32) % 8, 4);
+    wait_drained(30000);
+
+    // every bit of the bursts tested again, one bank of each partition at a time
+    for (int bank = 0; bank < 16; bank++)
+      while (burst_index[bank].size() != 0) begin
+        digest = {random64(), random64(), random64(), random64()};
+        for (int lane = 0; lane < 4; lane++) begin
+          if (burst_index[(bank % 4) + 4 * lane].size() != 0)
+            digest[19*lane +: 19] = burst_index[(bank % 4) + 4 * lane].pop_front();
+          else
+            digest[19*lane +: 19] = set_bit_in(4'((bank % 4) + 4 * lane));
+        end
+        queue_offer(digest, next_descriptor(), 0);
+      end
+    wait_drained(10000);
+
     // every lane of most fingerprints in one bank, bank by bank
     rotate_hot = 1'b0;
-    start_random(100, 90, 30, 60);
+    start_random(100, 90, 30, 60, 30);
     for (int bank = 0; bank < 16; bank++) begin
       hot_banks = '{4'(bank), 4'(bank)};
       wait_cycles(120);
@@ -1458,7 +1602,7 @@ module cancrinite_bf_tb;
     rotate_hot = 1'b1;
     take_snapshot(1'b0);
     request_clear();
-    start_random(85, 75, 30, 30);
+    start_random(85, 75, 30, 30, 20);
     wait_clear_done(600);
     wait_cycles(5000);
     stop_traffic();

@@ -51,7 +51,9 @@ Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in
 | `make place` | both levels through placement |
 | `make views-bank_partition` | the partition's abstract and timing views |
 
-The test command is `make ci`. Build results go to `build/`.
+The test command is `make ci`. It takes about 12 minutes on 8 threads and
+closes with a count of the sign-off checks that it ran. Build results go to
+`build/`.
 
 ## Layout of the repository
 
