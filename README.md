@@ -18,13 +18,13 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 The RTL, the bench, the protocol models and both levels through placement are
 in. The clock trees, routing, GDS and the full sign-off are not built yet, so
-nothing is signed off. The bench figures come from `make ci` on commit
-`8009048`, the placement figures from the runs named, on commit `a3356de`
+nothing is signed off. The bench and mutant figures come from `make ci` on a
+clean clone of commit `c466245`, the placement figures from the runs named, on commit `a3356de`
 (the runs table in `runs/`). Timing after placement uses ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 982 | bench `+test=workload` |
+| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | bench `+test=workload` |
 | uncontended latency | at most 14 cycles | 11 | bench `+test=latency` |
 | partition setup slack after placement, SS, aged derates | at least -59 ps (trial target) | +137.4 ps | runs P3 |
 | top setup slack after placement, SS, aged derates | at least -59 ps (trial target) | -56.7 ps | runs T2 |
@@ -32,7 +32,7 @@ nothing is signed off. The bench figures come from `make ci` on commit
 | top cells of its own (placement) | about 18,000 (estimate) | 46,485 at synthesis, 58,910 placed | runs T2 |
 | partition utilization | 54% | 52.6% after placement, judged on the final database | runs P3 |
 | SLVT share | at most 25% | 0% at both levels | runs P3, T2 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 16 of 20 | CI |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | CI |
 | idle power over full load | at most 15% | not measured yet | |
 | static IR drop | 1.0% partition, 1.5% top | not measured yet | |
 | worst aged slack after routing, transitions, trunk layers | sign-off | not built yet | |
