@@ -5,8 +5,9 @@ Partition floorplan
 corner and the standard cells in the column between them. Every signal pin is
 on the south edge, the clock at its centre. The outline is derived from the
 first synthesis as described in the Cancrinite-BF specification, Floorplan,
-and every figure below comes from the flow on the committed RTL
-(``QUEUE_DEPTH`` 16) with ``make place-bank_partition``.
+and every figure below comes from the flow with ``make place-bank_partition``,
+run at a ``QUEUE_DEPTH`` of 16 (runs P2) unless the Queue depth section says
+otherwise.
 
 Outline
 -------
@@ -160,9 +161,9 @@ QUEUE_DEPTH  cells       placed outline and slack
 24           16,951      87.48 x 174.96 um, +137 ps
 ===========  ==========  =========================
 
-Depth 24 is the nearest to the estimate and the largest accepted. It places
-at 52.6% with the same margin as depth 16. The committed package still holds
-16, and the figures above are for 16.
+Depth 24 is the nearest to the estimate and the largest accepted, so the
+package now holds 24 (runs P3). It places at 52.6% with the same margin as
+depth 16. The outline and timing figures above are from the depth-16 run.
 
 Open items
 ----------
