@@ -174,3 +174,128 @@ Open items
 - The scan chains are not stitched. Each scan flop's SI is joined to its own D
   net until then.
 - The root gate's enable margin has to be read again once the tree is built.
+
+Clock tree and routing
+----------------------
+
+The tree, the repairs after it, routing, fill and the GDS are built by
+``make final-bank_partition ROUTE_THREADS=6`` from the placed database of the
+depth-24 package. ROUTE_THREADS sets the threads of these three stages alone,
+so the database placed on 4 threads is not rebuilt. The tree stage took about
+1 minute, routing 9.7 minutes (6.6 of them in detailed routing) and the final
+stage under one. Timing is read with propagated clocks, both corners loaded and
+the long-life grade at the harsher corner, so FF hold in the flow carries the
+SS clock derate and is more pessimistic than sign-off's.
+
+Clock plan
+~~~~~~~~~~
+
+The plan finds the gates by the netlist: the root gate is the one on ``clk``,
+and the bank gates are the gates it clocks.
+
+- The root gate stands in the first row over the clock pin, the four bank
+  gates in the second row, the west banks' gates west of the pin.
+- An ICGx1 output slews 110 ps into 7 fF, above the grade's 80 ps, so every
+  gate drives one ``BUFx12f`` (LVT) beside it that takes the gate's whole load.
+  The root gate's 92 registers get a driver of their own, which leaves the
+  root net with five loads a few microns apart, and the tree builder does not
+  buffer it.
+- The tree is built from LVT buffers, ``BUFx4`` to ``BUFx16f``, because the
+  root gate's enable pays the whole insertion delay (Port budgets). Clock wires
+  are estimated on M5.
+- The trunks, the 27 nets above the final buffer level, route on M5 and M6 and
+  carry a non-default rule of double spacing there. Double width is not in the
+  width tables of M5 and M6.
+- The SRAM clock pins are taken off before the tree and hung on their bank's
+  tree afterwards, each on its own buffer, one level ahead of the registers.
+  Clocked at the leaf level, the write data missed hold at FF by up to 13 ps
+  with 170 ps of setup to spare. One level ahead, the tree stage needed under
+  400 hold buffers in place of 1,034.
+
+The SDC is read again once the tree stands, so that the port budgets count
+from the built tree. After the tree, the timer kept zero delays on the tree
+builder's latency balancing buffers until every delay was computed again. The
+root gate's registers then looked 120 ps early, so the stage recomputes all
+delays before any repair.
+
+=================================  ===================  ================
+figure                             tree stage           final, extracted
+=================================  ===================  ================
+mean register clock arrival, SS    253.1 ps             237.2 ps
+mean register clock arrival, FF    149.2 ps             139.8 ps
+register arrivals, SS              233.8 to 265.6 ps
+register arrivals, FF              138.2 to 161.8 ps
+SRAM clock arrival, SS             222.2 to 230.4 ps
+worst clock slew                   72.8 ps              52.9 ps
+clock buffers, dummy loads         167, 109
+trunk wire                                              763 um M5, 318 um
+                                                        M6, 35 um on M2 to
+                                                        M4 at the pins
+=================================  ===================  ================
+
+Arrivals are taken midway between early and late, as the port budgets take
+them. Sign-off reads a latency of 240.6 ps, 30.4 ps of skew, 19.5 ps of port
+skew and 30.2 ps of clock slew at TT.
+
+Timing
+~~~~~~
+
+==============================  ============  ===========  ============  ===========
+stage                           SS setup      SS hold      FF setup      FF hold
+==============================  ============  ===========  ============  ===========
+placed, ideal clocks            +137.4 ps     +17.5 ps     +452.8 ps     +1.5 ps
+tree built, before repair       -53.9 ps      -66.6 ps     +277.8 ps     -49.1 ps
+tree stage, repaired            +17.5 ps      +46.1 ps     +303.4 ps     +9.7 ps
+global route                    +29.9 ps      +40.6 ps     +306.3 ps     +2.4 ps
+global route, repaired          +11.3 ps      +53.8 ps     +300.6 ps     +10.4 ps
+routed, extracted               +43.7 ps      +38.4 ps     +319.5 ps     +5.2 ps
+sign-off, func                  +27.7 ps      +38.4 ps     +329.5 ps     +11.8 ps
+==============================  ============  ===========  ============  ===========
+
+No repaired stage has negative slack, and TNS is 0 throughout. The tree stage
+repairs setup with a 10 ps margin and hold with 10 ps, and the routing stage
+repeats both on the global route (5 and 10 ps). After the tree, the worst setup
+path is the root gate's enable from ``req_valid``, because the pins' 500 ps now
+count from a mean arrival of 253 ps while the gate samples at 3 ps. Setup
+repair sized the OR tree from -53.9 to +17.5 ps, and sign-off reads +27.7 ps,
+which settles the enable margin left open at placement. The tree stage added 371
+hold buffers on 157 endpoints, most of them on the lane inputs, whose 0 ps
+minimum delay counts from the mean arrival, and on SRAM write data. The
+routing stage added 49 more. Repair after the tree also buffered the enables
+of banks 1 and 3, which now run from the north banks to the clock pin and
+slewed 240 and 200 ps before.
+
+Routing
+~~~~~~~
+
+The global route is derated 0.5 on M2, which carries the doubled rails and the
+pin access, 0.35 on M3 and 0.25 on M4 to M6. It has no overflow, at 25.6% of
+M2, 30.9% of M3, 6.4% of M4, 7.5% of M5 and 0.5% of M6. Decaps and fillers
+(38,344 cells) are placed before detailed routing, because a decap's M1 can
+break spacing to wires routed before it. Detailed routing went from 7,270
+violations after the first pass to 2,980, 2,704, 23 and 0. The routed design
+has 104,786 um of signal wire and 185,496 vias, and utilization without fill is
+53.2%.
+
+The GDS is streamed by KLayout from the DEF with the platform's layer map and a
+run-time copy of its technology file that names the LEFs from the DEF's folder.
+The SRAMs have no layout in the kit and stay empty cells.
+
+Sign-off on this layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bank_partition.toml --only timing,layout`` passes all 14
+checks it runs (placement, grid, macros, parasitics, routing, electrical,
+corners, slack, power, constrained, clocks, exceptions, sdc, ir), and antenna
+is not applicable. A second run, ``--only drc,lvs,equiv,structure``, passes
+drc, lvs and equiv. The drc deck ran on 36 of the die's 162 windows, and its
+11,683 markers all lie in rules that stock blocks break too. Structure fails on
+the unread ``scan_in`` and constant ``scan_out`` ports, which stay so until the
+chains are stitched.
+
+Still open after routing:
+
+- The timing views are still written from the placed database.
+- The scan chains are not stitched.
+- FF hold is 11.8 ps at sign-off, and the partition's hold may read a few ps
+  worse from the top.

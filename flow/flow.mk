@@ -56,10 +56,14 @@ $(KIT_DIR)/lib.done: $(KIT_DIR)/lib.key
 
 # STAGES
 # Each block fragment sets <block>_RTL, <block>_FILES (its scripts and
-# constraints) and <block>_SETTINGS, and names itself in BLOCKS.
+# constraints) and <block>_SETTINGS, and names itself in BLOCKS. A block's
+# clock plan is read from the tree stage on, so the keys before it leave
+# the plan out.
 run_yosys = BLOCK_SETUP=flow/$(1)/setup.tcl OUT_DIR=$(2) RTL_FILES="$($(1)_RTL)" \
 	$(YOSYS) -q -l $(2)/synth.log -c flow/common/synth.tcl > /dev/null \
 	|| { tail -n 40 $(2)/synth.log; exit 1; }
+placed_files = $(filter-out flow/$*/clock.tcl,$($*_FILES))
+
 run_openroad = BLOCK=$(1) BLOCK_SETUP=flow/$(1)/setup.tcl OUT_DIR=$(BUILD)/$(1) \
 	$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
 	|| { tail -n 40 $(BUILD)/$(1)/$(3).log; exit 1; }
@@ -83,7 +87,7 @@ depths-%: $(KIT_DIR)/lib.done
 	done
 
 $(BUILD)/%/2_floorplan.key: $(BUILD)/%/synth.v FORCE
-	$(call update_key,$< $(SESSION) flow/common/floorplan.tcl flow/common/scan.tcl $($*_FILES),$($*_SETTINGS))
+	$(call update_key,$< $(SESSION) flow/common/floorplan.tcl flow/common/scan.tcl $(placed_files),$($*_SETTINGS))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.key
 	@echo "floorplan $*"
@@ -91,7 +95,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.key
 	@cat $(@D)/2_floorplan.summary
 
 $(BUILD)/%/3_global_place.key: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/global_place.tcl $($*_FILES),$($*_SETTINGS) NUM_THREADS=$(NUM_THREADS))
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/global_place.tcl $(placed_files),$($*_SETTINGS) NUM_THREADS=$(NUM_THREADS))
 
 $(BUILD)/%/3_global_place.odb: $(BUILD)/%/3_global_place.key
 	@echo "global placement $*"
@@ -99,7 +103,7 @@ $(BUILD)/%/3_global_place.odb: $(BUILD)/%/3_global_place.key
 	@cat $(@D)/3_global_place.summary
 
 $(BUILD)/%/4_placed.key: $(BUILD)/%/3_global_place.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/place.tcl $($*_FILES),$($*_SETTINGS) NUM_THREADS=$(NUM_THREADS))
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/place.tcl $(placed_files),$($*_SETTINGS) NUM_THREADS=$(NUM_THREADS))
 
 $(BUILD)/%/4_placed.odb: $(BUILD)/%/4_placed.key
 	@echo "repair and detailed placement $*"
@@ -112,7 +116,7 @@ $(BUILD)/%/4_placed.odb: $(BUILD)/%/4_placed.key
 VIEW_CORNERS ?= ss ff tt
 
 $(BUILD)/%/views.key: $(BUILD)/%/4_placed.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/views.tcl $($*_FILES),$($*_SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/views.tcl $(placed_files),$($*_SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))
 
 $(BUILD)/%/views.done: $(BUILD)/%/views.key
 	@echo "views $*"
@@ -121,6 +125,49 @@ $(BUILD)/%/views.done: $(BUILD)/%/views.key
 	    VIEW_CORNER=$$corner $(call run_openroad,$*,flow/common/views.tcl,views_$$corner) || exit 1; \
 	done
 	@touch $@
+
+# TREE, ROUTING AND GDS
+# These stages run on ROUTE_THREADS, so that a run on more threads leaves
+# the placement keys, which hold NUM_THREADS, as they are.
+ROUTE_THREADS ?= $(NUM_THREADS)
+KLAYOUT ?= klayout
+STREAM_FILES := $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
+                $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+run_late = NUM_THREADS=$(ROUTE_THREADS) BLOCK=$(1) BLOCK_SETUP=flow/$(1)/setup.tcl OUT_DIR=$(BUILD)/$(1) \
+	$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
+	|| { tail -n 40 $(BUILD)/$(1)/$(3).log; exit 1; }
+
+$(BUILD)/%/5_cts.key: $(BUILD)/%/4_placed.odb FORCE
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/cts.tcl $($*_FILES),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.key
+	@echo "clock tree and repair $*"
+	@$(call run_late,$*,flow/common/cts.tcl,5_cts)
+	@cat $(@D)/5_cts.summary
+
+$(BUILD)/%/6_routed.key: $(BUILD)/%/5_cts.odb FORCE
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/route.tcl $($*_FILES),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/%/6_routed.odb: $(BUILD)/%/6_routed.key
+	@echo "routing $*"
+	@$(call run_late,$*,flow/common/route.tcl,6_routed)
+	@cat $(@D)/6_routed.summary
+
+$(BUILD)/%/6_final.key: $(BUILD)/%/6_routed.odb FORCE
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/final.tcl $(STREAM_FILES) $($*_FILES),$($*_SETTINGS) '$(shell $(KLAYOUT) -v 2>/dev/null)')
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.key
+	@echo "final database and GDS $*"
+	@KLAYOUT=$(KLAYOUT) $(call run_late,$*,flow/common/final.tcl,6_final)
+	@cat $(@D)/6_final.summary
+
+.PRECIOUS: $(BUILD)/%/5_cts.key $(BUILD)/%/5_cts.odb $(BUILD)/%/6_routed.key $(BUILD)/%/6_routed.odb \
+           $(BUILD)/%/6_final.key $(BUILD)/%/6_final.odb
+
+cts-%: $(BUILD)/%/5_cts.odb ;
+route-%: $(BUILD)/%/6_routed.odb ;
+final-%: $(BUILD)/%/6_final.odb ;
 
 # CI CHECKS
 # Run on every call: they read the database and the constraints as they are.
