@@ -13,9 +13,11 @@ P2   bank_partition placed, depth 16 +134.3     0         +1.6      FF          
 P3   bank_partition placed, depth 24 +137.4     0         +1.5      FF            ,        ,     2384
 T1   cancrinite_bf  global placement -368.9     -49,248   -188.9    FF            ,        ,     7350
 T2   cancrinite_bf  placed           -56.7      -457.4    -189.0    FF (views)    ,        ,     7613
+P4   bank_partition routed, signoff  +27.7      0         +11.8     FF            0        0     ,
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 
-No run has reached global routing yet, so overflow and DRC have no figures.
+P4's DRC column is the router's count; KLayout's deck ran in the sign-off run
+and found only rules that stock blocks also break.
 
 P1: first synthesis and queue depth
 -----------------------------------
@@ -81,5 +83,41 @@ clock latency that the top, with ideal clocks, subtracts. The top's own hold
 paths read +37.5 ps at SS and -11.7 ps at FF, at the store SRAMs' 50 ps hold
 on ``wdata_in``, which hold repair after the tree must cover.
 
-Not run yet: the clock trees, routing, GDS, the full sign-off at either level,
-flat timing, power and IR drop.
+P4: partition clock tree, routing and GDS
+-----------------------------------------
+
+``make final-bank_partition ROUTE_THREADS=6`` on the P3 placement. The tree
+stage took about 1 minute, routing 9.7 minutes (6.6 in detailed routing), the
+final stage under 1 minute. Two more runs gave byte-identical databases.
+
+==============================  ========  ========  ========  ========
+stage                           SS setup  SS hold   FF setup  FF hold
+==============================  ========  ========  ========  ========
+tree built, before repair       -53.9     -66.6     +277.8    -49.1
+tree stage, repaired            +17.5     +46.1     +303.4    +9.7
+global route, repaired          +11.3     +53.8     +300.6    +10.4
+routed, extracted               +43.7     +38.4     +319.5    +5.2
+sign-off, func                  +27.7     +38.4     +329.5    +11.8
+==============================  ========  ========  ========  ========
+
+Before repair the worst setup path was the root gate's enable from
+``req_valid``, the margin left open at placement. Setup repair closed it. Hold
+repair added 371 buffers at the tree stage and 49 at global route. Hanging each
+SRAM clock pin on its own buffer, one level ahead of its registers, had cut the
+tree stage's hold buffers from 1,034 to under 400.
+
+The sign-off command gave an insertion delay of 240.6 ps, a skew of 30.4 ps, a
+port skew of 19.5 ps and a clock slew of 30.2 ps at TT. Trunks ran 763 um on
+M5 and 318 um on M6, with 35 um on M2 to M4 at pin access. Global route had no
+overflow, with M3 the busiest layer at 30.9%. Detailed routing went from
+7,270 violations through 2,980, 2,704 and 23 to 0.
+
+``signoff run --only timing,layout`` passed all 14 checks that it ran, with
+antenna not applicable on ASAP7. ``--only drc,lvs,equiv,structure`` passed
+drc (36 of 162 windows, every marker in a stock-broken rule), lvs and equiv.
+It failed structure on the unread ``scan_in`` and constant ``scan_out`` ports,
+which stays until the chains are stitched.
+
+Not run yet: the top's clock tree and routing, the views from the routed
+partition, scan stitching, the full sign-off at either level, flat timing,
+power and IR drop.

@@ -17,8 +17,8 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 ## Status
 
 The RTL, the bench, the protocol models and both levels through placement are
-in. The clock trees, routing, GDS and the full sign-off are not built yet, so
-nothing is signed off. The bench and mutant figures come from `make ci` on a
+in, and the partition is routed to GDS (runs P4). The top's clock tree and
+routing and the full sign-off are not built yet, so nothing is signed off. The bench and mutant figures come from `make ci` on a
 clean clone of commit `c466245`, the placement figures from the runs named, on commit `a3356de`
 (the runs table in `runs/`). Timing after placement uses ideal clocks.
 
@@ -35,7 +35,8 @@ clean clone of commit `c466245`, the placement figures from the runs named, on c
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | CI |
 | idle power over full load | at most 15% | not measured yet | |
 | static IR drop | 1.0% partition, 1.5% top | not measured yet | |
-| worst aged slack after routing, transitions, trunk layers | sign-off | not built yet | |
+| partition after routing, sign-off func: setup, hold, clock slew | 0 ps, 0 ps, 80 ps | +27.7 ps SS, +11.8 ps FF, 30.2 ps TT | runs P4 |
+| top after routing | sign-off | not built yet | |
 
 ## Using it
 
@@ -71,8 +72,8 @@ closes with a count of the sign-off checks that it ran. Build results go to
 
 ## Open
 
-- Clock trees, routing, GDS, views from the routed partition and the full
-  sign-off at both levels.
+- The top's clock tree, routing and GDS, views from the routed partition and
+  the full sign-off at both levels.
 - Scan chains are swapped but not stitched.
 - The partition's timing views come from its placed database with the tree
   unbuilt. They carry a clock latency that the top subtracts with ideal
