@@ -180,9 +180,12 @@ the tag once all four lanes have been popped. Keeping a mask of popped lanes in
 place of a lane count keeps an adder over sixteen FIFOs out of the one-cycle
 retire loop. A
 fingerprint with two lanes in one bank still retires in one cycle, and one with
-three or four lanes in one bank takes one more. Retiring applies the tag as the
-in-flight store's read address. The store's read data and the flag are loaded
-into the egress on the next edge.
+three or four lanes in one bank takes one more. The oldest tag is always the
+in-flight store's read address, and the read port is enabled whenever a return
+FIFO holds an entry, so the slot of a retiring tag is read on the edge that
+retires it. The store's read data and the flag are loaded into the egress on
+the next edge. The retire decision then drives no SRAM pin, which kept
+it from crossing the band to the five store SRAMs in the cycle that makes it.
 
 The egress holds three results: its output register and two buffer entries.
 The store read cannot be held, so the collector retires a tag only when a slot

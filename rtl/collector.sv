@@ -169,7 +169,9 @@ module collector
       duplicate_q <= running_and_q & popped_hits;
   end
 
-  assign read_enable  = retire;
+  // The store reads the oldest tag's slot in every cycle that entries are held, so that the
+  // retire decision drives no SRAM pin. A tag can retire only while its entries are held.
+  assign read_enable  = entries_held;
   assign read_address = oldest_q;
   assign retired      = retired_q;
   assign duplicate    = duplicate_q;
