@@ -30,14 +30,15 @@ place: place-bank_partition place-cancrinite_bf
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/cancrinite_bf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/cancrinite_bf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	signoff run signoff/bank_partition.toml -j $(NUM_THREADS) --only lock,design --out build/signoff/ci-partition
 
 ci-flow: ci-bank_partition place-bank_partition
 	CHECK_DB=build/bank_partition/4_placed.odb BLOCK=bank_partition $(OPENROAD) -no_init -exit flow/checks/floorplan_targets.tcl
 
-ci-early: build/bank_partition/4_placed.odb build/bank_partition/views.done build/cancrinite_bf/synth.v
+ci-early: build/bank_partition/4_placed.odb build/bank_partition/early_views.done build/cancrinite_bf/synth.v
 	signoff run signoff/bank_partition.toml -j $(NUM_THREADS) --early build/bank_partition/4_placed.odb --out build/signoff/early-bank_partition
-	signoff run signoff/cancrinite_bf.toml -j $(NUM_THREADS) --early build/cancrinite_bf/synth.v --out build/signoff/early-cancrinite_bf
+	signoff run signoff/cancrinite_bf.toml -j $(NUM_THREADS) -D views=build/bank_partition/early_views \
+	    --early build/cancrinite_bf/synth.v --out build/signoff/early-cancrinite_bf
 
 .PHONY: help bench place ci ci-function ci-flow ci-early signoff

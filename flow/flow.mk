@@ -95,7 +95,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.key
 	@cat $(@D)/2_floorplan.summary
 
 $(BUILD)/%/3_global_place.key: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/global_place.tcl $(placed_files),$($*_SETTINGS) NUM_THREADS=$(NUM_THREADS))
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/global_place.tcl flow/common/stitch.tcl $(placed_files),$($*_SETTINGS) NUM_THREADS=$(NUM_THREADS))
 
 $(BUILD)/%/3_global_place.odb: $(BUILD)/%/3_global_place.key
 	@echo "global placement $*"
@@ -115,14 +115,23 @@ $(BUILD)/%/4_placed.odb: $(BUILD)/%/4_placed.key
 # clock-to-output.
 VIEW_CORNERS ?= ss ff tt
 
-$(BUILD)/%/views.key: $(BUILD)/%/4_placed.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/views.tcl $(placed_files),$($*_SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))
+$(BUILD)/%/views.key: $(BUILD)/%/6_final.odb FORCE
+	$(call update_key,$< $(BUILD)/$*/6_final.spef $(SESSION) $(CONSTRAINTS) flow/common/views.tcl $($*_FILES),$($*_SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))
 
 $(BUILD)/%/views.done: $(BUILD)/%/views.key
 	@echo "views $*"
-	@mkdir -p $(@D)/views
 	@for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner $(call run_openroad,$*,flow/common/views.tcl,views_$$corner) || exit 1; \
+	done
+	@touch $@
+
+$(BUILD)/%/early_views.key: $(BUILD)/%/4_placed.odb FORCE
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/views.tcl $(placed_files),$($*_SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))
+
+$(BUILD)/%/early_views.done: $(BUILD)/%/early_views.key
+	@echo "early views $*"
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEW_EARLY=1 VIEW_CORNER=$$corner $(call run_openroad,$*,flow/common/views.tcl,early_views_$$corner) || exit 1; \
 	done
 	@touch $@
 
@@ -155,7 +164,7 @@ $(BUILD)/%/6_routed.odb: $(BUILD)/%/6_routed.key
 	@cat $(@D)/6_routed.summary
 
 $(BUILD)/%/6_final.key: $(BUILD)/%/6_routed.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/final.tcl $(STREAM_FILES) $($*_FILES),$($*_SETTINGS) '$(shell $(KLAYOUT) -v 2>/dev/null)')
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/final.tcl flow/common/stitch.tcl $(STREAM_FILES) $($*_FILES),$($*_SETTINGS) '$(shell $(KLAYOUT) -v 2>/dev/null)')
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.key
 	@echo "final database and GDS $*"
@@ -182,11 +191,13 @@ $(BUILD)/%/ci.log: $(BUILD)/%/3_global_place.odb FORCE
 
 .PRECIOUS: $(BUILD)/%/synth.key $(BUILD)/%/synth.v $(BUILD)/%/2_floorplan.key $(BUILD)/%/2_floorplan.odb \
            $(BUILD)/%/3_global_place.key $(BUILD)/%/3_global_place.odb $(BUILD)/%/4_placed.key \
-           $(BUILD)/%/4_placed.odb $(BUILD)/%/views.key $(BUILD)/%/views.done $(BUILD)/%/ci.log
+           $(BUILD)/%/4_placed.odb $(BUILD)/%/views.key $(BUILD)/%/views.done $(BUILD)/%/early_views.key \
+           $(BUILD)/%/early_views.done $(BUILD)/%/ci.log
 
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 global-place-%: $(BUILD)/%/3_global_place.odb ;
 place-%: $(BUILD)/%/4_placed.odb ;
 views-%: $(BUILD)/%/views.done ;
+early-views-%: $(BUILD)/%/early_views.done ;
 ci-%: $(BUILD)/%/ci.log ;

@@ -2,6 +2,10 @@ include = "signoff/cancrinite_bf.limits.toml"
 design = "design.json"
 patience = 4
 
+# the partition's views: CI's early run takes the ones from its placed database
+[vars]
+views = "build/bank_partition/views"
+
 [files]
 synth = "build/cancrinite_bf/synth.v"
 odb = "build/cancrinite_bf/final.odb"
@@ -17,9 +21,9 @@ model = ["models/fakeram_256x128.v"]
 
 [[macro]]
 name = "bank_partition"
-lef = "build/bank_partition/views/bank_partition.lef"
+lef = "$views/bank_partition.lef"
 gds = "build/bank_partition/final.gds"
-lib = { slow = "build/bank_partition/views/bank_partition_ss.lib", typical = "build/bank_partition/views/bank_partition_tt.lib", fast = "build/bank_partition/views/bank_partition_ff.lib" }
+lib = { slow = "$views/bank_partition_ss.lib", typical = "$views/bank_partition_tt.lib", fast = "$views/bank_partition_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -21,3 +21,9 @@ set design(clock_layers) M4-M6
 
 # PLACEMENT
 set design(density) 0.65
+
+# SCAN
+# Four chains on clk, stitched by location in bands along the long side.
+set design(scan_chains) {clk {0 1 2 3}}
+set design(scan_stripe) 10.0
+set design(synchronizer_first_stage) {*.meta_q*}

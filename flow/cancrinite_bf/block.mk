@@ -37,6 +37,9 @@ $(cancrinite_bf_DIR)/synth.key: $(cancrinite_bf_STUB)
 ifeq ($(PARTITION_VIEWS),$(BUILD)/bank_partition/views)
 cancrinite_bf_TIMING := $(cancrinite_bf_LIBERTY)
 $(cancrinite_bf_LEF) $(cancrinite_bf_LIBERTY): $(BUILD)/bank_partition/views.done ;
+else ifeq ($(PARTITION_VIEWS),$(BUILD)/bank_partition/early_views)
+cancrinite_bf_TIMING := $(cancrinite_bf_LIBERTY)
+$(cancrinite_bf_LEF) $(cancrinite_bf_LIBERTY): $(BUILD)/bank_partition/early_views.done ;
 else
 cancrinite_bf_TIMING := $(wildcard $(cancrinite_bf_LIBERTY))
 endif
@@ -53,7 +56,7 @@ $(cancrinite_bf_DIR)/2_floorplan.odb: $(cancrinite_bf_DIR)/2_floorplan.key
 	@cat $(@D)/2_floorplan.summary
 
 $(cancrinite_bf_DIR)/3_global_place.key: $(cancrinite_bf_DIR)/2_floorplan.odb $(cancrinite_bf_TIMING) FORCE
-	$(call update_key,$< $(cancrinite_bf_TIMING) $(SESSION) $(CONSTRAINTS) $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) \
+	$(call update_key,$< $(cancrinite_bf_TIMING) $(SESSION) $(CONSTRAINTS) flow/common/stitch.tcl $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) \
 	    NUM_THREADS=$(NUM_THREADS))
 
 $(cancrinite_bf_DIR)/3_global_place.odb: $(cancrinite_bf_DIR)/3_global_place.key

@@ -1,4 +1,5 @@
 source flow/cancrinite_bf/stages.tcl
+source flow/common/stitch.tcl
 
 open_top_stage $out/2_floorplan.odb
 read_constraints
@@ -27,8 +28,14 @@ global_connect
 # the SRAMs' pins outside every row, and the placer diverged.
 repair_tie_fanout [lindex $kit(tie_lo) 0]/[lindex $kit(tie_lo) 1]
 repair_tie_fanout [lindex $kit(tie_hi) 0]/[lindex $kit(tie_hi) 1]
+
+# SCAN CHAINS
+set chains [stitch_design $out/3_scan_chains.txt]
 estimate_parasitics -placement
 
 report_stage $out/3_global_place.rpt
+set handle [open $out/3_global_place.rpt a]
+puts $handle [join $chains \n]
+close $handle
 save_picture $out/3_global_place.png
 save_stage 3_global_place

@@ -30,3 +30,9 @@ set design(clock_layers) M4-M7
 # The band holds nearly all of the logic. At a target density of 0.60 the placer diverged (GPL-0305) once the top
 # had grown past 46,000 cells.
 set design(density) 0.70
+
+# SCAN
+# The core's own flops on four chains, the APB domain on one.
+set design(scan_chains) {clk {16 17 18 19} apb_clk {20}}
+set design(scan_stripe) 10.0
+set design(synchronizer_first_stage) {*.meta_q*}

@@ -96,7 +96,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # HOLD REPAIR
 # The margin covers the step from estimated to extracted parasitics, and
 # hold inside the partition that reads a few ps worse from the top.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # LEGALIZATION

@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
+source flow/common/stitch.tcl
 
 proc real_path {path} {
     file normalize [file join [file normalize [file dirname $path]] [file tail $path]]
@@ -28,6 +29,15 @@ save_stage 6_final
 write_def $out/6_final.def
 write_verilog -remove_cells [list {*}$kit(tap) FILLER* DECAP*] $out/6_final.v
 file copy -force $out/6_final.odb $out/final.odb
+
+# SCAN CHAINS
+# Traced again on the final database, through the hold buffers that repair put on the chains.
+set chain_lines [write_chain_report [concat {*}[dict values $design(scan_chains)]] $out/scan_chains.txt]
+foreach line $chain_lines {
+    if {![regexp {end (scan_out\S+)$} $line]} {
+        error "broken scan chain: $line"
+    }
+}
 
 # GDS
 # KLayout reads the LEF paths of a technology file from the DEF's folder,
@@ -136,7 +146,7 @@ foreach inst [$block getInsts] {
 set lines [concat [list [format "cells %d, fill cells %d, utilization %.1f%% without fill" $cells $fill \
     [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]]] \
     [split [string map {{ideal clocks} {extracted}} [timing_summary]] \n] $clock_lines \
-    [list "GDS [file size $out/6_final.gds] bytes"]]
+    [list "GDS [file size $out/6_final.gds] bytes"] $chain_lines]
 foreach corner {ss ff} {
     report_clock_skew -scenes $corner -digits 1 >> $out/6_final.rpt
 }

@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
+source flow/common/stitch.tcl
 
 open_stage $out/2_floorplan.odb
 read_constraints
@@ -16,8 +17,14 @@ repair_tie_fanout [lindex $kit(tie_hi) 0]/[lindex $kit(tie_hi) 1]
 
 global_placement -timing_driven -routability_driven -density $design(density) -pad_left 1 -pad_right 1
 global_connect
+
+# SCAN CHAINS
+set chains [stitch_design $out/3_scan_chains.txt]
 estimate_parasitics -placement
 
 report_stage $out/3_global_place.rpt
+set handle [open $out/3_global_place.rpt a]
+puts $handle [join $chains \n]
+close $handle
 save_picture $out/3_global_place.png
 save_stage 3_global_place

@@ -51,7 +51,9 @@ global_route -end_incremental -congestion_report_file $out/6_congestion_repair.r
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_congestion_timing.rpt

@@ -1,7 +1,17 @@
 source flow/common/open.tcl
 
+# The early views for CI come from the placed database with estimated wires and an ideal clock.
 set corner $::env(VIEW_CORNER)
-open_stage $out/4_placed.odb [list $corner]
+set early [expr {[info exists ::env(VIEW_EARLY)] && $::env(VIEW_EARLY)}]
+set folder [expr {$early ? "$out/early_views" : "$out/views"}]
+file mkdir $folder
+if {$early} {
+    open_stage $out/4_placed.odb [list $corner]
+} else {
+    open_stage $out/6_final.odb [list $corner]
+    read_spef -corner $corner $out/6_final.spef
+    set ::clock_tree_built 1
+}
 
 # The model's arcs must start at the pins, because the top adds its own
 # drivers and a driving cell here would be counted twice, on the clock too.
@@ -10,10 +20,14 @@ proc set_driving_cell {args} {}
 read_constraints
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
-estimate_parasitics -placement
+if {$early} {
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+}
 
 write_timing_model -library_name $design(top)_$corner -cell_name $design(top) \
-    $out/views/$design(top)_$corner.lib
+    $folder/$design(top)_$corner.lib
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $out/views/$design(top).lef
+    write_abstract_lef -bloat_occupied_layers $folder/$design(top).lef
 }
