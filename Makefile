@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export TMPDIR := /tmp
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 export NUM_THREADS
 
 SIGNOFF_LEVELS := bank_partition cancrinite_bf

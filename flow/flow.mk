@@ -1,4 +1,4 @@
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 VT_FLAVOURS ?= R L
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -136,9 +136,8 @@ $(BUILD)/%/early_views.done: $(BUILD)/%/early_views.key
 	@touch $@
 
 # TREE, ROUTING AND GDS
-# These stages run on ROUTE_THREADS, so that a run on more threads leaves
-# the placement keys, which hold NUM_THREADS, as they are.
-ROUTE_THREADS ?= $(NUM_THREADS)
+# These stages run on ROUTE_THREADS, pinned so that a run repeats exactly.
+ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 STREAM_FILES := $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
                 $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

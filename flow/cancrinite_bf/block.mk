@@ -1,5 +1,4 @@
 BLOCKS += cancrinite_bf
-NUM_THREADS ?= 4
 
 # The partition's views. Another set can be named for a trial, and one with a LEF alone places the top with the
 # partitions untimed.
@@ -16,6 +15,7 @@ cancrinite_bf_RTL ?= rtl/cancrinite_pkg.sv $(cancrinite_bf_STUB) \
                      inflight_store.sv fp_ingress.sv bank_crossbar.sv collector.sv result_egress.sv \
                      event_counters.sv clear_control.sv apb_registers.sv cancrinite_bf.sv)
 cancrinite_bf_FILES := $(wildcard flow/cancrinite_bf/*.tcl flow/cancrinite_bf/*.sdc)
+cancrinite_bf_PLACED := $(filter-out flow/cancrinite_bf/clock.tcl flow/cancrinite_bf/run_late.tcl,$(cancrinite_bf_FILES))
 cancrinite_bf_SETTINGS := VT_FLAVOURS=$(VT_FLAVOURS)
 
 # PARTITION BLACK BOX
@@ -48,7 +48,7 @@ endif
 # The top runs its own stage scripts. They follow the common ones, read the partitions' views and keep the reset
 # synchronizers out of the scan swap.
 $(cancrinite_bf_DIR)/2_floorplan.key: $(cancrinite_bf_DIR)/synth.v $(cancrinite_bf_LEF) FORCE
-	$(call update_key,$< $(cancrinite_bf_LEF) $(SESSION) $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS))
+	$(call update_key,$< $(cancrinite_bf_LEF) $(SESSION) $(cancrinite_bf_PLACED),$(cancrinite_bf_SETTINGS))
 
 $(cancrinite_bf_DIR)/2_floorplan.odb: $(cancrinite_bf_DIR)/2_floorplan.key
 	@echo "floorplan cancrinite_bf"
@@ -56,7 +56,7 @@ $(cancrinite_bf_DIR)/2_floorplan.odb: $(cancrinite_bf_DIR)/2_floorplan.key
 	@cat $(@D)/2_floorplan.summary
 
 $(cancrinite_bf_DIR)/3_global_place.key: $(cancrinite_bf_DIR)/2_floorplan.odb $(cancrinite_bf_TIMING) FORCE
-	$(call update_key,$< $(cancrinite_bf_TIMING) $(SESSION) $(CONSTRAINTS) flow/common/stitch.tcl $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) \
+	$(call update_key,$< $(cancrinite_bf_TIMING) $(SESSION) $(CONSTRAINTS) flow/common/stitch.tcl $(cancrinite_bf_PLACED),$(cancrinite_bf_SETTINGS) \
 	    NUM_THREADS=$(NUM_THREADS))
 
 $(cancrinite_bf_DIR)/3_global_place.odb: $(cancrinite_bf_DIR)/3_global_place.key
@@ -65,7 +65,7 @@ $(cancrinite_bf_DIR)/3_global_place.odb: $(cancrinite_bf_DIR)/3_global_place.key
 	@cat $(@D)/3_global_place.summary
 
 $(cancrinite_bf_DIR)/4_placed.key: $(cancrinite_bf_DIR)/3_global_place.odb $(cancrinite_bf_TIMING) FORCE
-	$(call update_key,$< $(cancrinite_bf_TIMING) $(SESSION) $(CONSTRAINTS) $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) \
+	$(call update_key,$< $(cancrinite_bf_TIMING) $(SESSION) $(CONSTRAINTS) $(cancrinite_bf_PLACED),$(cancrinite_bf_SETTINGS) \
 	    NUM_THREADS=$(NUM_THREADS))
 
 $(cancrinite_bf_DIR)/4_placed.odb: $(cancrinite_bf_DIR)/4_placed.key
@@ -74,3 +74,15 @@ $(cancrinite_bf_DIR)/4_placed.odb: $(cancrinite_bf_DIR)/4_placed.key
 	@cat $(@D)/4_placed.summary
 
 .PRECIOUS: $(cancrinite_bf_DIR)/stub.key $(cancrinite_bf_STUB)
+
+# TREE, ROUTING AND GDS
+# The common stage scripts, run through the top's wrapper. The keys are the common ones.
+define top_late_stage
+$(cancrinite_bf_DIR)/$(1).odb: $(cancrinite_bf_DIR)/$(1).key
+	@echo "$(3) cancrinite_bf"
+	@STAGE_SCRIPT=flow/common/$(2).tcl $$(call run_late,cancrinite_bf,flow/cancrinite_bf/run_late.tcl,$(1))
+	@cat $$(@D)/$(1).summary
+endef
+$(eval $(call top_late_stage,5_cts,cts,clock tree and repair))
+$(eval $(call top_late_stage,6_routed,route,routing))
+$(eval $(call top_late_stage,6_final,final,final database and GDS))

@@ -31,6 +31,7 @@ repair_tie_fanout [lindex $kit(tie_hi) 0]/[lindex $kit(tie_hi) 1]
 
 # SCAN CHAINS
 set chains [stitch_design $out/3_scan_chains.txt]
+global_connect
 estimate_parasitics -placement
 
 report_stage $out/3_global_place.rpt

@@ -56,12 +56,12 @@ set handle [open $out/6_final.lyt w]
 puts -nonewline $handle $technology
 close $handle
 
-set cell_gds {}
+set cell_gds [expr {[info exists design(block_gds)] ? $design(block_gds) : {}}]
 foreach vt $kit(vt) {
     lappend cell_gds $kit(platform)/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 set klayout [expr {[info exists ::env(KLAYOUT)] ? $::env(KLAYOUT) : "klayout"}]
-set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
 file delete $out/6_final.gds
 set code [catch {exec $klayout -zz -rd design_name=$design(top) -rd in_def=[real_path $out/6_final.def] \
     -rd in_files=$cell_gds -rd seal_file= -rd layer_map= -rd out_file=$out/6_final.gds \

@@ -20,6 +20,7 @@ global_connect
 
 # SCAN CHAINS
 set chains [stitch_design $out/3_scan_chains.txt]
+global_connect
 estimate_parasitics -placement
 
 report_stage $out/3_global_place.rpt
