@@ -14,6 +14,7 @@ P3   bank_partition placed, depth 24 +137.4     0         +1.5      FF          
 T1   cancrinite_bf  global placement -368.9     -49,248   -188.9    FF            ,        ,     7350
 T2   cancrinite_bf  placed           -56.7      -457.4    -189.0    FF (views)    ,        ,     7613
 P4   bank_partition routed, signoff  +27.7      0         +11.8     FF            0        0     ,
+P5   bank_partition stitched, final  +53.1      0         +4.1      FF            0        0     2495
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 
 P4's DRC column is the router's count; KLayout's deck ran in the sign-off run
@@ -118,6 +119,38 @@ drc (36 of 162 windows, every marker in a stock-broken rule), lvs and equiv.
 It failed structure on the unread ``scan_in`` and constant ``scan_out`` ports,
 which stays until the chains are stitched.
 
-Not run yet: the top's clock tree and routing, the views from the routed
-partition, scan stitching, the full sign-off at either level, flat timing,
+P5: partition with stitched chains
+----------------------------------
+
+``make final-bank_partition views-bank_partition`` on commit ``1d1daac`` with
+8 threads, from synthesis. The scan flops are stitched into four chains after
+global placement by ``flow/common/stitch.tcl``: the flops are cut into four
+equal bands along the partition's long side and walked in 10 um stripes. Hold
+repair now runs with ``scan_en`` free, so the shift paths get their buffers.
+The first final stage stopped on its own chain trace, which gave up after six
+buffers on the repeater string that carries chain 3 down to its south pin.
+The trace now follows up to 64.
+
+The final stage's own figures, with the extraction read for each corner:
+
+==============================  ========  ========  ========  ========
+stage                           SS setup  SS hold   FF setup  FF hold
+==============================  ========  ========  ========  ========
+tree stage, repaired            +13.4     +33.2     +302.5    +5.9
+routed, extracted               +53.1     +25.9     +321.7    +4.1
+==============================  ========  ========  ========  ========
+
+Each chain is 665 flops long and ends at its own ``scan_out`` pin, traced
+again on the final database (``build/bank_partition/scan_chains.txt``). The
+mean register clock arrival is 237.5 ps at SS and 139.9 ps at FF, the worst
+clock slew 52.2 ps, and the trunks run 763 um on M5 and 317 um on M6, with
+37 um on M2 to M4 at the pins of the root gate and its drivers. The cell area
+is 2,495 um2 and the utilization 53.3% without fill. Detailed routing ended
+with no violations. Two runs from the same inputs gave the same figures.
+
+The views are now written from this database with its SPEF and propagated
+clocks, one corner a session, and without the SDC's driving cell.
+
+Not run yet: the top's clock tree and routing, the full sign-off at either
+level with the stitched chains, flat timing,
 power and IR drop.

@@ -17,10 +17,14 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 ## Status
 
 The RTL, the bench, the protocol models and both levels through placement are
-in, and the partition is routed to GDS (runs P4). The top's clock tree and
-routing and the full sign-off are not built yet, so nothing is signed off. The bench and mutant figures come from `make ci` on a
-clean clone of commit `c466245`, the placement figures from the runs named, on commit `a3356de`
-(the runs table in `runs/`). Timing after placement uses ideal clocks.
+in. The partition is routed to GDS with its four scan chains stitched (runs
+P5), and its views are written from that routed database. The top's clock
+tree, routing and GDS and the full sign-off at both levels are not finished,
+so nothing is signed off. The bench, coverage and mutant figures come from
+`make ci` on a clean clone of commit `1d1daac`'s successor that added the
+top's late stages, the partition's from runs P5, the top's placement from
+runs T2 on commit `a3356de` (the runs table in `runs/`). Timing after
+placement uses ideal clocks.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,6 +40,8 @@ clean clone of commit `c466245`, the placement figures from the runs named, on c
 | idle power over full load | at most 15% | not measured yet | |
 | static IR drop | 1.0% partition, 1.5% top | not measured yet | |
 | partition after routing, sign-off func: setup, hold, clock slew | 0 ps, 0 ps, 80 ps | +27.7 ps SS, +11.8 ps FF, 30.2 ps TT | runs P4 |
+| partition after routing with stitched chains, flow's extracted timing: setup, hold, clock slew | 0 ps, 0 ps, 80 ps | +53.1 ps SS, +4.1 ps FF, 52.2 ps | runs P5 |
+| coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | CI |
 | top after routing | sign-off | not built yet | |
 
 ## Using it
@@ -50,7 +56,8 @@ Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in
 | `make ci` | the landing checks, run by `.ci/run`: lock, design, bench and mutants through `signoff`, the partition's flow through placement with its constraint, macro and supply checks, the floorplan target script, and the early sign-off of both levels |
 | `make model` | the two protocol model checks (a few minutes) |
 | `make place` | both levels through placement |
-| `make views-bank_partition` | the partition's abstract and timing views |
+| `make views-bank_partition` | the partition's abstract and timing views, from its routed database |
+| `make final-bank_partition`, `make final-cancrinite_bf` | a level to its final database and GDS |
 
 The test command is `make ci`. It takes about 12 minutes on 8 threads and
 closes with a count of the sign-off checks that it ran. Build results go to
@@ -72,15 +79,18 @@ closes with a count of the sign-off checks that it ran. Build results go to
 
 ## Open
 
-- The top's clock tree, routing and GDS, views from the routed partition and
-  the full sign-off at both levels.
-- Scan chains are swapped but not stitched.
-- The partition's timing views come from its placed database with the tree
-  unbuilt. They carry a clock latency that the top subtracts with ideal
-  clocks, so the answer paths into the top were not timed at placement and
-  the request paths read 236 ps pessimistic (runs T2).
-- The top's worst placed path, the collector's retire decision into the store
-  SRAMs, is only 2.3 ps inside the trial target.
+- The top's clock tree, routing and GDS, and the full sign-off at both levels.
+- The own scripts (scan shift simulation, four-state simulation, flat timing,
+  idle power, SLVT share, skew, trunk layers, throughput at depth 8) are not
+  in yet.
+- The top's worst placed path ran from the collector's retire decision into
+  the store SRAMs' read enables (runs T2). The read port is now enabled while
+  entries are held, which takes that decision off the SRAM pins; the top has
+  not been placed again with it.
+- The partition's FF hold slack is 4.1 ps in the flow's own extracted timing,
+  less than the 4 to 6 ps that flat timing is known to lose inside a block.
+- CI's early run of the top uses partition views from the placed database
+  (`make early-views-bank_partition`), with an ideal clock.
 - The top's own cell count is far above the 18,000 estimate, and the
   partition's far below 26,000 (see runs P1 and T2).
 - The locked `cells` limits (52,000 and 36,000) are twice the requirements'
