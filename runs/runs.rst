@@ -15,6 +15,7 @@ T1   cancrinite_bf  global placement -368.9     -49,248   -188.9    FF          
 T2   cancrinite_bf  placed           -56.7      -457.4    -189.0    FF (views)    ,        ,     7613
 P4   bank_partition routed, signoff  +27.7      0         +11.8     FF            0        0     ,
 P5   bank_partition stitched, final  +53.1      0         +4.1      FF            0        0     2495
+P5   bank_partition signoff, full    +36.4      0         +7.9      FF            0        pass  2495
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 
 P4's DRC column is the router's count; KLayout's deck ran in the sign-off run
@@ -150,6 +151,28 @@ with no violations. Two runs from the same inputs gave the same figures.
 
 The views are now written from this database with its SPEF and propagated
 clocks, one corner a session, and without the SDC's driving cell.
+
+``signoff run signoff/bank_partition.toml`` on this database passed 28
+checks and failed only ``record``, since ``runs/signoff.csv`` had no row yet.
+The run again with ``--record`` wrote the row and gave SIGNOFF PASS, with
+frozen, antenna, rebuilt, levels and goals not applicable. Its figures, in
+both modes:
+
+==========================================  ==========================
+item                                        figure
+==========================================  ==========================
+setup, func, SS                             +36.4 ps, ``req_valid[2]`` to the root gate's enable
+hold, func and shift, FF                    +7.9 ps, a queue entry to a test select SI
+clock slew at TT                            28.5 ps (bar 60 ps)
+port skew at SS                             19.6 ps (bar 58.8 ps)
+static IR drop, VDD and VSS                 0.13% (bar 1%)
+power on the workload, TT                   15.03 mW
+==========================================  ==========================
+
+The chains' own shift simulation (``make own-scan-bank_partition``) shifted
+a distinct pattern through each of the four chains of ``6_final.v`` and saw
+each come out after 665 clocks, inverted. Swapping two scan outputs in a copy
+of the netlist made it fail, as it should.
 
 Not run yet: the top's clock tree and routing, the full sign-off at either
 level with the stitched chains, flat timing,
