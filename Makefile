@@ -17,6 +17,7 @@ help:
 -include flow/flow.mk
 -include flow/*/block.mk
 -include protocol/model.mk
+include tests/tests.mk
 
 # FUNCTION
 bench:

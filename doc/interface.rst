@@ -67,7 +67,8 @@ A result is transferred at a rising edge of ``clk`` where ``res_valid`` and
 low, ``res_valid``, ``res_digest``, ``res_descriptor`` and ``res_duplicate``
 hold. Results leave in acceptance order, exactly one for every accepted
 fingerprint. ``res_digest`` and ``res_descriptor`` equal the fingerprint's.
-``res_valid`` is low while the core is in reset.
+``res_valid`` is low while the core is in reset, and ``res_duplicate`` is low
+whenever ``res_valid`` is low.
 
 ``res_duplicate`` is 1 exactly when each of the fingerprint's four indexed bits
 was set by a fingerprint accepted earlier, since the last clear of the filter.

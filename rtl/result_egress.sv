@@ -89,7 +89,9 @@ module result_egress
   assign res_valid      = output_valid_q & rst_n;
   assign res_digest     = output_data_q[DIGEST_WIDTH-1:0];
   assign res_descriptor = output_data_q[DIGEST_WIDTH +: DESCRIPTOR_WIDTH];
-  assign res_duplicate  = output_data_q[RESULT_WIDTH-1];
+  // The flag reads low between results, because the output register has no reset and a
+  // control output must not be unknown after reset.
+  assign res_duplicate  = output_data_q[RESULT_WIDTH-1] & res_valid;
   assign transfer       = transfer_q;
 
   // CLOCK ENABLE

@@ -52,18 +52,21 @@ proc second_stage {first} {
     global kit
     set net [[$first findITerm QN] getNet]
     for {set depth 0} {$depth < 4} {incr depth} {
-        set loads {}
+        set cells {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
+            if {![$iterm isInputSignal]} continue
+            if {[lsearch -exact $cells [$iterm getInst]] < 0} {
+                lappend cells [$iterm getInst]
             }
         }
-        if {[llength $loads] != 1} {
-            error "synchronizer stage [$first getName] has [llength $loads] loads on [$net getName]"
+        if {[llength $cells] != 1} {
+            error "synchronizer stage [$first getName] has [llength $cells] loads on [$net getName]"
         }
-        set load [lindex $loads 0]
-        set cell [$load getInst]
-        if {[[$cell getMaster] getName] eq $kit(scan_flop) && [[$load getMTerm] getName] eq "D"} {
+        set cell [lindex $cells 0]
+        if {[[$cell getMaster] getName] eq $kit(scan_flop)} {
+            if {[[$cell findITerm D] getNet] ne $net} {
+                error "synchronizer stage [$first getName] reaches [$cell getName] other than at D"
+            }
             return $cell
         }
         set output [$cell findITerm Y]
