@@ -16,6 +16,7 @@ T2   cancrinite_bf  placed           -56.7      -457.4    -189.0    FF (views)  
 P4   bank_partition routed, signoff  +27.7      0         +11.8     FF            0        0     ,
 P5   bank_partition stitched, final  +53.1      0         +4.1      FF            0        0     2495
 P5   bank_partition signoff, full    +36.4      0         +7.9      FF            0        pass  2495
+T3   cancrinite_bf  placed           -8.7       -22.6     -7.0      FF            ,        ,     7464
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 
 P4's DRC column is the router's count; KLayout's deck ran in the sign-off run
@@ -174,6 +175,31 @@ a distinct pattern through each of the four chains of ``6_final.v`` and saw
 each come out after 665 clocks, inverted. Swapping two scan outputs in a copy
 of the netlist made it fail, as it should.
 
-Not run yet: the top's clock tree and routing, the full sign-off at either
-level with the stitched chains, flat timing,
-power and IR drop.
+T3: top placed with the collector change and routed views
+---------------------------------------------------------
+
+``make place-cancrinite_bf`` on commit ``f452c3d``'s RTL (the collector's
+read port enabled while entries are held) against the views of runs P5, with
+its four chains on ``clk`` and chain 20 on ``apb_clk`` stitched after global
+placement. The first attempt stopped in the stitcher: the second stage of a
+synchronizer has its SI on its own D net, which the search for the second
+stage counted as a second load. Seven synchronizer pairs now stand together
+in the chains, which are 1,820 or 1,821 flops long, and 172 on ``apb_clk``.
+
+==============================  ===========  ===========
+figure                          T2           T3
+==============================  ===========  ===========
+SS setup WNS                    -56.7 ps     -8.7 ps
+SS setup TNS                    -457.4 ps    -22.6 ps
+cells                           58,910       57,037
+cell area                       7,613 um2    7,464 um2
+==============================  ===========  ===========
+
+The store SRAMs' read enables are off the failing list. The three failing
+endpoints are the collector's ``held_q`` counters, fed from the read
+pointers through the pop decision, all on the FIFOs of bank 1. Clocks are
+still ideal here, and the egress change of the next commit (``res_duplicate``
+gated by ``res_valid``) makes this placement one netlist old.
+
+Not run yet: the top's clock tree, routing and GDS, its full sign-off, flat
+timing across the hierarchy, and the idle power ratio.

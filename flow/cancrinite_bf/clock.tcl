@@ -34,15 +34,18 @@ proc leaf_buffers {net} {
 
 # STORE SRAM CLOCKS
 # The tree builder clusters macros apart from the registers and clocks them early, so the store SRAMs' clock pins
-# are left out of the tree and hung on their register tree afterwards, as in the partition.
-set sram_pins {}
+# are left out of the tree and hung on their register tree afterwards, as in the partition. Both ports of an SRAM
+# share one buffer.
+set srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] eq $design(partition)} continue
+    set net [[$inst findITerm rclk] getNet]
+    if {[[$inst findITerm wclk] getNet] ne $net} {
+        error "[$inst getName] has its two clock pins on different nets"
+    }
+    lappend srams $inst $net
     foreach pin {rclk wclk} {
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        lappend sram_pins $inst $pin $net
         disconnect_pin [$net getName] [$inst getName]/$pin
     }
 }
@@ -58,11 +61,11 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
     -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a leaf-sized buffer fed from the net above the leaf buffer nearest to it.
+# Each SRAM gets a leaf-sized buffer fed from the net above the leaf buffer nearest to its clock pins.
 set core [$block getCoreArea]
 set core_centre [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
-foreach {sram pin net} $sram_pins {
-    lassign [centre_of [$sram findITerm $pin]] pin_x pin_y
+foreach {sram net} $srams {
+    lassign [centre_of [$sram findITerm rclk]] pin_x pin_y
     set nearest ""
     set nearest_distance 1e9
     foreach leaf [leaf_buffers $net] {
@@ -73,23 +76,29 @@ foreach {sram pin net} $sram_pins {
             set nearest_distance $distance
         }
     }
-    if {$nearest eq ""} {
-        connect_pin [$net getName] [$sram getName]/$pin
-        puts "[$sram getName]/$pin back on [$net getName], which has no leaf buffer"
-        continue
+    set pins [list [$sram getName]/rclk [$sram getName]/wclk]
+    set pin_objects [get_pins [string map {\[ \\[ \] \\]} $pins]]
+    if {[llength $pin_objects] != 2} {
+        error "clock pins of [$sram getName] not found"
     }
-    set driver [[[$nearest findITerm A] getNet] getFirstOutput]
-    set parent [$driver getInst]
-    set feed [expr {[$parent findITerm A] ne "NULL" ? [[$parent findITerm A] getNet] : [[$nearest findITerm A] getNet]}]
-    set name [string map {. _} [$sram getName]]_${pin}
+    if {$nearest eq ""} {
+        error "no leaf buffer on [$net getName] for [$sram getName]"
+    }
+    set leaf_net [[$nearest findITerm A] getNet]
+    set driver [$leaf_net getFirstOutput]
+    set feed [expr {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL" ? \
+        [[[$driver getInst] findITerm A] getNet] : $leaf_net}]
+    set name [string map {. _ \[ _ \] _} [$sram getName]]_clock
     set x [expr {$pin_x + ($pin_x < $core_centre ? 3.0 : -3.0)}]
-    connect_pin [$feed getName] [$sram getName]/$pin
-    set buffer [sta::sta_to_db_inst [insert_buffer -net [$feed getName] -load_pins [get_pins [$sram getName]/$pin] \
+    foreach pin $pins {
+        connect_pin [$feed getName] $pin
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -net [$feed getName] -load_pins $pin_objects \
         -buffer_cell [[$nearest getMaster] getName] -location [list $x $pin_y] -buffer_name ${name}_buffer \
         -net_name $name]]
     $buffer rename ${name}_buffer
     [[$buffer findITerm Y] getNet] rename $name
-    puts [format "%s/%s clocked from %s, above %s %.1f um away" [$sram getName] $pin [$feed getName] \
+    puts [format "%s clocked from %s, above %s %.1f um away" [$sram getName] [$feed getName] \
         [$nearest getName] $nearest_distance]
 }
 detailed_placement

@@ -10,4 +10,7 @@ proc open_stage {odb {corners {ss ff}}} {
 set handle [open $::env(STAGE_SCRIPT)]
 set body [string map [list "source flow/common/open.tcl\n" ""] [read $handle]]
 close $handle
-eval $body
+if {[catch {eval $body} message]} {
+    puts $::errorInfo
+    error $message
+}

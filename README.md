@@ -31,9 +31,9 @@ placement uses ideal clocks.
 | fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | bench `+test=workload` |
 | uncontended latency | at most 14 cycles | 11 | bench `+test=latency` |
 | partition setup slack after placement, SS, aged derates | at least -59 ps (trial target) | +137.4 ps | runs P3 |
-| top setup slack after placement, SS, aged derates | at least -59 ps (trial target) | -56.7 ps | runs T2 |
+| top setup slack after placement, SS, aged derates | at least -59 ps (trial target) | -8.7 ps (one netlist before the last egress change) | runs T3 |
 | partition cells (synthesis) | about 26,000 (estimate) | 16,951 | runs P1 |
-| top cells of its own (placement) | about 18,000 (estimate) | 46,485 at synthesis, 58,910 placed | runs T2 |
+| top cells of its own (placement) | about 18,000 (estimate) | 46,300 at synthesis, 57,037 placed | runs T3 |
 | partition utilization | 54% | 52.6% after placement, judged on the final database | runs P3 |
 | SLVT share | at most 25% | 0% at both levels | runs P3, T2 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | CI |
@@ -80,13 +80,16 @@ closes with a count of the sign-off checks that it ran. Build results go to
 ## Open
 
 - The top's clock tree, routing and GDS, and the full sign-off at both levels.
-- The own scripts (scan shift simulation, four-state simulation, flat timing,
-  idle power, SLVT share, skew, trunk layers, throughput at depth 8) are not
-  in yet.
+- Own scripts in: scan shift simulation (partition passes; the top needs its
+  final netlist), four-state simulation (passes), throughput at depth 8 (915
+  per 1000 cycles). Not in yet: flat timing, idle power, SLVT share, skew and
+  trunk-layer reports.
 - The top's worst placed path ran from the collector's retire decision into
-  the store SRAMs' read enables (runs T2). The read port is now enabled while
-  entries are held, which takes that decision off the SRAM pins; the top has
-  not been placed again with it.
+  the store SRAMs' read enables (runs T2). With the read port enabled while
+  entries are held, the top placed at -8.7 ps (runs T3), on the collector's
+  occupancy counters.
+- The top's clock tree stage (flow/cancrinite_bf/clock.tcl) has not yet run
+  to its end; RTL freeze is not declared.
 - The partition's FF hold slack is 4.1 ps in the flow's own extracted timing,
   less than the 4 to 6 ps that flat timing is known to lose inside a block.
 - CI's early run of the top uses partition views from the placed database
