@@ -21,7 +21,7 @@ in. The partition is routed to GDS with its four scan chains stitched (runs
 P5), and its views are written from that routed database. The top's clock
 tree, routing and GDS and the full sign-off at both levels are not finished,
 so nothing is signed off. The bench, coverage and mutant figures come from
-`make ci` on a clean clone of commit `f452c3d` (12 passed, 0 failed), the
+`make ci` on a clean clone of commit `f661768` (12 passed, 0 failed), the
 partition's from runs P5, the top's placement from
 runs T2 on commit `a3356de` (the runs table in `runs/`). Timing after
 placement uses ideal clocks.
