@@ -77,7 +77,7 @@ foreach {sram net} $srams {
         }
     }
     set pins [list [$sram getName]/rclk [$sram getName]/wclk]
-    set pin_objects [get_pins [string map {\[ \\[ \] \\]} $pins]]
+    set pin_objects [concat [get_pins [$sram getName]/rclk] [get_pins [$sram getName]/wclk]]
     if {[llength $pin_objects] != 2} {
         error "clock pins of [$sram getName] not found"
     }
