@@ -303,7 +303,56 @@ def case_mixed():
     return case
 
 
-CASES = [case_same_bit, case_same_word, case_shared_bank, case_idle_gap, case_mixed]
+def case_forward_after_hit():
+    case, marker = start_case("forward_after_hit", 16)
+
+    # P and Q write two words of one bank back to back. After both results P is sent twice
+    # on consecutive edges: the first repeat hits and writes nothing, and the second takes
+    # its word through the forward from the write-back register.
+    for bank, lane, other_banks in ((0, 0, [(4, 5), (8, 9), (12, 13)]), (10, 3, [(2, 3), (7, 5), (15, 9)])):
+        p_lanes = []
+        q_lanes = []
+        others = iter(other_banks)
+        for index in range(LANES):
+            if index == lane:
+                p_lanes.append((bank, 0x10, 5))
+                q_lanes.append((bank, 0x20, 6))
+            else:
+                p_bank, q_bank = next(others)
+                p_lanes.append((p_bank, case.random.randrange(WORDS), case.random.randrange(WORD_BITS)))
+                q_lanes.append((q_bank, case.random.randrange(WORDS), case.random.randrange(WORD_BITS)))
+        p = case.digest(p_lanes)
+        q = case.digest(q_lanes)
+        case.send(p, 40)
+        case.send(q)
+        case.send(p, 40)
+        case.send(p)
+
+    case.send(marker, 40)
+    return case
+
+
+def case_bank_backlog():
+    case, marker = start_case("bank_backlog", 17)
+
+    # F1 has two lanes in a free bank and two in a backlogged one, and F2 has all four
+    # lanes on F1's first bit. F2's answers reach the head of the free bank's return FIFO
+    # long before F1's late answers, and must wait for F1 to retire.
+    for free, busy in ((0, 1), (8, 13)):
+        for n in range(8):
+            lanes = [(busy, 0x40 + 4 * n + lane, case.random.randrange(WORD_BITS)) for lane in range(LANES)]
+            case.send(case.digest(lanes), 40 if n == 0 else 0)
+        first = case.digest([(free, 0x10, 5), (free, 0x10, 6), (busy, 0x30, 5), (busy, 0x30, 6)])
+        second = case.digest([(free, 0x10, 5)] * LANES)
+        case.send(first)
+        case.send(second)
+
+    case.send(marker, 40)
+    return case
+
+
+CASES = [case_same_bit, case_same_word, case_shared_bank, case_idle_gap, case_mixed,
+         case_forward_after_hit, case_bank_backlog]
 
 
 # SELF-TEST
@@ -358,6 +407,12 @@ def self_test():
         expect(f"{case.name} closing marker", case.entries[-1][2], 1)
         replay = BloomModel()
         expect(f"{case.name} replay", [replay.accept(d) for d, _, _ in case.entries], [f for _, _, f in case.entries])
+
+    # flags of the two protocol counterexamples
+    case = case_forward_after_hit()
+    expect("forward after a hit", [flag for _, _, flag in case.entries[1:-1]], [0, 0, 1, 1] * 2)
+    case = case_bank_backlog()
+    expect("bank backlog", [flag for _, _, flag in case.entries[1:-1]], ([0] * 9 + [1]) * 2)
 
     for line in failures:
         print(f"FAIL {line}")

@@ -243,6 +243,7 @@ module cancrinite_bf_tb;
   int returned_total = 0;
   int flagged_total = 0;
   int last_accept_edge = 0;
+  int case_edges [$];                          // acceptance edge of each queued offer
   int low_run = 0;
   int longest_low_run = 0;
   int uncontended_count = 0;
@@ -579,6 +580,7 @@ module cancrinite_bf_tb;
         if (offers[0].check_flag && offers[0].flag != flag)
           fail($sformatf("bench model and vector file disagree on descriptor %h", fp_descriptor));
         void'(offers.pop_front());
+        case_edges.push_back(edge_index);
         gap_started = 1'b0;
       end
       entry.digest = fp_digest;
@@ -1055,6 +1057,7 @@ module cancrinite_bf_tb;
     if (count == 0 || 3 * count + 1 > 2048)
       fail($sformatf("vector file %s missing or malformed", path));
     flags = 0;
+    case_edges.delete();
     for (int n = 0; n < count; n++) begin
       entry.digest = case_words[3*n + 1];
       entry.descriptor = case_words[3*n + 2][63:0];
@@ -1079,13 +1082,20 @@ module cancrinite_bf_tb;
   endtask
 
   task automatic run_directed();
-    string names [5] = '{"same_bit", "same_word", "shared_bank", "idle_gap", "mixed"};
-    int flagged_before;
+    string names [7] = '{"same_bit", "same_word", "shared_bank", "idle_gap", "mixed", "forward_after_hit", "bank_backlog"};
     ready_percent = 100;
-    for (int n = 0; n < 5; n++) begin
+    for (int n = 0; n < 7; n++) begin
       if (n != 0)
         clear_from_idle();
       play_case(names[n]);
+
+      // The two repeats of P reach the bank on consecutive edges only if accepted so, and
+      // only then does the second one take its word through the forward.
+      if (names[n] == "forward_after_hit")
+        for (int pair = 0; pair < 2; pair++)
+          if (case_edges[4 * pair + 4] != case_edges[4 * pair + 3] + 1)
+            fail($sformatf("forward_after_hit: repeats of P accepted on edges %0d and %0d",
+                           case_edges[4 * pair + 3], case_edges[4 * pair + 4]));
     end
 
     // the mixed vectors once more, under result backpressure
@@ -1093,8 +1103,8 @@ module cancrinite_bf_tb;
     ready_percent = 50;
     play_case("mixed");
     ready_percent = 100;
-    if (clears_seen != 5)
-      fail($sformatf("%0d clears seen at the port, expected 5", clears_seen));
+    if (clears_seen != 7)
+      fail($sformatf("%0d clears seen at the port, expected 7", clears_seen));
     wait_cycles(20);
     take_snapshot(1'b1);
   endtask
@@ -1187,6 +1197,26 @@ module cancrinite_bf_tb;
     wait_recovered(900);
     wait_clear_done(50);
     wait_cycles(300);
+    stop_traffic();
+    wait_drained(600);
+    wait_cycles(20);
+    take_snapshot(1'b1);
+
+    // a short reset while one bank of every partition holds a deep queue
+    for (int n = 0; n < 300; n++) begin
+      digest = {random64(), random64(), random64(), random64()};
+      for (int lane = 0; lane < 4; lane++)
+        digest[19*lane +: 19] = {8'(random_below(256)), 7'(random_below(128)), 4'(4 * lane + n / 100)};
+      queue_offer(digest, next_descriptor(), 0);
+    end
+    wait_cycles(80);
+    assert_core_reset_in_traffic(200);
+    stop_traffic();
+    wait_cycles(4);
+    release_core_reset(RECOVERY_EDGES, RECOVERY_EDGES);
+    wait_recovered(400);
+    start_random(100, 100, 30, 20, 30);
+    wait_cycles(600);
     stop_traffic();
     wait_drained(600);
     wait_cycles(20);
@@ -1306,6 +1336,7 @@ module cancrinite_bf_tb;
   task automatic run_clear();
     logic [31:0] status;
     logic [255:0] digest;
+    logic [7:0] probe_word [16][128];
     int longest;
 
     // clear in traffic, with a second request while busy
@@ -1386,8 +1417,38 @@ module cancrinite_bf_tb;
       end
       wait_drained(3000);
     end
-    if (clears_seen != 7)
-      fail($sformatf("%0d clears seen, expected 7", clears_seen));
+
+    // every bit position of every bank set at one word and cleared, then tested alone behind three set lanes
+    for (int bank = 0; bank < 16; bank++)
+      for (int position = 0; position < 128; position++)
+        probe_word[bank][position] = 8'(random_below(256));
+    for (int position = 0; position < 128; position++) begin
+      for (int group = 0; group < 4; group++) begin
+        digest = {random64(), random64(), random64(), random64()};
+        for (int lane = 0; lane < 4; lane++)
+          digest[19*lane +: 19] = {probe_word[4 * lane + group][position], 7'(position), 4'(4 * lane + group)};
+        queue_offer(digest, next_descriptor(), 0);
+      end
+    end
+    wait_drained(2000);
+    clear_from_idle();
+    for (int group = 0; group < 4; group++) begin
+      digest = {random64(), random64(), random64(), random64()};
+      for (int lane = 0; lane < 4; lane++)
+        digest[19*lane +: 4] = 4'(4 * lane + group);
+      queue_offer(digest, next_descriptor(), 0);
+    end
+    wait_drained(200);
+    for (int probe = 0; probe < 16 * 128; probe++) begin
+      digest = {random64(), random64(), random64(), random64()};
+      for (int lane = 0; lane < 4; lane++)
+        digest[19*lane +: 19] = set_bit_in(4'(4 * lane + probe % 4));
+      digest[19*((probe % 16) / 4) +: 19] = {probe_word[probe % 16][probe / 16], 7'(probe / 16), 4'(probe % 16)};
+      queue_offer(digest, next_descriptor(), 0);
+    end
+    wait_drained(4000);
+    if (clears_seen != 8)
+      fail($sformatf("%0d clears seen, expected 8", clears_seen));
     wait_cycles(20);
     take_snapshot(1'b1);
   endtask
@@ -1432,6 +1493,8 @@ module cancrinite_bf_tb;
     logic [11:0] unmapped [12] = '{12'h020, 12'h024, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400,
                                    12'h800, 12'hFFC, 12'h7F3, 12'h021};
     logic [31:0] frozen [4];
+    logic [11:0] command_like [8] = '{ADDR_ID, ADDR_STATUS, ADDR_ACCEPTED, ADDR_ACCEPTED + 12'h4,
+                                     ADDR_ACCEPTED + 12'h8, ADDR_ACCEPTED + 12'hC, 12'h028, 12'h108};
 
     // reset values and address decode
     wait_cycles(40);
@@ -1481,6 +1544,20 @@ module cancrinite_bf_tb;
     take_snapshot(1'b1);
     if (counter_regs[DUPLICATES] == 0 || counter_regs[ACCEPTED] == 0)
       fail("counted traffic left ACCEPTED or DUPLICATES at 0");
+
+    // writes with bits 0 and 1 set to addresses other than COMMAND request nothing, in counted traffic
+    start_random(100, 100, 30, 10);
+    wait_cycles(100);
+    write_ctrl(2'b11);
+    foreach (command_like[n]) begin
+      apb_write(command_like[n], 32'hFFFF_FFFF);
+      read_status(value);
+    end
+    wait_cycles(100);
+    for (int counter = 0; counter < 4; counter++)
+      apb_read(ADDR_ACCEPTED + 12'(4 * counter), value);
+    stop_traffic();
+    wait_drained(600);
 
     // INTAKE_EN cleared in traffic
     start_random(100, 100, 30, 10);
