@@ -53,6 +53,15 @@ module collector
   logic [BANKS-1:0]                   pop_first;
   logic [BANKS-1:0]                   pop_second;
   logic [1:0]                         pop_count [BANKS];
+  logic [TAG_WIDTH-1:0]               head_tag_q [BANKS];       // entry at read_q
+  logic [LANE_WIDTH-1:0]              head_lane_q [BANKS];
+  logic [BANKS-1:0]                   head_hit_q;
+  logic [TAG_WIDTH-1:0]               second_tag_q [BANKS];     // entry at read_next_q
+  logic [LANE_WIDTH-1:0]              second_lane_q [BANKS];
+  logic [BANKS-1:0]                   second_hit_q;
+  logic [TAG_WIDTH-1:0]               ahead_tag [BANKS][4];     // entry at read_q + k after this edge
+  logic [LANE_WIDTH-1:0]              ahead_lane [BANKS][4];
+  logic [3:0]                         ahead_hit [BANKS];
   logic [LANES-1:0]                   popped_lanes;
   logic                               popped_hits;
   logic                               slot_free;
@@ -116,10 +125,10 @@ module collector
     for (int b = 0; b < BANKS; b++) begin
       pop_first[b]  = slot_free
                     & (answered_q[b] != '0)
-                    & (entry_tag_q[b][read_q[b]] == oldest_q);
+                    & (head_tag_q[b] == oldest_q);
       pop_second[b] = pop_first[b]
                     & (answered_q[b] > COUNT_WIDTH'(1))
-                    & (entry_tag_q[b][read_next_q[b]] == oldest_q);
+                    & (second_tag_q[b] == oldest_q);
       pop_count[b]  = {pop_second[b], pop_first[b] & !pop_second[b]};
     end
   end
@@ -134,12 +143,12 @@ module collector
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < LANES; l++) begin
         popped_lanes[l] = popped_lanes[l]
-                        | (pop_first[b] & (entry_lane_q[b][read_q[b]] == LANE_WIDTH'(l)))
-                        | (pop_second[b] & (entry_lane_q[b][read_next_q[b]] == LANE_WIDTH'(l)));
+                        | (pop_first[b] & (head_lane_q[b] == LANE_WIDTH'(l)))
+                        | (pop_second[b] & (second_lane_q[b] == LANE_WIDTH'(l)));
       end
       popped_hits = popped_hits
-                  & (!pop_first[b] | entry_hit_q[b][read_q[b]])
-                  & (!pop_second[b] | entry_hit_q[b][read_next_q[b]]);
+                  & (!pop_first[b] | head_hit_q[b])
+                  & (!pop_second[b] | second_hit_q[b]);
     end
   end
 
@@ -216,6 +225,52 @@ module collector
         if (mark[b] && pointer_t'(e) == mark_q[b])
           entry_hit_q[b][e] <= answer_hit_q[b];
       end
+    end
+  end
+
+  // HEAD REGISTERS
+  // The entries at read_q and read_next_q are kept in registers, so that the retire loop starts
+  // from flops rather than from a 24-way multiplexer. After each edge they hold the entries that
+  // the pops bring to the head, an entry written at the same edge included.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        pointer_t slot;
+        slot = advance(read_q[b], 2'(k));
+        if (k == 0) begin
+          ahead_tag[b][k]  = head_tag_q[b];
+          ahead_lane[b][k] = head_lane_q[b];
+          ahead_hit[b][k]  = head_hit_q[b];
+        end else if (k == 1) begin
+          ahead_tag[b][k]  = second_tag_q[b];
+          ahead_lane[b][k] = second_lane_q[b];
+          ahead_hit[b][k]  = second_hit_q[b];
+        end else begin
+          ahead_tag[b][k]  = entry_tag_q[b][slot];
+          ahead_lane[b][k] = entry_lane_q[b][slot];
+          ahead_hit[b][k]  = entry_hit_q[b][slot];
+        end
+        if (push_count[b] != 2'd0 && slot == write_q[b]) begin
+          ahead_tag[b][k]  = grant_tag;
+          ahead_lane[b][k] = push_first_lane[b];
+        end else if (push_count[b] == 2'd2 && slot == advance(write_q[b], 2'd1)) begin
+          ahead_tag[b][k]  = grant_tag;
+          ahead_lane[b][k] = push_second_lane[b];
+        end
+        if (mark[b] && slot == mark_q[b])
+          ahead_hit[b][k] = answer_hit_q[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      head_tag_q[b]    <= ahead_tag[b][pop_count[b]];
+      head_lane_q[b]   <= ahead_lane[b][pop_count[b]];
+      head_hit_q[b]    <= ahead_hit[b][pop_count[b]];
+      second_tag_q[b]  <= ahead_tag[b][pop_count[b] + 2'd1];
+      second_lane_q[b] <= ahead_lane[b][pop_count[b] + 2'd1];
+      second_hit_q[b]  <= ahead_hit[b][pop_count[b] + 2'd1];
     end
   end
 
