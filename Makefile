@@ -42,4 +42,26 @@ ci-early: build/bank_partition/4_placed.odb build/bank_partition/early_views.don
 	signoff run signoff/cancrinite_bf.toml -j $(NUM_THREADS) -D views=build/bank_partition/early_views \
 	    --early build/cancrinite_bf/synth.v --out build/signoff/early-cancrinite_bf
 
+# FULL SIGN-OFF
+# Every level to GDS, then the command on each level, the partition first because the top's levels check reads its
+# verdict, then the project's own scripts. A step that fails leaves its line in the summary and the rest go on; the
+# target fails at the end if any step failed.
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+OWN_SIMULATION := own-scan-bank_partition own-scan-cancrinite_bf own-four-state own-depth8
+
+signoff:
+	@mkdir -p build/signoff; : > $(SIGNOFF_SUMMARY)
+	@step() { name=$$1; shift; echo "== $$name"; \
+	    if "$$@" > build/signoff/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    tail -n 3 build/signoff/$$name.log; echo "$$name: $$result" | tee -a $(SIGNOFF_SUMMARY); }; \
+	step build-bank_partition $(MAKE) final-bank_partition views-bank_partition; \
+	step build-cancrinite_bf env ROUTE_OPEN_TIMING=1 $(MAKE) final-cancrinite_bf; \
+	step signoff-bank_partition signoff run signoff/bank_partition.toml -j $(NUM_THREADS); \
+	step signoff-cancrinite_bf signoff run signoff/cancrinite_bf.toml -j $(NUM_THREADS); \
+	for level in $(SIGNOFF_LEVELS); do \
+	    grep -h "^SIGNOFF" build/signoff/signoff-$$level.log | sed "s/^/$$level: /" >> $(SIGNOFF_SUMMARY); \
+	done; \
+	step own-simulation $(MAKE) -k $(OWN_SIMULATION); \
+	echo; cat $(SIGNOFF_SUMMARY); ! grep -q ": FAIL" $(SIGNOFF_SUMMARY)
+
 .PHONY: help bench place ci ci-function ci-flow ci-early signoff

@@ -139,3 +139,63 @@ Second round
        that ``res_ready`` has not held results back. The 14-cycle limit
        stands.
      - ``latency``
+
+Findings from implementation
+----------------------------
+
+These came from layout runs, the four-state simulation and the mutant run,
+after the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The store SRAMs' read enable was the collector's retire decision, so
+       the read pointers, the retire logic and a buffer tree over the five
+       SRAMs formed one path of 14 gates and 10 buffers. The top missed
+       setup by 56.7 ps at placement (runs T2).
+     - moderate
+     - The store's read port is enabled whenever the collector holds
+       entries. A read with nothing to retire is harmless, since its data is
+       taken only with the retire decision.
+     - runs T3 (-8.7 ps at placement); every bench run
+   * - I2
+     - ``res_duplicate`` was the output register's flag bit, loaded only with
+       a result, so it stayed unknown from reset to the first result. The
+       four-state simulation saw it unknown at the port.
+     - minor
+     - ``res_duplicate`` is gated by ``res_valid``, so it is low between
+       results.
+     - four-state simulation (``make own-four-state``)
+   * - I3
+     - A bank queue of depth 24 never holds more than 20 requests. A grant
+       reaches the queue 3 edges after it takes a credit and a pop returns
+       the credit 6 edges later, and a queue with requests pops at least
+       twice in any 4 cycles, the longest stall being the 2-cycle
+       write-back. Slots 20 to 23 are never filled, so a mutant that
+       corrupts slot 20 of one bank survives every test.
+     - minor
+     - No change. The credits equal the depth, so the queue stays safe even
+       if a bank stopped popping, and the depth was set from the size
+       estimate. The survivor is listed with this reason.
+     - probe of the highest queue count over every bench run and five
+       stress patterns: 20
+   * - I4
+     - The retire loop began at the return FIFOs' read pointers, which
+       selected each FIFO's head tag through a 24-way multiplexer before the
+       compare with the oldest tag. With the FIFOs spread along the band, the
+       loop of 22 gates missed setup by 80.4 ps at SS after repair on the
+       global route (runs T4).
+     - serious
+     - The entries at ``read_q`` and ``read_next_q`` are kept in head
+       registers, loaded each edge with the entries that the pops bring to
+       the head, including one written at the same edge. The loop now starts
+       at the head registers' compare.
+     - every bench run (985 per 1000 cycles, latency 11, unchanged);
+       mutants; runs T4

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run below was made with the committed flow on 4 threads. Timing is at
-SS with the long-life derates, OCV and uncertainty, with ideal clocks until the
-tree is built. Hold is not repaired before the clock tree.
+Every run below was made with the committed flow, which pins 8 threads from
+P5 on (4 before). Timing is at SS with the long-life derates, OCV and
+uncertainty, with ideal clocks until the tree is built. Hold is not repaired
+before the clock tree.
 
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 run  level          stage            WNS (ps)   TNS (ps)  hold (ps) hold at       overflow DRC   cell area (um2)
@@ -17,6 +18,8 @@ P4   bank_partition routed, signoff  +27.7      0         +11.8     FF          
 P5   bank_partition stitched, final  +53.1      0         +4.1      FF            0        0     2495
 P5   bank_partition signoff, full    +36.4      0         +7.9      FF            0        pass  2495
 T3   cancrinite_bf  placed           -8.7       -22.6     -7.0      FF            ,        ,     7464
+T4   cancrinite_bf  clock tree       -67.5      -5576.5   +7.2      SS            ,        ,     7803
+T4   cancrinite_bf  global route     -80.4      -967.6    -0.9      SS            0        ,     7980
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 
 P4's DRC column is the router's count; KLayout's deck ran in the sign-off run
@@ -203,3 +206,76 @@ gated by ``res_valid``) makes this placement one netlist old.
 
 Not run yet: the top's clock tree, routing and GDS, its full sign-off, flat
 timing across the hierarchy, and the idle power ratio.
+
+T4: top through the clock tree to the global route
+--------------------------------------------------
+
+``make final-cancrinite_bf`` on commit ``8219520`` (8 threads), with the
+partition rebuilt as in P5 (same figures: +53.1 ps SS, +4.1 ps FF).
+
+Global placement first stopped::
+
+    [WARNING GPL-0999] Revert to iter:  379 overflow: 0.186 HPWL: 300331217
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,...
+
+The band's rows were 71% full once timing-driven repair had added its
+buffers (8,117 um2 of padded cells and 957 um2 of repair in about 12,800 um2
+next to the logic), and the second pass diverged at the target density of
+0.70. A trial at 0.78 diverged the same way. The band is now 48 um (49.68 um
+placed), the die 428.98 x 231.12 um. Both passes still revert to their best
+snapshot near an overflow of 0.16, but no longer stop, and the placed top
+reached -4.1 ps at SS with ideal clocks.
+
+The tree stage then gave these figures (SS unless named):
+
+==================================  ==================
+figure                              T4, clock tree
+==================================  ==================
+register insertion delay            482 ps, spread 87 ps
+store SRAMs' clock                  241 to 265 ps
+worst clock slew                    226.7 ps (``clk`` port)
+setup after repair                  -67.5 ps
+hold after repair, SS and FF        +7.2 ps, +8.0 ps
+==================================  ==================
+
+Global routing had no overflow. After repair on the global route the route
+stage stopped at its gate::
+
+    Error: run_late.tcl, 16 timing open at global route: setup -80.4 ps, hold -0.9 ps
+
+Five causes were read from the paths and the placement:
+
+- ``fp_valid`` was placed at y = 204 um, beside its port buffer at the top of
+  the west column, 170 um from the ingress logic. Its path to the ingress
+  gate's enable (-67.5 ps) spent 130 ps in wire buffers. The handshake pins
+  now stay beside the band.
+- The top's clock gates are clocked about 250 ps ahead of their registers, and
+  the ingress gate stood 80 um from its enable logic. Each gate is now placed
+  beside the cell that drives its enable.
+- The store SRAMs hung from the net under the root, 230 ps ahead of the
+  registers, because the search for a leaf stopped at the macro tree. Trials
+  on the placed database of T4 (build folder of their own, tree stage only)
+  gave:
+
+  =====================================  ==================  ================================
+  SRAM clock                             SRAMs at SS         result
+  =====================================  ==================  ================================
+  nearest ungated register leaf, 200 um  162 to 531 ps       328 ps slew at the SRAM buffers
+  with the nearest partition clock pin   165 to 212 ps       -196.1 ps, collector to SRAM pins
+  shared trunk from the register leaf    567 ps              hold -205 ps at SRAM data pins
+  partition's branch and a delay chain   387 ps              registers 379 to 444 ps
+  =====================================  ==================  ================================
+
+  The last is kept. Repair took the chain out again as buffers on the
+  SRAMs' launch paths, so the chain and the SRAM buffers are now marked
+  don't-touch.
+- The ``clk`` port drove 28 fF to the tree's root, with 220 ps of slew. A
+  buffer now stands beside each clock pin.
+- The collector's retire loop began at the read pointers, through a 24-way
+  multiplexer and a tag compare, and after repair on the global route it
+  missed by 80.4 ps (``u_collector.read_q`` to ``store_read_address``). The
+  head entries are now held in registers (design review I4).
+
+The trials also showed branches of the tree driving up to 16 leaf buffers
+with 131 ps of slew at SS, against the 80 ps limit. The tree's buffers now
+stand at most 50 um apart.

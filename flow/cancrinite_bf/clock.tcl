@@ -17,25 +17,35 @@ proc is_trunk {net} {
     return 1
 }
 
-proc leaf_buffers {net} {
-    set leaves {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set output [[$iterm getInst] findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        if {[is_trunk [$output getNet]]} {
-            lappend leaves {*}[leaf_buffers [$output getNet]]
-        } else {
-            lappend leaves [$iterm getInst]
-        }
+# CLOCK GATES
+# Each gate stands beside the logic that drives its enable, and the buffers between them are taken out. A gate is
+# clocked about 250 ps ahead of its registers, from which the port budgets count, so a long enable wire, such as
+# the 130 um from the ingress enable to its gate, is more than its input path can afford.
+proc driving_logic {net buffers_name} {
+    upvar $buffers_name buffers
+    set driver [[$net getFirstOutput] getInst]
+    while {[string match BUF* [[$driver getMaster] getName]]} {
+        lappend buffers [$driver getName]
+        set driver [[[$driver findITerm A] getNet] getFirstOutput] getInst]
     }
-    return $leaves
+    return $driver
 }
 
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set buffers {}
+    set driver [driving_logic [[$inst findITerm ENA] getNet] buffers]
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+    $inst setLocation {*}[$driver getLocation]
+    puts "[$inst getName] placed beside [$driver getName], [llength $buffers] enable buffers removed"
+}
+detailed_placement
+
 # STORE SRAM CLOCKS
-# The tree builder clusters macros apart from the registers and clocks them early, so the store SRAMs' clock pins
-# are left out of the tree and hung on their register tree afterwards, as in the partition. Both ports of an SRAM
-# share one buffer.
+# The tree builder would put the store SRAMs on the partitions' macro tree with no insertion delay of their own, so
+# their clock pins are left out of the tree and hung on it afterwards. Both ports of an SRAM share one buffer.
 set srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -57,49 +67,103 @@ set trunk_layers M6-M7
 set_wire_rc -clock -layer M6
 set_routing_layers -signal $design(signal_layers) -clock $trunk_layers
 odb::dbStringProperty_create $block clock_trunk_layers $trunk_layers
+# Buffers stand at most 50 um apart on the tree's branches. At the default 100 um, branches across the band drove
+# up to 16 leaf buffers with 131 ps of slew at SS.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+    -distance_between_buffers 50
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a leaf-sized buffer fed from the net above the leaf buffer nearest to its clock pins.
+# The SRAMs are fed from the partitions' macro tree next to them, through a chain of buffers that brings their clock
+# to the registers' mean arrival at SS, and a leaf-sized buffer beside each SRAM. The ungated register tree has no
+# leaf within 200 um of them: hung from it, they were clocked 150 ps after the registers and missed hold by 205 ps
+# at their data pins. Clocked with the partitions' pins, 230 ps ahead of the registers, their address paths from
+# the collector missed setup by 196 ps.
+proc arrival_at {pin corner} {
+    sta::worst_slack_cmd max
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival clk $corner]} {
+        error "no clk arrival at [get_full_name $pin]"
+    }
+    sta::time_sta_ui [dict get $arrival clk $corner]
+}
+
+set sram_x 0
+set sram_y 0
+set sram_pins {}
+foreach {sram net} $srams {
+    lassign [centre_of [$sram findITerm rclk]] x y
+    set sram_x [expr {$sram_x + 2 * $x / [llength $srams]}]
+    set sram_y [expr {$sram_y + 2 * $y / [llength $srams]}]
+    lappend sram_pins {*}[get_pins [$sram getName]/rclk] {*}[get_pins [$sram getName]/wclk]
+}
+
+set nearest ""
+set nearest_distance 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $design(partition)} continue
+    lassign [centre_of [$inst findITerm clk]] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$distance < $nearest_distance} {
+        set nearest [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        set nearest_distance $distance
+    }
+}
+if {$nearest eq "" || [$nearest findITerm A] eq "NULL"} {
+    error "no buffer drives the partition clock pin nearest to the store SRAMs"
+}
+set feed [[$nearest findITerm A] getNet]
+foreach pin $sram_pins {
+    connect_pin [$feed getName] [get_full_name $pin]
+}
+set chain [sta::sta_to_db_inst [insert_buffer -net [$feed getName] -load_pins $sram_pins \
+    -buffer_cell BUFx4_ASAP7_75t_L -location [list $sram_x $sram_y] -buffer_name store_clock_delay_0 \
+    -net_name store_clock_0]]
+set chain_net [[$chain findITerm Y] getNet]
+
 set core [$block getCoreArea]
 set core_centre [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
 foreach {sram net} $srams {
     lassign [centre_of [$sram findITerm rclk]] pin_x pin_y
-    set nearest ""
-    set nearest_distance 1e9
-    foreach leaf [leaf_buffers $net] {
-        lassign [centre_of [$leaf findITerm A]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $distance
-        }
-    }
-    set pins [list [$sram getName]/rclk [$sram getName]/wclk]
-    set pin_objects [concat [get_pins [$sram getName]/rclk] [get_pins [$sram getName]/wclk]]
-    if {[llength $pin_objects] != 2} {
-        error "clock pins of [$sram getName] not found"
-    }
-    if {$nearest eq ""} {
-        error "no leaf buffer on [$net getName] for [$sram getName]"
-    }
-    set leaf_net [[$nearest findITerm A] getNet]
-    set driver [$leaf_net getFirstOutput]
-    set feed [expr {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL" ? \
-        [[[$driver getInst] findITerm A] getNet] : $leaf_net}]
-    set name [string map {. _ \[ _ \] _} [$sram getName]]_clock
+    set name [string map {\\ {} . _ \[ _ \] _} [$sram getName]]_clock
     set x [expr {$pin_x + ($pin_x < $core_centre ? 3.0 : -3.0)}]
-    foreach pin $pins {
-        connect_pin [$feed getName] $pin
-    }
-    set buffer [sta::sta_to_db_inst [insert_buffer -net [$feed getName] -load_pins $pin_objects \
+    set pins [concat [get_pins [$sram getName]/rclk] [get_pins [$sram getName]/wclk]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -net [$chain_net getName] -load_pins $pins \
         -buffer_cell [[$nearest getMaster] getName] -location [list $x $pin_y] -buffer_name ${name}_buffer \
         -net_name $name]]
     $buffer rename ${name}_buffer
     [[$buffer findITerm Y] getNet] rename $name
-    puts [format "%s clocked from %s, above %s %.1f um away" [$sram getName] [$feed getName] \
-        [$nearest getName] $nearest_distance]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [mean_clock_arrival clk ss]
+set stages 1
+while {[arrival_at [lindex $sram_pins 0] ss] < $target - 15 && $stages < 16} {
+    set chain [sta::sta_to_db_inst [insert_buffer -net [$chain_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list $sram_x $sram_y] -buffer_name store_clock_delay_$stages -net_name store_clock_$stages]]
+    set chain_net [[$chain findITerm Y] getNet]
+    incr stages
+    estimate_parasitics -placement
+}
+# Timing repair would take the chain out again as buffers on the SRAMs' launch paths.
+foreach inst [$block getInsts] {
+    if {[regexp {^store_clock_delay_|_clock_buffer$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts [format "store SRAMs clocked from %s above %s, %d delay buffers: %.1f ps at SS against the registers' %.1f ps" \
+    [$feed getName] [$nearest getName] $stages [arrival_at [lindex $sram_pins 0] ss] $target]
+
+# CLOCK PORTS
+# A buffer beside each clock pin takes the wire to the tree's root off the port. The port's driver saw the whole
+# wire, 28 fF and 220 ps of slew at clk.
+foreach port {clk apb_clk} {
+    set pin [[$block findBTerm $port] getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [ord::dbu_to_microns [$core yMin]]
+    insert_buffer -net $port -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] -buffer_name ${port}_port_buffer \
+        -net_name ${port}_root
 }
 detailed_placement
 

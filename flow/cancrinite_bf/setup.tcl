@@ -11,11 +11,13 @@ set design(partition_lef) $design(partition_views)/bank_partition.lef
 lappend kit(macro_lefs) $design(partition_lef)
 
 # FLOORPLAN
-# The die follows from the partition's outline in its LEF.
+# The die follows from the partition's outline in its LEF. The band is 48 um rather than 40, because at 41 um its
+# rows were 71% full once timing-driven repair had added its buffers, and both placement passes diverged (GPL-0307)
+# at the target density of 0.70.
 set design(core_margin) 2.16
 set design(column_width) 20.0
 set design(channel_width) 8.0
-set design(band_height) 40.0
+set design(band_height) 48.0
 set design(store_channel) 6.0
 set design(macro_halo) 2.0
 set design(partition_halo) 0.54

@@ -167,15 +167,19 @@ proc pin_port_buffers {} {
 
 # PINS
 # The fingerprint port is on the west edge, the result port on the east edge, and the rest on the south edge, with
-# APB under the two western partitions. The constraints live only in the session, so every stage that places pins
-# calls this.
+# APB under the two western partitions. The handshake pins stay beside the band, where their logic is. Left free,
+# fp_valid followed its port buffer up the column to 204 um, and its path to the ingress gate's enable missed by
+# 68 ps. The constraints live only in the session, so every stage that places pins calls this.
 proc place_top_pins {} {
     set block [ord::get_db_block]
     set apb_start [ord::dbu_to_microns [[[$block findInst u_partition0] getBBox] xMin]]
     set apb_end [ord::dbu_to_microns [[[$block findInst u_partition1] getBBox] xMax]]
-    set_io_pin_constraint -pin_names [get_ports {fp_valid fp_ready fp_digest* fp_descriptor*}] -region left:*
-    set_io_pin_constraint -pin_names [get_ports {res_valid res_ready res_digest* res_descriptor* res_duplicate}] \
-        -region right:*
+    set band_top [ord::dbu_to_microns [[[$block findInst u_partition0] getBBox] yMin]]
+    set_io_pin_constraint -pin_names [get_ports {fp_valid fp_ready}] -region [format "left:0-%.3f" $band_top]
+    set_io_pin_constraint -pin_names [get_ports {fp_digest* fp_descriptor*}] -region left:*
+    set_io_pin_constraint -pin_names [get_ports {res_valid res_ready res_duplicate}] \
+        -region [format "right:0-%.3f" $band_top]
+    set_io_pin_constraint -pin_names [get_ports {res_digest* res_descriptor*}] -region right:*
     set_io_pin_constraint -pin_names [get_ports {apb_clk apb_reset_n apb_p*}] \
         -region [format "bottom:%.3f-%.3f" $apb_start $apb_end]
     set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en scan_in* scan_out*}] -region bottom:*

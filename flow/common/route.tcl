@@ -62,11 +62,16 @@ estimate_parasitics -global_routing
 stage_summary 6_repaired
 
 # Detailed routing takes most of the run, so a route whose timing is still
-# open stops here, with its reports written.
+# open stops here, with its reports written. ROUTE_OPEN_TIMING=1 routes it
+# anyway, for a full pass whose misses are then judged at sign-off.
 set worst_setup [slack ss max]
 set worst_hold [expr {min([slack ss min], [slack ff min])}]
 if {$worst_setup < -20 || $worst_hold < -5} {
-    error [format "timing open at global route: setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
+    set message [format "timing open at global route: setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
+    if {![info exists ::env(ROUTE_OPEN_TIMING)] || $::env(ROUTE_OPEN_TIMING) ne "1"} {
+        error $message
+    }
+    puts "WARNING: $message, routed on with ROUTE_OPEN_TIMING=1"
 }
 
 # ANTENNAS
