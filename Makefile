@@ -18,6 +18,7 @@ help:
 -include flow/*/block.mk
 -include protocol/model.mk
 include tests/tests.mk
+include flow/own/own.mk
 
 # FUNCTION
 bench:
@@ -62,6 +63,7 @@ signoff:
 	    grep -h "^SIGNOFF" build/signoff/signoff-$$level.log | sed "s/^/$$level: /" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	step own-simulation $(MAKE) -k $(OWN_SIMULATION); \
+	step own-physical $(MAKE) -k own-physical-bank_partition own-physical-cancrinite_bf; \
 	echo; cat $(SIGNOFF_SUMMARY); ! grep -q ": FAIL" $(SIGNOFF_SUMMARY)
 
 .PHONY: help bench place ci ci-function ci-flow ci-early signoff

@@ -20,6 +20,11 @@ P5   bank_partition signoff, full    +36.4      0         +7.9      FF          
 T3   cancrinite_bf  placed           -8.7       -22.6     -7.0      FF            ,        ,     7464
 T4   cancrinite_bf  clock tree       -67.5      -5576.5   +7.2      SS            ,        ,     7803
 T4   cancrinite_bf  global route     -80.4      -967.6    -0.9      SS            0        ,     7980
+P6   bank_partition signoff, full    +36.4      0         +7.9      FF            0        pass  2495
+T5   cancrinite_bf  clock tree       +10.6      0         +8.4      FF            ,        ,     7566
+T5   cancrinite_bf  global route     -14.4      -1056.6   -5.8      FF            0        ,     ,
+T5   cancrinite_bf  final, extracted -8.0       -28.8     -8.6      FF            0        0     7667
+T5   cancrinite_bf  signoff, full    -8.0       -28.8     -204.4    SS shift      0        fail  7667
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 
 P4's DRC column is the router's count; KLayout's deck ran in the sign-off run
@@ -279,3 +284,95 @@ Five causes were read from the paths and the placement:
 The trials also showed branches of the tree driving up to 16 leaf buffers
 with 131 ps of slew at SS, against the 80 ps limit. The tree's buffers now
 stand at most 50 um apart.
+
+P6 and T5: both levels to GDS and the first full sign-off of the top
+--------------------------------------------------------------------
+
+``make final-bank_partition views-bank_partition`` rebuilt the partition on
+commit ``8219520`` with the same figures as P5, and ``signoff run
+signoff/bank_partition.toml`` gave SIGNOFF PASS with 29 checks (setup +36.4 ps
+at SS, hold +7.9 ps, clock slew 28.5 ps at TT, port skew 19.6 ps, IR drop
+0.13%, 15.03 mW).
+
+``ROUTE_OPEN_TIMING=1 make final-cancrinite_bf`` then took the top on commit
+``737dbde`` (with the SRAM clock net names fixed, see below) from synthesis to
+GDS on 8 threads. The head registers of design review I4 moved the top's
+worst path at global placement from -292 ps to -10.4 ps, and for the first
+time the clock tree stage met setup:
+
+================================  =============  ==============
+figure                            T4             T5
+================================  =============  ==============
+setup after the tree, SS          -67.5 ps       +10.6 ps
+setup after global route repair   -80.4 ps       -14.4 ps
+hold after global route repair    -0.9 ps (SS)   -5.8 ps (FF)
+register insertion delay, SS      482 ps         411 ps
+store SRAMs' clock, SS            241 to 265 ps  405 ps
+register spread, SS               87 ps          129 ps
+worst clock slew, SS              226.7 ps       144.4 ps
+================================  =============  ==============
+
+Global routing had no overflow and detailed routing ended with no violation.
+The first final stage stopped in its own extraction::
+
+    [ERROR STA-1670] build/cancrinite_bf/6_final.spef line 52068, syntax error
+
+The SRAM clock nets had kept the backslashes of the instance names
+(``u_store_g_slice\_0\__u_sram_u_macro_clock``). The name is now built
+without them, and the rerun from the tree stage repeated every figure above.
+From the final summary::
+
+    ss, extracted: setup WNS -8.0 ps, TNS -28.8 ps, hold WNS 26.2 ps, TNS 0.0 ps
+    ff, extracted: setup WNS 245.3 ps, TNS 0.0 ps, hold WNS -8.6 ps, TNS -22.2 ps
+    trunk nets 61, routed on M2 61 um, M3 100 um, M4 431 um, M5 299 um, M6 1479 um, M7 547 um
+
+``signoff run signoff/cancrinite_bf.toml`` (8 threads, about 30 minutes, most
+of it in drc) then gave SIGNOFF FAIL, 21 checks passed and 9 failed. After the
+crossings were listed (the seven synchronizers, the counter snapshot as
+qualified data, scan_in as static in function mode) and the unread APB bits
+allowed, the failures are:
+
+- gatesim: every run from all ones stops at time 0 on the overflow assertion
+  in ``bank_queue``, which the partition's RTL evaluates before its reset.
+- grid and ir: the SRAM clock chain was marked don't-touch before
+  ``global_connect``, which then skipped its supply pins.
+- drc: the grid's via stacks. M5 to M8 stacks leave M6 and M7 pads as tall
+  as the 1.6 um M8 straps (M6.W.2, 593), the partition grid's M6 to M9 stacks
+  have M7 pads as wide as the M9 straps (M7.W.2, 20) and V8 cuts at the 78 nm
+  pitch that V6 needed (V8.S.1-2, 3559, against a 97 nm minimum pitch), and
+  131 V7 cuts lack enclosure. No routing rule failed.
+- slack: -8.0 ps at SS on 5 endpoints into the collector's head registers,
+  and -204.4 ps of shift hold from ``scan_in[16]``.
+- clocks and electrical: one leaf branch of the ingress tree, lengthened by
+  two wire buffers that the tree's own repair added after balancing, is
+  clocked 190 ps after the mean. It holds the port register
+  ``core_reset_sync_n`` and the first flop of chain 16, and its 13 sinks see
+  up to 119.5 ps of slew at TT. 78 data pins exceed 150 ps at SS, worst
+  275.6 ps on a 116 um net, and ``scan_in[16]`` and ``scan_in[20]`` have no
+  port buffer.
+
+Function-mode hold passes at every corner (+1.6 ps at FF). Power is
+104.3 mW, of which 89.8 mW is the SRAMs' and the partitions'. LVS, routing,
+equivalence, crossings, placement and the bench pass.
+
+The project's own scripts on the same database (``make
+own-physical-cancrinite_bf``): SLVT 0.0% of 55,334 cells; trunks 1,745 um off
+M6-M7 on 59 of 88 nets; clock slew 162.0 ps and register skew 204.6 ps at
+SS; flat timing -8.6 ps setup at SS and -207.4 ps shift hold, with the paths
+across the partition pins at +3.5 ps setup and +6.6 ps hold. The scan shift
+simulation first failed chain 20, whose three synchronizer pairs add three
+inverters that the script did not expect; it now takes the count from the
+order file, which the final stage traces from the netlist.
+
+The fixes for grid, port buffers (``scan_in`` buffered after stitching) and
+data slew (a 20 ps margin in the global-route repair) are in the flow and
+were started as a separate run from global placement. The via stacks, the
+late leaf branch and the assertion are not fixed yet.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7b76c1d`` (the collector's head registers,
+design review I4). Coverage runs in CI from then on. A later RTL change needs
+a reason from a report, a review finding or a failing test, named in its
+commit and here.

@@ -49,11 +49,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after placement"
 
+# APB bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, and no register has a writable bit above bit 1"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_reset_n"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through the reset synchronizers"
+
+# single-bit controls and acknowledges, each through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["clear_ack", "clear_request", "count_enable", "intake_enable", "snapshot_ack", "snapshot_request", "core_reset_sync_n"]
+reason = "CTRL bits and the clear and snapshot handshakes, and the core's reset state for STATUS, each a level held until acknowledged"
+
+# counter snapshot, held by the core while its acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot_accepted", "snapshot_returned", "snapshot_duplicates", "snapshot_stalls"]
+reason = "the APB copies load only when the synchronized snapshot acknowledge is seen, and the core holds its snapshot until the request drops"
+
+# scan inputs to the partitions in function mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in is quiet in function mode; in shift mode it is timed against the shift clock"
 
 # bumps: written by signoff/bumps.py
 [power]

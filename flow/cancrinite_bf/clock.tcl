@@ -146,12 +146,6 @@ while {[arrival_at [lindex $sram_pins 0] ss] < $target - 15 && $stages < 16} {
     incr stages
     estimate_parasitics -placement
 }
-# Timing repair would take the chain out again as buffers on the SRAMs' launch paths.
-foreach inst [$block getInsts] {
-    if {[regexp {^store_clock_delay_|_clock_buffer$} [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
 puts [format "store SRAMs clocked from %s above %s, %d delay buffers: %.1f ps at SS against the registers' %.1f ps" \
     [$feed getName] [$nearest getName] $stages [arrival_at [lindex $sram_pins 0] ss] $target]
 
@@ -165,7 +159,17 @@ foreach port {clk apb_clk} {
     insert_buffer -net $port -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] -buffer_name ${port}_port_buffer \
         -net_name ${port}_root
 }
+global_connect
 detailed_placement
+
+# DON'T TOUCH
+# Timing repair would take the SRAM clock chain out again as buffers on the SRAMs' launch paths. The supplies are
+# joined first, since global_connect leaves don't-touch cells alone.
+foreach inst [$block getInsts] {
+    if {[regexp {^store_clock_delay_|_clock_buffer$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # TRUNK RULE
 create_ndr -name clock_trunk -spacing {M6:M7 *2} -width *1

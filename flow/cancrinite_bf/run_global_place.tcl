@@ -30,7 +30,17 @@ repair_tie_fanout [lindex $kit(tie_lo) 0]/[lindex $kit(tie_lo) 1]
 repair_tie_fanout [lindex $kit(tie_hi) 0]/[lindex $kit(tie_hi) 1]
 
 # SCAN CHAINS
+# The top's own chains start at a port, which then needs a buffer of its own. Without one, scan_in[16] met its first
+# flop straight, and sign-off found no buffer at the port and 204 ps of shift hold missing at SS.
 set chains [stitch_design $out/3_scan_chains.txt]
+foreach {clock indices} $design(scan_chains) {
+    foreach index $indices {
+        set pin [[lindex [[[ord::get_db_block] findBTerm scan_in\[$index\]] getBPins] 0] getBBox]
+        insert_buffer -net scan_in\[$index\] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_in_${index}_buffer \
+            -location [list [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]]
+    }
+}
 global_connect
 estimate_parasitics -placement
 

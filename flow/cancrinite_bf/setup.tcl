@@ -38,3 +38,8 @@ set design(density) 0.70
 set design(scan_chains) {clk {16 17 18 19} apb_clk {20}}
 set design(scan_stripe) 10.0
 set design(synchronizer_first_stage) {*.meta_q*}
+
+# ROUTING REPAIR
+# After repair on the global route, extraction found 78 pins over the 150 ps slew limit at SS, up to 276 ps on a
+# 116 um net in the band.
+set design(route_slew_margin) 20

@@ -42,8 +42,10 @@ estimate_parasitics -global_routing
 stage_summary 6_global_route
 
 # REPAIR ON THE GLOBAL ROUTE
+# A level can ask for a slew margin here, for the step from the global route's
+# parasitics to the extracted ones.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin [expr {[info exists design(route_slew_margin)] ? $design(route_slew_margin) : 0}]
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -200,20 +200,22 @@ def analyse(dump, phases):
                     other_delay, _ = measure(outputs, other["pattern"], 1)
                     if other_delay is not None:
                         problems.append(f"pattern of chain {other['index']} seen after {other_delay} clocks")
-            else:
+            # Every flop inverts, and so does the inverter between a synchronizer's two stages, which
+            # the order file counts. A chain without that count is expected to invert once a flop.
+            stated = chain.get("inversions")
+            expected = int(stated) % 2 if stated is not None else length % 2
+            if delay is not None:
                 if delay != length:
                     problems.append(f"measured length {delay}, order file {length}")
-                if polarity != length % 2:
-                    problems.append(f"polarity {'inverted' if polarity else 'true'}, "
-                                    f"expected {'inverted' if length % 2 else 'true'} for {length} flops")
-            stated = chain.get("inversions")
-            if delay is not None and stated is not None and int(stated) % 2 != polarity:
-                problems.append(f"order file states {stated} inversions")
+                if polarity != expected:
+                    problems.append(f"polarity {'inverted' if polarity else 'true'}, expected "
+                                    f"{'inverted' if expected else 'true'} for {length} flops and "
+                                    f"{stated if stated is not None else length} inversions")
             first_bad = sum(1 for p in range(1, len(got) + 1) if firsts[p - 1] != str(1 - pattern[p - 1]))
             if first_bad:
                 problems.append(f"first flop {chain['first']} disagrees on {first_bad} cycles")
             last_bad = sum(1 for p in range(length, len(got) + 1)
-                           if lasts[p - 1] != str(pattern[p - length] ^ (length % 2)))
+                           if lasts[p - 1] != str(pattern[p - length] ^ expected))
             if last_bad:
                 problems.append(f"last flop {chain['last']} disagrees on {last_bad} cycles")
             compared = len(got) - length + 1

@@ -8,7 +8,7 @@ built in ASAP7 for 850 MHz at SS, 0.63 V, 100 C under a long-life timing grade,
 as a top level `cancrinite_bf` with four copies of the hardened partition
 `bank_partition`.
 
-![placed partition](runs/bank_partition_placed.png)
+![routed top](runs/cancrinite_bf_routed.png)
 
 The design is described in the Cancrinite-BF specification, and everything
 seen at its ports and registers in the Cancrinite-BF interface note, both in
@@ -16,33 +16,35 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 ## Status
 
-The RTL, the bench, the protocol models and both levels through placement are
-in. The partition is routed to GDS with its four scan chains stitched (runs
-P5), and its views are written from that routed database. The top's clock
-tree, routing and GDS and the full sign-off at both levels are not finished,
-so nothing is signed off. The bench, coverage and mutant figures come from
-`make ci` on a clean clone of commit `f661768` (12 passed, 0 failed), the
-partition's from runs P5, the top's placement from
-runs T2 on commit `a3356de` (the runs table in `runs/`). Timing after
-placement uses ideal clocks.
+Both levels are routed to GDS. The partition is signed off (SIGNOFF PASS, runs
+P6). The top has had its first full sign-off and fails it (runs T5), so the
+design as a whole is not signed off. The RTL is frozen at commit `7b76c1d`.
+The bench, coverage and mutant figures come from the sign-off runs of T5 on
+commit `737dbde`, the partition's from runs P6 and the top's from runs T5 (the
+runs table in `runs/`). Figures of the SRAMs rest on their typical-only
+views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | bench `+test=workload` |
 | uncontended latency | at most 14 cycles | 11 | bench `+test=latency` |
-| partition setup slack after placement, SS, aged derates | at least -59 ps (trial target) | +137.4 ps | runs P3 |
-| top setup slack after placement, SS, aged derates | at least -59 ps (trial target) | -8.7 ps (one netlist before the last egress change) | runs T3 |
+| throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8` |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks | runs P6 |
+| partition setup, hold, clock slew (sign-off) | 0 ps, 0 ps, 60 ps at TT | +36.4 ps SS, +7.9 ps FF, 28.5 ps | runs P6 |
+| top sign-off | SIGNOFF PASS | FAIL: gatesim, grid, ir, drc, slack, clocks, electrical | runs T5 |
+| top setup, function mode, SS (sign-off) | 0 ps | -8.0 ps, 5 endpoints | runs T5 |
+| top hold, function and shift mode (sign-off) | 0 ps | +1.6 ps FF function, -204.4 ps SS shift | runs T5 |
+| top clock slew at TT, port skew (sign-off) | 60 ps, 58.8 ps | 119.5 ps, 122 ps | runs T5 |
+| flat timing across the hierarchy | 0 ps | -8.6 ps setup, -207.4 ps shift hold; +3.5 and +6.6 ps across the partition pins | runs T5 |
+| static IR drop | 1.0% partition, 1.5% top | 0.13% partition; top not run | runs P6, T5 |
+| idle power over full load, standard cells | at most 15% | 0.14% partition | `make own-idle-power-bank_partition` |
+| SLVT share | at most 25% | 0% at both levels | runs P6, T5 |
+| partition utilization | 54% | 53.3% | runs P6 |
 | partition cells (synthesis) | about 26,000 (estimate) | 16,951 | runs P1 |
-| top cells of its own (placement) | about 18,000 (estimate) | 46,300 at synthesis, 57,037 placed | runs T3 |
-| partition utilization | 54% | 52.6% after placement, judged on the final database | runs P3 |
-| SLVT share | at most 25% | 0% at both levels | runs P3, T2 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | CI |
-| idle power over full load | at most 15% | not measured yet | |
-| static IR drop | 1.0% partition, 1.5% top | not measured yet | |
-| partition after routing, sign-off func: setup, hold, clock slew | 0 ps, 0 ps, 80 ps | +27.7 ps SS, +11.8 ps FF, 30.2 ps TT | runs P4 |
-| partition after routing with stitched chains, flow's extracted timing: setup, hold, clock slew | 0 ps, 0 ps, 80 ps | +53.1 ps SS, +4.1 ps FF, 52.2 ps | runs P5 |
-| coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | CI |
-| top after routing | sign-off | not built yet | |
+| top cells of its own | about 18,000 (estimate) | 45,821 at synthesis, 55,334 placed | runs T5 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | runs T5 |
+| coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | runs T5 |
+| power on the workload | | 15.03 mW partition, 104.3 mW top with the partitions | runs P6, T5 |
 
 ## Using it
 
@@ -58,6 +60,10 @@ Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in
 | `make place` | both levels through placement |
 | `make views-bank_partition` | the partition's abstract and timing views, from its routed database |
 | `make final-bank_partition`, `make final-cancrinite_bf` | a level to its final database and GDS |
+| `make signoff` | every level to GDS, `signoff run` on each level, and the project's own scripts, with a summary in `build/signoff/summary.txt`; it takes hours and runs outside CI |
+| `make own-physical-LEVEL` | the project's physical checks of a level: SLVT share, utilization, clock tree, trunk layers, flat timing, idle power |
+| `make own-scan-LEVEL`, `make own-four-state`, `make own-depth8` | scan shift simulation, four-state simulation, throughput at depth 8 |
+| `make own-fault-CHECK-LEVEL` | one of those checks on a bad input, which must make it fail |
 
 The test command is `make ci`. It takes about 12 minutes on 8 threads and
 closes with a count of the sign-off checks that it ran. Build results go to
@@ -71,6 +77,7 @@ closes with a count of the sign-off checks that it ran. Build results go to
 | `models/` | behavioural models of the kit's SRAM macros |
 | `tb/` | the self-checking top-level bench |
 | `model/` | the reference model and the generator of `tests/cases/` |
+| `tests/` | directed cases and the own simulation scripts |
 | `protocol/` | the rumur models of the ordering protocol |
 | `flow/` | the Tcl flow library, per-block set-up, floorplan and constraints |
 | `signoff/` | sign-off configurations, locked limits and the open items |
@@ -79,22 +86,30 @@ closes with a count of the sign-off checks that it ran. Build results go to
 
 ## Open
 
-- The top's clock tree, routing and GDS, and the full sign-off at both levels.
-- Own scripts in: scan shift simulation (partition passes; the top needs its
-  final netlist), four-state simulation (passes), throughput at depth 8 (915
-  per 1000 cycles). Not in yet: flat timing, idle power, SLVT share, skew and
-  trunk-layer reports.
-- The top's worst placed path ran from the collector's retire decision into
-  the store SRAMs' read enables (runs T2). With the read port enabled while
-  entries are held, the top placed at -8.7 ps (runs T3), on the collector's
-  occupancy counters.
-- The top's clock tree stage (flow/cancrinite_bf/clock.tcl) has not yet run
-  to its end; RTL freeze is not declared.
-- The partition's FF hold slack is 4.1 ps in the flow's own extracted timing,
-  less than the 4 to 6 ps that flat timing is known to lose inside a block.
-- CI's early run of the top uses partition views from the placed database
-  (`make early-views-bank_partition`), with an ideal clock.
+Every item below is also a row of `signoff/pending`.
+
+- Top gatesim: runs from all ones stop at time 0 on the overflow assertion
+  in `bank_queue`, which is evaluated before the partition's reset. Arming it
+  with the first reset changes the partition's synthesized netlist, so it
+  waits for the next partition build.
+- Top grid and IR: the SRAM clock chain's supply pins were left unconnected;
+  the flow now connects them, and IR has not run at the top yet.
+- Top DRC: the power grid's via stacks (M6 and M7 pads wider than 640 nm,
+  V8 cuts too close, V7 enclosure). The routing itself is clean.
+- Top clock tree: one leaf branch of the ingress tree is 190 ps late, which
+  breaks port skew, clock slew and shift hold from `scan_in[16]`, and the
+  tree's register spread is 129 ps at SS. Trunk wire runs below M6-M7 for
+  1,745 um.
+- Top setup misses by 8.0 ps on 5 endpoints, and 78 data pins exceed the
+  150 ps slew limit. A margin for the global-route repair and port buffers on
+  the top's `scan_in` are in the flow, in a run not yet finished.
+- The partition's utilization is 53.3% against 54%, and 16 um of its trunk
+  wire lies on M4.
+- The idle power ratio of the top has not been measured on the final
+  extraction yet.
 - The top's own cell count is far above the 18,000 estimate, and the
-  partition's far below 26,000 (see runs P1 and T2).
-- The locked `cells` limits (52,000 and 36,000) are twice the requirements'
-  estimates; this is listed in `signoff/pending`.
+  partition's below 26,000 (runs P1). The locked `cells` limits (52,000 and
+  36,000) are twice the requirements' estimates; this is listed in
+  `signoff/pending`.
+- Mutant 102 survives: it corrupts queue slot 20, which the credit loop
+  never fills (design review I3).
