@@ -362,7 +362,10 @@ SS; flat timing -8.6 ps setup at SS and -207.4 ps shift hold, with the paths
 across the partition pins at +3.5 ps setup and +6.6 ps hold. The scan shift
 simulation first failed chain 20, whose three synchronizer pairs add three
 inverters that the script did not expect; it now takes the count from the
-order file, which the final stage traces from the netlist.
+order file, which the final stage traces from the netlist. With that, all 21
+chains of the top (23,158 bits compared) and the partition's four shift
+exactly their length, and the copy with two scan outputs swapped still fails
+on chain 16.
 
 The fixes for grid, port buffers (``scan_in`` buffered after stitching) and
 data slew (a 20 ps margin in the global-route repair) are in the flow and

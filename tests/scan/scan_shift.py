@@ -367,7 +367,7 @@ def main():
             print(f"{label} FAIL: {failures} of {len(results)} chains wrong")
             return 1
         print(f"{label} PASS: {len(results)} chains shift exactly their stated length with the polarity "
-              f"of their flop count, {bits} bits compared")
+              f"that their inversions give, {bits} bits compared")
         return 0
     except CheckError as error:
         print(f"{label} FAIL: {error}")

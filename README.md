@@ -40,6 +40,7 @@ views and are estimates.
 | idle power over full load, standard cells | at most 15% | 0.14% partition | `make own-idle-power-bank_partition` |
 | SLVT share | at most 25% | 0% at both levels | runs P6, T5 |
 | partition utilization | 54% | 53.3% | runs P6 |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 21 of 21 top (23,158 bits) | runs T5 |
 | partition cells (synthesis) | about 26,000 (estimate) | 16,951 | runs P1 |
 | top cells of its own | about 18,000 (estimate) | 45,821 at synthesis, 55,334 placed | runs T5 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | runs T5 |
