@@ -21,8 +21,9 @@ P6). The top has had its first full sign-off and fails it (runs T5), so the
 design as a whole is not signed off. The RTL is frozen at commit `7b76c1d`.
 The bench, coverage and mutant figures come from the sign-off runs of T5 on
 commit `737dbde`, the partition's from runs P6 and the top's from runs T5 (the
-runs table in `runs/`). Figures of the SRAMs rest on their typical-only
-views and are estimates.
+runs table in `runs/`). `make ci` passed on a clean clone of commit
+`311a64e` with HOME unset (12 checks passed, 0 failed). Figures of the SRAMs
+rest on their typical-only views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -112,5 +113,7 @@ Every item below is also a row of `signoff/pending`.
   partition's below 26,000 (runs P1). The locked `cells` limits (52,000 and
   36,000) are twice the requirements' estimates; this is listed in
   `signoff/pending`.
+- `make signoff` has not been run end to end; its steps were run one by one
+  for runs P6 and T5.
 - Mutant 102 survives: it corrupts queue slot 20, which the credit loop
   never fills (design review I3).
