@@ -38,7 +38,7 @@ rest on their typical-only views and are estimates.
 | top clock slew at TT, port skew (sign-off) | 60 ps, 58.8 ps | 119.5 ps, 122 ps | runs T5 |
 | flat timing across the hierarchy | 0 ps | -8.6 ps setup, -207.4 ps shift hold; +3.5 and +6.6 ps across the partition pins | runs T5 |
 | static IR drop | 1.0% partition, 1.5% top | 0.13% partition; top not run | runs P6, T5 |
-| idle power over full load, standard cells | at most 15% | 0.14% partition | `make own-idle-power-bank_partition` |
+| idle power over full load, standard cells | at most 15% | 0.14% partition, 2.46% top (1.07 of 43.6 mW) | `make own-idle-power-LEVEL`, runs P6, T5 |
 | SLVT share | at most 25% | 0% at both levels | runs P6, T5 |
 | partition utilization | 54% | 53.3% | runs P6 |
 | scan shift through every chain, final netlists | all chains | 4 of 4 partition, 21 of 21 top (23,158 bits) | runs T5 |
@@ -107,8 +107,6 @@ Every item below is also a row of `signoff/pending`.
   the top's `scan_in` are in the flow, in a run not yet finished.
 - The partition's utilization is 53.3% against 54%, and 16 um of its trunk
   wire lies on M4.
-- The idle power ratio of the top has not been measured on the final
-  extraction yet.
 - The top's own cell count is far above the 18,000 estimate, and the
   partition's below 26,000 (runs P1). The locked `cells` limits (52,000 and
   36,000) are twice the requirements' estimates; this is listed in
