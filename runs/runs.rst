@@ -361,8 +361,10 @@ M6-M7 on 59 of 88 nets; clock slew 162.0 ps and register skew 204.6 ps at
 SS; flat timing -8.6 ps setup at SS and -207.4 ps shift hold, with the paths
 across the partition pins at +3.5 ps setup and +6.6 ps hold; idle power over
 full load 2.46% (1.072 of 43.610 mW of standard cells, the bench's two
-windows). Their fault targets were seen to fail for SLVT, trunks and the
-clock tree (472.9 ps of slew with the tree's buffers cut to BUFx2). The scan shift
+windows). Their fault targets were seen to fail for SLVT, trunks, the clock
+tree (472.9 ps of slew with the tree's buffers cut to BUFx2) and flat timing
+(-1,236.6 ps across the partition pins with their capacitances twenty times
+larger). The scan shift
 simulation first failed chain 20, whose three synchronizer pairs add three
 inverters that the script did not expect; it now takes the count from the
 order file, which the final stage traces from the netlist. With that, all 21
