@@ -2,14 +2,15 @@ include = "signoff/cancrinite_bf.limits.toml"
 design = "design.json"
 patience = 4
 
-# the partition's views: CI's early run takes the ones from its placed database
+# the partition's views (CI's early run takes the ones from its placed database) and the top's build folder
 [vars]
 views = "build/bank_partition/views"
+top = "build/cancrinite_bf"
 
 [files]
-synth = "build/cancrinite_bf/synth.v"
-odb = "build/cancrinite_bf/final.odb"
-gds = "build/cancrinite_bf/final.gds"
+synth = "$top/synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
