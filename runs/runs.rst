@@ -25,6 +25,8 @@ T5   cancrinite_bf  clock tree       +10.6      0         +8.4      FF          
 T5   cancrinite_bf  global route     -14.4      -1056.6   -5.8      FF            0        ,     ,
 T5   cancrinite_bf  final, extracted -8.0       -28.8     -8.6      FF            0        0     7667
 T5   cancrinite_bf  signoff, full    -8.0       -28.8     -204.4    SS shift      0        fail  7667
+T6   cancrinite_bf  final, extracted +6.4       0         -5.2      FF            0        0     7733
+T6   cancrinite_bf  signoff, full    +2.9       0         -155.0    SS shift      0        open  7733
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 
 P4's DRC column is the router's count; KLayout's deck ran in the sign-off run
@@ -376,6 +378,44 @@ The fixes for grid, port buffers (``scan_in`` buffered after stitching) and
 data slew (a 20 ps margin in the global-route repair) are in the flow and
 were started as a separate run from global placement. The via stacks, the
 late leaf branch and the assertion are not fixed yet.
+
+T6: the sign-off fixes of T5
+----------------------------
+
+``ROUTE_OPEN_TIMING=1 make BUILD=build/t6
+PARTITION_VIEWS=build/bank_partition/views final-cancrinite_bf`` took the
+committed flow of ``311a64e`` (the SRAM chain's supplies joined before it is
+marked don't-touch, buffers on the top's ``scan_in`` ports, a 20 ps slew
+margin for the repair on the global route) from synthesis to GDS against the
+partition views of P6, and ``signoff run signoff/cancrinite_bf.toml -D
+top=build/t6/cancrinite_bf`` judged it. The first attempt stopped in the tree
+stage with ``EST-0104`` (inconsistent parasitics), because ``global_connect``
+ran between the chain's parasitic estimate and the next ``insert_buffer``;
+the don't-touch marking now follows the clock port buffers.
+
+=====================================  ==============  ==============
+sign-off figure                        T5              T6
+=====================================  ==============  ==============
+setup, function, SS                    -8.0 ps         +2.9 ps
+hold, function, FF                     +1.6 ps         +5.4 ps
+hold, shift, SS                        -204.4 ps       -155.0 ps
+port skew, SS                          122 ps          106 ps
+clock-pin slew, TT                     119.5 ps        144.3 ps
+data pins over 150 ps, SS              78              58
+worst data slew, SS                    275.6 ps        356.4 ps
+supply pins unconnected                24              0
+static IR drop, VDD and VSS            not run         3.70%, 2.90%
+checks passed                          21              22
+=====================================  ==============  ==============
+
+Grid, port buffers and setup now pass. The slew margin lowered the count of
+slow pins but not the worst one. IR drop ran for the first time at the top
+and misses 1.5% on both rails: the worst VDD point lies in the east column
+(426, 197 um), 40 um beyond the last VDD strap on M9, and the worst VSS point
+at store SRAM 3. With the pending rows of T6, the remaining misses are
+gatesim, IR, the grid's via stacks in DRC, shift hold, the late ingress leaf
+branch in clocks, and data slew; the verdict would read OPEN. The own
+physical scripts were not rerun on T6.
 
 RTL freeze
 ----------

@@ -17,11 +17,11 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 ## Status
 
 Both levels are routed to GDS. The partition is signed off (SIGNOFF PASS, runs
-P6). The top has had its first full sign-off and fails it (runs T5), so the
+P6). The top has had two full sign-offs (runs T5 and T6) and misses, so the
 design as a whole is not signed off. The RTL is frozen at commit `7b76c1d`.
 The bench, coverage and mutant figures come from the sign-off runs of T5 on
-commit `737dbde`, the partition's from runs P6 and the top's from runs T5 (the
-runs table in `runs/`). `make ci` passed on a clean clone of commit
+commit `737dbde`, the partition's from runs P6 and the top's from runs T6,
+made with the flow of commit `311a64e` (the runs table in `runs/`). `make ci` passed on a clean clone of commit
 `311a64e` with HOME unset (12 checks passed, 0 failed). Figures of the SRAMs
 rest on their typical-only views and are estimates.
 
@@ -32,12 +32,12 @@ rest on their typical-only views and are estimates.
 | throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8` |
 | partition sign-off | SIGNOFF PASS | PASS, 29 checks | runs P6 |
 | partition setup, hold, clock slew (sign-off) | 0 ps, 0 ps, 60 ps at TT | +36.4 ps SS, +7.9 ps FF, 28.5 ps | runs P6 |
-| top sign-off | SIGNOFF PASS | FAIL: gatesim, grid, ir, drc, slack, clocks, electrical | runs T5 |
-| top setup, function mode, SS (sign-off) | 0 ps | -8.0 ps, 5 endpoints | runs T5 |
-| top hold, function and shift mode (sign-off) | 0 ps | +1.6 ps FF function, -204.4 ps SS shift | runs T5 |
-| top clock slew at TT, port skew (sign-off) | 60 ps, 58.8 ps | 119.5 ps, 122 ps | runs T5 |
+| top sign-off | SIGNOFF PASS | 22 checks pass; gatesim, ir, drc, slack, clocks, electrical miss | runs T6 |
+| top setup, function mode, SS (sign-off) | 0 ps | +2.9 ps | runs T6 |
+| top hold, function and shift mode (sign-off) | 0 ps | +5.4 ps FF function, -155.0 ps SS shift | runs T6 |
+| top clock slew at TT, port skew (sign-off) | 60 ps, 58.8 ps | 144.3 ps, 106 ps | runs T6 |
 | flat timing across the hierarchy | 0 ps | -8.6 ps setup, -207.4 ps shift hold; +3.5 and +6.6 ps across the partition pins | runs T5 |
-| static IR drop | 1.0% partition, 1.5% top | 0.13% partition; top not run | runs P6, T5 |
+| static IR drop | 1.0% partition, 1.5% top | 0.13% partition; 3.70% VDD and 2.90% VSS at the top | runs P6, T6 |
 | idle power over full load, standard cells | at most 15% | 0.14% partition, 2.46% top (1.07 of 43.6 mW) | `make own-idle-power-LEVEL`, runs P6, T5 |
 | SLVT share | at most 25% | 0% at both levels | runs P6, T5 |
 | partition utilization | 54% | 53.3% | runs P6 |
@@ -46,7 +46,7 @@ rest on their typical-only views and are estimates.
 | top cells of its own | about 18,000 (estimate) | 45,821 at synthesis, 55,334 placed | runs T5 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | runs T5 |
 | coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | runs T5 |
-| power on the workload | | 15.03 mW partition, 104.3 mW top with the partitions | runs P6, T5 |
+| power on the workload | | 15.03 mW partition, 104.3 mW top with the partitions | runs P6, T6 |
 
 ## Using it
 
@@ -94,17 +94,17 @@ Every item below is also a row of `signoff/pending`.
   in `bank_queue`, which is evaluated before the partition's reset. Arming it
   with the first reset changes the partition's synthesized netlist, so it
   waits for the next partition build.
-- Top grid and IR: the SRAM clock chain's supply pins were left unconnected;
-  the flow now connects them, and IR has not run at the top yet.
+- Top IR drop: 3.70% on VDD and 2.90% on VSS against 1.5%. The core's edges
+  lie beyond the last M9 strap of their rail, and the band is fed through M5
+  straps alone.
 - Top DRC: the power grid's via stacks (M6 and M7 pads wider than 640 nm,
   V8 cuts too close, V7 enclosure). The routing itself is clean.
-- Top clock tree: one leaf branch of the ingress tree is 190 ps late, which
-  breaks port skew, clock slew and shift hold from `scan_in[16]`, and the
-  tree's register spread is 129 ps at SS. Trunk wire runs below M6-M7 for
-  1,745 um.
-- Top setup misses by 8.0 ps on 5 endpoints, and 78 data pins exceed the
-  150 ps slew limit. A margin for the global-route repair and port buffers on
-  the top's `scan_in` are in the flow, in a run not yet finished.
+- Top clock tree: one leaf branch of the ingress tree is about 110 ps late,
+  which breaks port skew, clock slew and shift hold from `scan_in[16]`
+  (-155.0 ps), and the register spread is 129 ps at SS. Trunk wire runs below
+  M6-M7 for 1,745 um (runs T5).
+- 58 data pins exceed the 150 ps slew limit at SS, worst 356.4 ps.
+- The own physical scripts ran on T5, not yet on T6.
 - The partition's utilization is 53.3% against 54%, and 16 um of its trunk
   wire lies on M4.
 - The top's own cell count is far above the 18,000 estimate, and the
