@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 17000
 
 [timing]
 max_slew_ns = 0.15
@@ -18,7 +18,7 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 15700

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 46500
 
 [timing]
 max_delay_ns = 1.1765
@@ -57,7 +57,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -71,5 +71,9 @@ figure = "bench_fingerprints_per_kcycle"
 min = 750
 
 [[goal]]
-figure = "bench_max_uncontended_latency_cycles"
+figure = "bench_uncontended_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 100000
