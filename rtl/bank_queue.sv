@@ -72,9 +72,19 @@ module bank_queue
   end
 
   // OVERFLOW CHECK
+  // A simulation can start from any count, so the check waits for the first
+  // reset. The flag has no load in the netlist and synthesis drops it.
+  logic armed = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (int'(count) + int'(push0_valid) + int'(push1_valid) - int'(pop) <= QUEUE_DEPTH);
+      assert (!armed || int'(count) + int'(push0_valid) + int'(push1_valid) - int'(pop) <= QUEUE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= 1'b1;
     end
   end
 
