@@ -49,25 +49,26 @@ set sram_width [expr {[$sram_master getWidth] / double($units)}]
 set sram_height [expr {[$sram_master getHeight] / double($units)}]
 
 # Scan flops are counted exactly, repair and the clock tree by the growth
-# fraction. Each row is taken to hold two end taps and one tap for every
-# twice the tap distance.
+# fraction of the netlist with its scan flops. Each row is taken to hold two
+# end taps and one tap for every twice the tap distance.
 set scan_growth [expr {$flops * ([area_of [$db findMaster $kit(scan_flop)]] - [area_of [$db findMaster DFFHQNx1_ASAP7_75t_R]])}]
 set tap_area [area_of [$db findMaster $kit(tap)]]
-set placed_area [expr {$cell_area * (1 + $design(growth)) + $scan_growth}]
+set placed_area [expr {($cell_area + $scan_growth) * (1 + $design(growth))}]
 
 # The core is an exact 2:1 rectangle on the site and row grid. Widths step
 # by 0.54 um, so that the height, twice the width, is a whole number of rows.
-# The first width from the minimum up whose estimate stays within the
-# utilization is taken.
+# The first width from the minimum up whose estimate rounds to the target
+# percentage is taken, because the final utilization is judged rounded.
 set step [expr {10 * $site_width}]
 set width [lindex $design(min_core) 0]
+set target [expr {round(100 * $design(utilization))}]
 while 1 {
     set width [snap_up $width $step]
     set height [expr {$design(aspect) * $width}]
     set rows [expr {round($height / $row_height)}]
     set tap_total [expr {$rows * (2 + $width / (2.0 * $design(tap_distance))) * $tap_area}]
-    set needed [expr {($placed_area + $macro_area + $tap_total) / $design(utilization)}]
-    if {$width * $height >= $needed} break
+    set estimate [expr {100 * ($placed_area + $macro_area + $tap_total) / ($width * $height)}]
+    if {round($estimate) <= $target} break
     set width [expr {$width + $step}]
 }
 set margin $design(core_margin)
@@ -75,7 +76,7 @@ set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $heigh
 set die [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
 set outline_note [format "outline %.2f x %.2f um core from %d flops and %.0f um2 synthesized: estimate cells %.0f, taps %.0f, macros %.0f um2, utilization %.1f%%" \
     $width $height $flops $cell_area $placed_area $tap_total $macro_area \
-    [expr {100 * ($placed_area + $tap_total + $macro_area) / ($width * $height)}]]
+    $estimate]
 
 initialize_floorplan -die_area $die -core_area $core -site $kit(site)
 source $kit(platform)/openRoad/make_tracks.tcl

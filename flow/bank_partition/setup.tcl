@@ -10,9 +10,9 @@ set design(core_margin) 1.08
 set design(macro_halo) 2.0
 set design(tap_distance) 25
 
-# Cell area that repair, the clock tree and hold buffers are expected to add
-# to the synthesized area. Scan flops are counted exactly.
-set design(growth) 0.10
+# Cell area that repair, the clock tree and hold buffers add to the netlist
+# with its scan flops. Runs P6 grew from 2,326 to 2,495 um2 (7.3%).
+set design(growth) 0.073
 
 # ROUTING
 # The partition routes on M1 to M6, with its supply pins on M6.
