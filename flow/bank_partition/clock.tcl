@@ -187,11 +187,26 @@ detailed_placement
 
 # TRUNK RULE
 # Trunk nets take double spacing on M5 and M6. Double width is off the
-# layers' width tables.
+# layers' width tables. The nets into the clock gates are trunks as well,
+# so that routing keeps them on the pair too.
+proc into_gates {net} {
+    set gates 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            incr gates
+        } elseif {[$inst findITerm Y] eq "NULL"} {
+            return 0
+        }
+    }
+    expr {$gates > 0}
+}
+
 create_ndr -name clock_trunk -spacing {M5:M6 *2} -width *1
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
-    if {[is_trunk $net]} {
+    if {[is_trunk $net] || [into_gates $net]} {
         $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
         incr trunks
     }

@@ -103,6 +103,92 @@ foreach inst [$block getInsts] {
     }
 }
 
+# TRUNK GUIDES
+# The global router holds a clock net to the trunk layers only when every
+# load is a buffer, so trunks into clock gates ran on M2 to M4. Each trunk's
+# guides below its pair are moved onto the pair layer of the same direction,
+# and every pin keeps one gcell with a guide on each layer from its own up to
+# the pair, for the via stack.
+if {$trunk_layers ne "NULL"} {
+    set tech [ord::get_db_tech]
+    lassign [split [$trunk_layers getValue] -] pair_bottom pair_top
+    set lowest [[$tech findLayer $pair_bottom] getRoutingLevel]
+    set highest [[$tech findLayer $pair_top] getRoutingLevel]
+    set pair {}
+    foreach name [list $pair_bottom $pair_top] {
+        dict set pair [[$tech findLayer $name] getDirection] [$tech findLayer $name]
+    }
+    set grid [$block getGCellGrid]
+    set columns [$grid getGridX]
+    set rows [$grid getGridY]
+    proc gcell_of {lines value} {
+        set index [expr {max(0, [llength [lmap line $lines {expr {$line <= $value ? 1 : [continue]}}]] - 1)}]
+        list [lindex $lines $index] [expr {$index + 1 < [llength $lines] ? [lindex $lines [expr {$index + 1}]] : $value + 1}]
+    }
+    set moved 0
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set shapes {}
+            foreach pin [[$iterm getMTerm] getMPins] {
+                lappend shapes {*}[$pin getGeometry]
+            }
+            lappend pins [$iterm getBBox] $shapes
+        }
+        foreach bterm [$net getBTerms] {
+            set shapes {}
+            foreach pin [$bterm getBPins] {
+                lappend shapes {*}[$pin getBoxes]
+            }
+            lappend pins [$bterm getBBox] $shapes
+        }
+        set stacks {}
+        foreach {box shapes} $pins {
+            lassign [gcell_of $columns [expr {([$box xMin] + [$box xMax]) / 2}]] x0 x1
+            lassign [gcell_of $rows [expr {([$box yMin] + [$box yMax]) / 2}]] y0 y1
+            set bottom $highest
+            foreach shape $shapes {
+                set level [[$shape getTechLayer] getRoutingLevel]
+                if {$level > 0} {
+                    set bottom [expr {min($bottom, $level)}]
+                }
+            }
+            dict set stacks [list $x0 $y0 $x1 $y1] $bottom
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            set box [$guide getBox]
+            if {[$layer getRoutingLevel] < $lowest} {
+                incr moved
+                if {[$box dx] > [$box dy]} {
+                    set layer [dict get $pair HORIZONTAL]
+                } elseif {[$box dy] > [$box dx]} {
+                    set layer [dict get $pair VERTICAL]
+                } else {
+                    continue
+                }
+            }
+            lappend guides [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        dict for {cell bottom} $stacks {
+            for {set level $bottom} {$level <= $highest} {incr level} {
+                lappend guides [list [$tech findRoutingLayer $level] {*}$cell]
+            }
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach guide [lsort -unique $guides] {
+            lassign $guide layer x0 y0 x1 y1
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+    }
+    puts "trunk guides: $moved below [$trunk_layers getValue] moved or dropped"
+}
+
 # DETAILED ROUTE
 file delete $out/6_route_drc.rpt
 detailed_route -output_drc $out/6_route_drc.rpt -output_maze $out/6_maze.log -drc_report_iter_step 5 -verbose 1
