@@ -187,26 +187,26 @@ detailed_placement
 
 # TRUNK RULE
 # Trunk nets take double spacing on M5 and M6. Double width is off the
-# layers' width tables. The nets into the clock gates are trunks as well,
-# so that routing keeps them on the pair too.
-proc into_gates {net} {
-    set gates 0
+# layers' width tables. A trunk here is any clock net whose loads are all
+# buffers, inverters or clock gates, with the tree builder's dummy loads
+# among them, so that routing keeps every one of them on the pair.
+proc above_leaves {net} {
+    set loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[$inst findITerm GCLK] ne "NULL"} {
-            incr gates
-        } elseif {[$inst findITerm Y] eq "NULL"} {
+        if {[$inst findITerm Y] eq "NULL" && [$inst findITerm GCLK] eq "NULL"} {
             return 0
         }
+        incr loads
     }
-    expr {$gates > 0}
+    expr {$loads > 0}
 }
 
 create_ndr -name clock_trunk -spacing {M5:M6 *2} -width *1
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
-    if {[is_trunk $net] || [into_gates $net]} {
+    if {[above_leaves $net]} {
         $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
         incr trunks
     }
