@@ -48,68 +48,124 @@ if {![llength $trunks]} {
 }
 
 # WIRES
-# A trunk's wire below its layer pair is a pin access when it lies wholly
-# within 0.5 um of a pin of the net. Every other wire off the pair fails.
-set reach [expr {round(0.5 * $micron)}]
-proc near_pin {shape pins} {
+# A trunk leaves its pair only in a via stack at one of its own pins, cell
+# or port: every via, wire and patch of the stack lies within 0.1 um of the
+# pin's box, which allows for the track offsets between the layers and no
+# more. Every other shape off the pair counts, however short.
+set reach [expr {round(0.1 * $micron)}]
+proc at_pin {box pins} {
     global reach
-    foreach box $pins {
-        if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach
-            && [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
+    foreach pin $pins {
+        if {[lindex $box 0] >= [$pin xMin] - $reach && [lindex $box 2] <= [$pin xMax] + $reach
+            && [lindex $box 1] >= [$pin yMin] - $reach && [lindex $box 3] <= [$pin yMax] + $reach} {
             return 1
         }
     }
     return 0
 }
 
-set failed {}
-set lengths {}
-set total_off 0.0
-set longest {0.0 -}
-set paths [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set step [odb::new_dbWirePathShape]
-foreach net $trunks {
-    set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
-    set off 0.0
-    set access 0.0
-    if {[$net getWire] eq "NULL"} {
-        error "[$net getName] is not routed"
-    }
+# Wires and vias come from the path iterator, which passes over the
+# patches that the detailed router adds for minimum area. Those are read
+# from the wire's own records, each at the point before it, and take their
+# layers from the decoder in the same order.
+proc routed_shapes {net} {
+    set shapes {}
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set step [odb::new_dbWirePathShape]
     $paths begin [$net getWire]
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $step]} {
             set shape [$step cget -shape]
-            if {[$shape isVia]} continue
-            set layer [$shape getTechLayer]
-            set length [expr {double([$shape getLength]) / $micron}]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                lappend shapes via [$via getBottomLayer] $box 0
+            } else {
+                lappend shapes wire [$shape getTechLayer] $box [$shape getLength]
+            }
+        }
+    }
+
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layers {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_RECT} {
+            lappend layers [$decoder getLayer]
+        }
+    }
+    # Record opcodes: 4 and 5 set x and y, and 14 is a rectangle whose four
+    # offsets from that point are its own datum and the three that follow.
+    set wire [$net getWire]
+    set x 0
+    set y 0
+    set index 0
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        switch [expr {[$wire getOpcode $i] & 0x1f}] {
+            4 {set x [$wire getData $i]}
+            5 {set y [$wire getData $i]}
+            14 {
+                lassign [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}] dx0 dy0 dx1 dy1
+                set box [list [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+                    [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+                lappend shapes patch [lindex $layers $index] $box [expr {max(abs($dx1 - $dx0), abs($dy1 - $dy0))}]
+                incr index
+            }
+        }
+    }
+    if {$index != [llength $layers]} {
+        error "[$net getName]: $index patches in the wire records, [llength $layers] in the decoder"
+    }
+    return $shapes
+}
+
+set failed {}
+set lengths {}
+set total_off 0.0
+set total_count 0
+set longest {0.0 -}
+foreach net $trunks {
+    if {[$net getWire] eq "NULL"} {
+        error "[$net getName] is not routed"
+    }
+    set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    set stack 0
+    set count 0
+    set off 0.0
+    foreach {kind layer box length} [routed_shapes $net] {
+        set level [$layer getRoutingLevel]
+        set length [expr {double($length) / $micron}]
+        if {$kind ne "via"} {
             if {![dict exists $lengths [$layer getName]]} {
                 dict set lengths [$layer getName] 0.0
             }
             dict set lengths [$layer getName] [expr {[dict get $lengths [$layer getName]] + $length}]
-            set level [$layer getRoutingLevel]
-            if {$level >= $lowest && $level <= $highest} continue
-            if {$level < $lowest && [near_pin $shape $pins]} {
-                set access [expr {$access + $length}]
-            } else {
-                set off [expr {$off + $length}]
-                if {$length > [lindex $longest 0]} {
-                    set longest [list $length [$layer getName]]
-                }
-                puts [format "  %s: %.2f um on %s at (%.2f %.2f)" [$net getName] $length [$layer getName] \
-                    [expr {double([$shape xMin]) / $micron}] [expr {double([$shape yMin]) / $micron}]]
-            }
         }
+        if {$level >= $lowest && $level <= $highest} continue
+        if {$level < $lowest && [at_pin $box $pins]} {
+            incr stack
+            continue
+        }
+        incr count
+        set off [expr {$off + $length}]
+        if {$length >= [lindex $longest 0]} {
+            set longest [list $length [$layer getName]]
+        }
+        puts [format "  %s: %s %.3f um on %s at (%.3f %.3f)" [$net getName] $kind $length [$layer getName] \
+            [expr {double([lindex $box 0]) / $micron}] [expr {double([lindex $box 1]) / $micron}]]
     }
-    puts [format "%-40s %3d loads  %6.2f um at pins  %6.2f um off %s-%s" [$net getName] \
-        [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] $access $off $bottom $top]
-    if {$off > 0} {
+    puts [format "%-40s %3d loads  %3d shapes in pin stacks  %3d shapes, %6.3f um off %s-%s" [$net getName] \
+        [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] \
+        $stack $count $off $bottom $top]
+    if {$count} {
         lappend failed [$net getName]
         set total_off [expr {$total_off + $off}]
+        incr total_count $count
     }
 }
 
 set wire [join [lmap layer [lsort [dict keys $lengths]] {format "%s %.1f um" $layer [dict get $lengths $layer]}] {, }]
 puts "[llength $trunks] trunk nets, $leaves leaf nets; trunk wire $wire"
-verdict trunks [expr {![llength $failed]}] [format "%.2f um of trunk wire off %s-%s on %d of %d nets, longest %.2f um on %s (0 um)" \
-    $total_off $bottom $top [llength $failed] [llength $trunks] {*}$longest]
+verdict trunks [expr {![llength $failed]}] [format "%d shapes, %.2f um of trunk wire off %s-%s outside pin stacks on %d of %d nets, longest %.2f um on %s (none)" \
+    $total_count $total_off $bottom $top [llength $failed] [llength $trunks] {*}$longest]
