@@ -15,31 +15,36 @@ Outline
 The core is sized from the synthesized netlist and is never smaller than the
 84 x 168 um that two stacked SRAMs need. We count:
 
-- the synthesized cell area, 1744 um2 in 13,960 cells (LEF footprints)
-- the scan flops exactly: 2180 flops grow by 0.073 um2 each from DFFHQNx1 to
-  SDFHx1, 159 um2 in all
-- 10% of the synthesized area for repair, the clock tree and hold buffers
-- taps at two end taps a row and one tap every 50 um, about 68 um2
-- four SRAMs of 16.72 x 84 um, 5618 um2
+- the synthesized cell area, 2,128 um2 in 16,970 cells (LEF footprints)
+- the scan flops exactly: 2,660 flops grow by 0.073 um2 each from DFFHQNx1 to
+  SDFHx1, 194 um2 in all
+- 7.3% of that netlist for repair, the clock tree and hold buffers, 169 um2
+- taps at two end taps a row and one tap every 50 um, 70 um2
+- four SRAMs of 16.72 x 84 um, 5,618 um2
 
-That is 7763 um2, which at 54% needs 14,375 um2 of core. The core width steps
-by 0.54 um so that a 2:1 core is a whole number of rows (0.27 um) and sites
-(0.054 um). The first step, 84.24 x 168.48 um, would reach 54.7%, so the
-outline is the second one.
+The growth is measured. Runs P6 allowed 10% of the synthesized area, which
+took the core to 87.48 x 174.96 um, and the final database then held
+2,495 um2 of cells against 2,326 um2 in the netlist with scan flops, a 7.3%
+growth, and stood at 53.3%. The tap estimate stays high, because the SRAM
+columns leave each row a single short segment (47 um2 of taps are placed).
+
+The core width steps by 0.54 um so that a 2:1 core is a whole number of rows
+(0.27 um) and sites (0.054 um). The final utilization is judged as a whole
+percent, so the first width from the minimum whose estimate rounds to 54% is
+taken. At 86.40 um the estimate is 54.8%, and at 86.94 um it is 54.1%.
 
 ============================  ==================================
 item                          value
 ============================  ==================================
-core                          84.78 x 169.56 um (14,375 um2)
-die                           86.94 x 171.72 um (1.08 um margin)
-estimated final utilization   54.0%
-measured after placement      53.0% (cells 1949 um2, taps 46 um2)
+core                          86.94 x 173.88 um (15,117 um2)
+die                           89.10 x 176.04 um (15,685 um2, 1.08 um margin)
+estimated final utilization   54.1%
+measured after floorplan      52.8% (cells 2,322 um2, taps 47 um2)
+measured on the final         54.0% (cells and taps 2,546 um2)
 ============================  ==================================
 
-The partition is not macro-bound: at the minimum outline the macros fill
-39.6% and the cells bring it past 54%. Placement adds 2.4% to the scan
-netlist's cell area, and the tree and hold repair are still to come, so we
-expect the final database to land near 54%.
+The die stays under the 15,700 um2 goal. The partition is not macro-bound: at
+the minimum outline the macros fill 39.6% and the cells bring it past 54%.
 
 SRAMs
 -----
@@ -60,9 +65,9 @@ with the core edges, so that no short rows form beside them:
 instance                    bank  lower left (um)  orientation
 ==========================  ====  ===============  ===========
 ``u_bank0.u_sram.u_macro``  0     1.08, 1.08       R180
-``u_bank1.u_sram.u_macro``  1     1.08, 85.32      R180
-``u_bank2.u_sram.u_macro``  2     69.12, 1.08      MX
-``u_bank3.u_sram.u_macro``  3     69.12, 85.32     MX
+``u_bank1.u_sram.u_macro``  1     1.08, 89.64      R180
+``u_bank2.u_sram.u_macro``  2     71.28, 1.08      MX
+``u_bank3.u_sram.u_macro``  3     71.28, 89.64     MX
 ==========================  ====  ===============  ===========
 
 Macro positions are on a 2.16 um step from the core origin, where the rows
@@ -74,7 +79,7 @@ Pins
 ----
 
 The 93 signal pins are on vertical M5 tracks along the south edge, 0.48 um
-apart, between the two SRAM columns (20.9 to 65.1 um). From west to east:
+apart, between the two SRAM columns (21.9 to 66.1 um). From west to east:
 
 =================================  ===========================================
 group                              pins
@@ -84,7 +89,7 @@ answers of the west banks          ``ans_valid``, ``ans_hit`` of banks 0 and 1
 lanes 0 and 1                      ``req_valid[l]``, ``req_bank``, ``req_word``,
                                    ``req_bit`` bits of each lane together
 reset and clear start              ``rst_n``, ``clear_start``
-clock                              ``clk`` at 43.45 um, the die centre
+clock                              ``clk`` at 44.51 um, the die centre
 clear busy                         ``clear_busy``
 lanes 2 and 3                      as lanes 0 and 1
 answers of the east banks          ``ans_valid``, ``ans_hit`` of banks 2 and 3
@@ -203,9 +208,14 @@ and the bank gates are the gates it clocks.
 - The tree is built from LVT buffers, ``BUFx4`` to ``BUFx16f``, because the
   root gate's enable pays the whole insertion delay (Port budgets). Clock wires
   are estimated on M5.
-- The trunks, the 27 nets above the final buffer level, route on M5 and M6 and
-  carry a non-default rule of double spacing there. Double width is not in the
-  width tables of M5 and M6.
+- The trunks route on M5 and M6 and carry a non-default rule of double
+  spacing there. Double width is not in the width tables of M5 and M6. A
+  trunk is any clock net whose loads are all buffers, inverters or clock
+  gates, the tree builder's dummy loads included, which makes 38 nets.
+- The routing stage reads the pair from the database property
+  ``clock_trunk_layers`` and gives it to the global router as the clock
+  layers. The detailed router still leaves the pair near the pins, in steps
+  of a few tenths of a micron to a free track (runs P7).
 - The SRAM clock pins are taken off before the tree and hung on their bank's
   tree afterwards, each on its own buffer, one level ahead of the registers.
   Clocked at the leaf level, the write data missed hold at FF by up to 13 ps
