@@ -27,6 +27,7 @@ T5   cancrinite_bf  final, extracted -8.0       -28.8     -8.6      FF          
 T5   cancrinite_bf  signoff, full    -8.0       -28.8     -204.4    SS shift      0        fail  7667
 T6   cancrinite_bf  final, extracted +6.4       0         -5.2      FF            0        0     7733
 T6   cancrinite_bf  signoff, full    +2.9       0         -155.0    SS shift      0        open  7733
+P7   bank_partition signoff, full    +35.9      0         +7.0      FF            0        pass  2499
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 
 P4's DRC column is the router's count; KLayout's deck ran in the sign-off run
@@ -417,6 +418,83 @@ gatesim, IR, the grid's via stacks in DRC, shift hold, the late ingress leaf
 branch in clocks, and data slew; the verdict would read OPEN. The own
 physical scripts were not rerun on T6.
 
+P7: partition outline, trunk rule and the armed overflow check
+---------------------------------------------------------------
+
+``make final-bank_partition views-bank_partition`` rebuilt the partition from
+synthesis on commit ``66a91f9`` (8 threads, build folder
+``/var/cache/cancrinite-partition``), and ``signoff run
+signoff/bank_partition.toml -j 8`` gave SIGNOFF PASS with 30 checks against
+the new locked limits (0.5% IR drop, 17,000 planned cells, a 15,700 um2 die
+area goal). Three things changed since P6.
+
+- The overflow assertion of ``bank_queue`` is armed by the first reset (RTL
+  freeze, below). The flag has no load, but any new signal reorders the
+  logic that ABC maps, so synthesis gives 16,970 cells in place of 16,951.
+  With the flag behind a ``SYNTHESIS`` switch the netlist stayed the same,
+  but the sign-off design check rejects a tool switch outside an assertion.
+- The outline is sized with the growth measured in P6 (7.3% over the
+  netlist with scan flops) and the first width whose estimate rounds to 54%
+  (Partition floorplan, Outline). The core is 86.94 x 173.88 um.
+- The trunk rule goes on all 38 trunk nets. It missed the ten level-2 nets
+  that drive the tree builder's dummy loads, which have no output net.
+
+=====================================  ==================  ==================
+figure                                 P6                  P7
+=====================================  ==================  ==================
+core                                   87.48 x 174.96 um   86.94 x 173.88 um
+die area                               15,877 um2          15,685 um2
+utilization, final database            53.3%               54.0%
+cells, synthesis and final             16,951, 17,827      16,970, 17,908
+cell area, sign-off                    2,495 um2           2,499 um2
+setup, func, SS                        +36.4 ps            +35.9 ps
+hold, func and shift, FF               +7.9 ps             +7.0 ps
+clock slew at TT                       28.5 ps             26.5 ps
+port skew at SS                        19.6 ps             17.1 ps
+static IR drop, VDD and VSS            0.13%               0.12%, 0.11%
+power on the workload, TT              15.03 mW            15.03 mW
+trunk wire off M5-M6, old report       16.3 um, 14 nets    20.1 um, 14 nets
+trunk shapes off M5-M6, new report     55.7 um, 397        58.6 um, 442
+=====================================  ==================  ==================
+
+The worst setup path is still ``req_valid`` into the root gate's enable, and
+the worst hold path a queue entry into a test select SI. The final stage read
++51.8 ps setup at SS and +3.2 ps hold at FF on its own extraction.
+
+The trunk report now allows below M5 only the shapes of a via stack within
+0.1 um of a pin of the net, and counts every other wire, via and patch. The
+old report passed any wire within 0.5 um of a pin and never saw the
+minimum-area patches, which the path iterator skips. The new figures::
+
+    38 trunk nets, 134 leaf nets; trunk wire M2 8.3 um, M3 27.7 um, M4 43.3 um, M5 960.7 um, M6 407.0 um
+    trunks bank_partition: FAIL 442 shapes, 58.61 um of trunk wire off M5-M6 outside pin stacks on 35 of 38 nets, longest 3.12 um on M3 (none)
+
+Of the 206 wire pieces, 200 are under 1 um, most of them steps of 0.1 to
+0.3 um from a pin's stack to a free track. The global router already holds
+clock nets to M5-M6 through the ``-clock`` layers, except nets into clock
+gates. Two routes were tried with every trunk guide below M5 moved onto the
+pair and a one-gcell stack kept at each pin: with the rule on 28 nets the old
+report read 40.3 um, and with all 38 nets 19.7 um, no better than P6. The
+detailed router leaves its guides at pin access and in its repair passes, so
+the guide rewrite was withdrawn and the trunks stay open.
+
+With the armed assertion, ``signoff run signoff/cancrinite_bf.toml -j 8
+--only gatesim -D top=/var/cache/cancrinite-build/t6/cancrinite_bf`` runs
+the top's netlists of T6 with the partitions from RTL. Every run now stops
+on the lane count assertion of ``bank`` (``$countones(lane_valid) <= 2``),
+which has the same unarmed form and fails from all ones and from a random
+start. Armed the same way in a scratch copy, all 18 gatesim runs of the top
+passed. That change is in ``rtl/bank.sv`` and is not made here.
+
+``make own-physical-bank_partition`` on P7: SLVT 0.0% of 17,908 cells,
+utilization 54.0%, clock slew 49.6 ps with 33.3 ps of register skew at SS,
+idle power 0.14% of full load (0.006 of 4.517 mW), and trunks failing as
+above. ``make own-fault-trunks-bank_partition`` rerouted the largest trunk
+on M3 and the report read 177.1 um off the pair, longest 16.7 um. Because the
+report also fails on the real database, that fault shows only that a long
+reroute is counted. ``make own-scan-bank_partition`` shifted all four chains
+of 665 flops with the expected inversions.
+
 RTL freeze
 ----------
 
@@ -424,3 +502,9 @@ The RTL is frozen at commit ``7b76c1d`` (the collector's head registers,
 design review I4). Coverage runs in CI from then on. A later RTL change needs
 a reason from a report, a review finding or a failing test, named in its
 commit and here.
+
+- ``bank_queue``, commit ``202a82b``: the overflow assertion is armed by
+  the first reset. Reason: the top's gatesim check failed in runs T5 and T6,
+  every run from all ones stopping at time 0 on this assertion. Bench,
+  mutants (30 of 30, 19 of 20) and coverage (99.6% of lines, 99.5% of
+  branches) are unchanged.
