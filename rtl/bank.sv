@@ -70,9 +70,19 @@ module bank
     end
   end
 
+  // A simulation can start from any lane state, so the check waits for the
+  // first reset. The flag has no load in the netlist and synthesis drops it.
+  logic armed = 1'b0;
+
   always_ff @(posedge bank_clk) begin
     if (!reset) begin
-      assert ($countones(lane_valid) <= 2);
+      assert (!armed || $countones(lane_valid) <= 2);
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    if (reset) begin
+      armed <= 1'b1;
     end
   end
 
