@@ -19,6 +19,7 @@ help:
 -include protocol/model.mk
 include tests/tests.mk
 include flow/own/own.mk
+include flow/handoff/handoff.mk
 
 # FUNCTION
 bench:
