@@ -76,16 +76,35 @@ if {$read} {
 }
 
 # PARASITICS
-# Every net with a driver must have its extracted network. The tree's dummy
-# loads leave their outputs open, and a pin with no net has nothing to
-# annotate.
-proc has_net {name} {
+# Every net with a driver and a load must have its extracted network. The
+# tree's dummy loads leave their outputs open, and the unread APB address and
+# data bits drive no load, so neither has a wire to extract.
+# A port's net is found through its terminal.
+proc driver_net {name} {
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1} {
-        return [expr {[$pin net] ne "NULL"}]
+        return [$pin net]
     }
-    return 1
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin term] eq "NULL"} {
+        error "unannotated driver $name not found"
+    }
+    [$pin term] net
 }
+
+proc driver_kind {name} {
+    global output_nets
+    set net [driver_net $name]
+    if {$net eq "NULL"} {
+        return open
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [dict exists $output_nets [get_full_name $net]]} {
+        return loaded
+    }
+    return unloaded
+}
+
 if {$read} {
     sta::redirect_file_begin $work/$name.annotation.log
     report_parasitic_annotation -report_unannotated
@@ -98,22 +117,25 @@ if {$read} {
         lappend problems "parasitics: annotation report not understood"
     } else {
         set drivers [regexp -all -inline {\S+} $listed]
-        set open 0
-        set missing {}
-        foreach driver $drivers {
-            if {[has_net $driver]} {
-                lappend missing $driver
-            } else {
-                incr open
+        set output_nets [dict create]
+        foreach port [all_outputs] {
+            set net [driver_net [get_full_name $port]]
+            if {$net ne "NULL"} {
+                dict set output_nets [get_full_name $net] 1
             }
         }
+        set kinds [dict create open {} unloaded {} loaded {}]
+        foreach driver $drivers {
+            dict lappend kinds [driver_kind $driver] $driver
+        }
+        set missing [dict get $kinds loaded]
         if {[llength $drivers] != $count} {
             lappend problems "parasitics: $count unannotated drivers reported, [llength $drivers] listed"
         }
         if {[llength $missing] || $partial} {
             lappend problems "parasitics: [llength $missing] nets without parasitics ([lrange $missing 0 4]), $partial partly annotated"
         }
-        puts "$name parasitics: [expr {$count - $open}] nets unannotated, $partial partly, $open open outputs"
+        puts "$name parasitics: [llength $missing] loaded nets unannotated, $partial partly, [llength [dict get $kinds open]] open outputs, [llength [dict get $kinds unloaded]] unloaded nets"
     }
 }
 

@@ -10,7 +10,8 @@ proc um {value} {
 
 # SIGNAL PINS
 # Bits of one bus on one edge and layer make one row, with the position
-# along the edge of the first and last bit and their pitch.
+# along the edge of the first and last bit and their pitch. The size is the
+# pin's width by its depth into the die.
 set rows [dict create]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -36,7 +37,12 @@ foreach bterm [$block getBTerms] {
     }
     set layer [[$box getTechLayer] getName]
     set direction [string tolower [$bterm getIoType]]
-    dict lappend rows [list $bus $direction $side $layer] [list $bit $along]
+    set extents [list [um [$box getDX]] [um [$box getDY]]]
+    if {$side in {west east}} {
+        set extents [lreverse $extents]
+    }
+    set size [format "%.3f x %.3f" {*}$extents]
+    dict lappend rows [list $bus $direction $side $layer $size] [list $bit $along]
 }
 
 proc ranges {bits} {
@@ -57,7 +63,7 @@ proc ranges {bits} {
 
 set lines {}
 dict for {key bits} $rows {
-    lassign $key bus direction side layer
+    lassign $key bus direction side layer size
     set sorted [lsort -real -index 1 $bits]
     set first [lindex $sorted 0 1]
     set last [lindex $sorted end 1]
@@ -82,11 +88,11 @@ dict for {key bits} $rows {
         append span [format " to %.3f" $last]
     }
     lappend lines [list [dict get {west 0 south 1 east 2 north 3} $side] $first $label $direction $side $layer \
-        [llength $bits] $span $pitch]
+        $size [llength $bits] $span $pitch]
 }
 set lines [lsort -integer -index 0 [lsort -real -index 1 $lines]]
 
-set headings {port direction edge layer pins "position (um)" "pitch (um)"}
+set headings {port direction edge layer "size (um)" pins "position (um)" "pitch (um)"}
 set widths [lmap heading $headings {string length $heading}]
 foreach line $lines {
     set index 0
