@@ -138,11 +138,11 @@ foreach bterm [$block getBTerms] {
         set centres [lsort -unique -real $centres]
         set across [expr {$vertical ? "x" : "y"}]
         set along [expr {$vertical ? "y" : "x"}]
-        lappend text [format "%s on %s, %s um wide, %s = %s to %s um, at %s = %s um" [$bterm getName] $layer $width \
+        lappend text [format "- %s on %s, %s um wide, %s = %s to %s um, at %s = %s um" [$bterm getName] $layer $width \
             $along $from $to $across [join $centres ", "]]
     }
 }
-lappend text "" [format "die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+lappend text "" [format "The die is %.3f x %.3f um." [um [$die dx]] [um [$die dy]]]
 
 set handle [open $table w]
 puts $handle [join $text \n]
