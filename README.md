@@ -66,6 +66,9 @@ Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in
 | `make own-physical-LEVEL` | the project's physical checks of a level: SLVT share, utilization, clock tree, trunk layers, flat timing, idle power |
 | `make own-scan-LEVEL`, `make own-four-state`, `make own-depth8` | scan shift simulation, four-state simulation, throughput at depth 8 |
 | `make own-fault-CHECK-LEVEL` | one of those checks on a bad input, which must make it fail |
+| `make handoff` | each level's views for chip integration in `build/handoff/LEVEL/`, from its final database |
+| `make handoff-check` | reads every level's views into a fresh OpenSTA session for each mode and corner |
+| `make handoff-fault` | the views' check on a bad SDC, SPEF and netlist, each of which must make it fail |
 
 The test command is `make ci`. It takes about 12 minutes on 8 threads and
 closes with a count of the sign-off checks that it ran. Build results go to
@@ -83,7 +86,7 @@ closes with a count of the sign-off checks that it ran. Build results go to
 | `protocol/` | the rumur models of the ordering protocol |
 | `flow/` | the Tcl flow library, per-block set-up, floorplan and constraints |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `doc/` | specification, interface, design review, floorplan, protocol check |
+| `doc/` | specification, interface, design review, floorplan, protocol check, integration |
 | `runs/` | the runs table, run records and layout pictures |
 
 ## Open
