@@ -25,9 +25,10 @@ if {$level eq "bank_partition"} {
     lappend liberty $kit_lib/fakeregfile_128x64.lib $views/../bank_partition/bank_partition_$corner.lib
 }
 
-# The kit's files raise these at every read: pin-level timing groups on
-# outputs (1212), arcs of another corner (1111) and repeated library names
-# (1140). Every other warning fails the check.
+# The flow's own sessions suppress the same three messages on the kit's
+# files: pin-level timing groups on outputs (1212), arcs of another corner
+# (1111) and repeated library names (1140). Every other warning fails the
+# check.
 suppress_msg 1111
 suppress_msg 1140
 suppress_msg 1212
@@ -166,6 +167,10 @@ if {$read} {
         foreach line $lines {
             if {![regexp {^(\S+ \S+) (\S+)$} $line -> group flow]} {
                 lappend problems "slack: line not understood: $line"
+                continue
+            }
+            if {![dict exists $figures $group]} {
+                lappend problems "slack: unknown group in the flow's figures: $group"
                 continue
             }
             set here [dict get $figures $group]
