@@ -80,7 +80,10 @@ tables. It must be applied by the integrator's constraints. In the partition's
 final database at SS, the path to ``clear_busy`` arrives at 466.8 ps with the
 grade and at 416.5 ps without it, yet ``write_timing_model`` wrote the same
 Liberty file, byte for byte, in both sessions. It is also byte-identical to
-the partition's view from ``views-bank_partition``.
+the partition's view from ``views-bank_partition``. The grade is worth about
+32 ps at SS: with the derates left out of the partition's SDC, its worst
+setup slack reads +67.95 ps in place of +36.39 ps (the views' own check,
+below).
 
 The SDC files carry the grade as ``set_timing_derate`` lines:
 
@@ -382,14 +385,16 @@ Drivers without parasitics are kept apart only where there is no wire: the
 clock tree's dummy loads leave their outputs open (109 in the partition, 319
 in the top), and the 32 unread APB address and data bits drive no load.
 
-``make handoff-fault`` feeds the check three bad inputs, and each must fail
-it with its own message. The results on the T6 and P6 views:
+``make handoff-fault`` feeds the check four bad inputs on the partition's
+function SDC at SS, and each must fail it with its own message. The results
+on the P6 views:
 
 =====================================  ==============================================
 bad input                              the check's message
 =====================================  ==============================================
 SDC naming a removed port              port 'clear_begin' not found
 (``clear_start`` renamed)
+SDC without the grade's derates        all setup 67.95 ps here, 36.39 ps in the flow
 SPEF with one net's section dropped    1 nets without parasitics (``_27058_/Y``)
 netlist with a cell of no library      module BUFx2_ASAP7_75t_X not found
 =====================================  ==============================================

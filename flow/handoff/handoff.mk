@@ -83,8 +83,9 @@ handoff-check: handoff
 
 # FAULTS
 # Each bad input must fail the check with its own message: an SDC naming a
-# port that the partition no longer has, a SPEF with one net dropped, and a
-# netlist with a cell that no library holds.
+# port that the partition no longer has, an SDC without the grade's derates
+# (as write_sdc leaves it), a SPEF with one net dropped, and a netlist with a
+# cell that no library holds.
 HANDOFF_FAULT := $(HANDOFF)/fault
 fault_check = $(call run_check,bank_partition,func,ss) > $(HANDOFF_FAULT)/$(1).log 2>&1 \
 	&& { echo "fault $(1): the check passed"; exit 1; }; \
@@ -96,6 +97,9 @@ handoff-fault: handoff
 	@sed 's/{clear_start}/{clear_begin}/' $(HANDOFF)/bank_partition/bank_partition_func_ss.sdc > $(HANDOFF_FAULT)/removed_port.sdc
 	@grep -q clear_begin $(HANDOFF_FAULT)/removed_port.sdc
 	@CHECK_SDC=$(HANDOFF_FAULT)/removed_port.sdc $(call fault_check,removed_port,sdc: .*clear_begin)
+	@grep -v '^set_timing_derate' $(HANDOFF)/bank_partition/bank_partition_func_ss.sdc > $(HANDOFF_FAULT)/no_grade.sdc
+	@! cmp -s $(HANDOFF)/bank_partition/bank_partition_func_ss.sdc $(HANDOFF_FAULT)/no_grade.sdc
+	@CHECK_SDC=$(HANDOFF_FAULT)/no_grade.sdc $(call fault_check,no_grade,slack: all setup)
 	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
 	    $(HANDOFF)/bank_partition/bank_partition.spef > $(HANDOFF_FAULT)/dropped_net.spef
 	@! cmp -s $(HANDOFF)/bank_partition/bank_partition.spef $(HANDOFF_FAULT)/dropped_net.spef

@@ -68,7 +68,7 @@ Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in
 | `make own-fault-CHECK-LEVEL` | one of those checks on a bad input, which must make it fail |
 | `make handoff` | each level's views for chip integration in `build/handoff/LEVEL/`, from its final database |
 | `make handoff-check` | reads every level's views into a fresh OpenSTA session for each mode and corner |
-| `make handoff-fault` | the views' check on a bad SDC, SPEF and netlist, each of which must make it fail |
+| `make handoff-fault` | the views' check on bad SDC, SPEF and netlist inputs, each of which must make it fail |
 
 The test command is `make ci`. It takes about 12 minutes on 8 threads and
 closes with a count of the sign-off checks that it ran. Build results go to
