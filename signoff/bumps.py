@@ -5,12 +5,11 @@ import re
 import sys
 
 # BUMP ARRAY
-# A bump of 16 um stands on every M9 strap of the grid, in rows at most 50 um apart that run from one end of the
-# straps to the other, and feeds its strap at five points under its pad. The straps are read from the top's DEF, so
-# the sources follow the floorplan. Rerun this after a floorplan change, once the final stage has written the DEF.
+# A bump of 16 um stands on every M9 strap of the grid, in rows 50 um apart centred on the straps' length, and feeds
+# its strap at five points under its pad. The straps are read from the top's DEF, so the sources follow the
+# floorplan. Rerun this after a floorplan change, once the final stage has written the DEF.
 PAD = 16.0
 ROW_PITCH = 50.0
-END_MARGIN = 1.0
 PAD_POINTS = [-8.0, -4.0, 0.0, 4.0, 8.0]
 STRIPE = re.compile(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\d+) \)")
 
@@ -36,10 +35,9 @@ def straps(text, net):
 
 
 def rows(low, high):
-    first = low + PAD / 2 + END_MARGIN
-    last = high - PAD / 2 - END_MARGIN
-    count = math.ceil((last - first) / ROW_PITCH) + 1
-    return [first + (last - first) * row / (count - 1) for row in range(count)]
+    count = math.floor((high - low - PAD) / ROW_PITCH) + 1
+    first = (low + high) / 2 - ROW_PITCH * (count - 1) / 2
+    return [first + ROW_PITCH * row for row in range(count)]
 
 
 def sources(text, net):

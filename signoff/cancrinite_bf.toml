@@ -84,115 +84,97 @@ reason = "scan_in is quiet in function mode; in shift mode it is timed against t
 # bumps: written by signoff/bumps.py
 [power]
 sources.VDD = [
-    ["M9", 27.840, 3.151], ["M9", 27.840, 7.151], ["M9", 27.840, 11.151], ["M9", 27.840, 15.151], ["M9", 27.840, 19.151],
-    ["M9", 27.840, 44.915], ["M9", 27.840, 48.915], ["M9", 27.840, 52.915], ["M9", 27.840, 56.915], ["M9", 27.840, 60.915],
-    ["M9", 27.840, 86.678], ["M9", 27.840, 90.678], ["M9", 27.840, 94.678], ["M9", 27.840, 98.678], ["M9", 27.840, 102.678],
-    ["M9", 27.840, 128.442], ["M9", 27.840, 132.442], ["M9", 27.840, 136.442], ["M9", 27.840, 140.442], ["M9", 27.840, 144.442],
-    ["M9", 27.840, 170.205], ["M9", 27.840, 174.205], ["M9", 27.840, 178.205], ["M9", 27.840, 182.205], ["M9", 27.840, 186.205],
-    ["M9", 27.840, 211.969], ["M9", 27.840, 215.969], ["M9", 27.840, 219.969], ["M9", 27.840, 223.969], ["M9", 27.840, 227.969],
-    ["M9", 77.600, 3.151], ["M9", 77.600, 7.151], ["M9", 77.600, 11.151], ["M9", 77.600, 15.151], ["M9", 77.600, 19.151],
-    ["M9", 77.600, 44.915], ["M9", 77.600, 48.915], ["M9", 77.600, 52.915], ["M9", 77.600, 56.915], ["M9", 77.600, 60.915],
-    ["M9", 77.600, 86.678], ["M9", 77.600, 90.678], ["M9", 77.600, 94.678], ["M9", 77.600, 98.678], ["M9", 77.600, 102.678],
-    ["M9", 77.600, 128.442], ["M9", 77.600, 132.442], ["M9", 77.600, 136.442], ["M9", 77.600, 140.442], ["M9", 77.600, 144.442],
-    ["M9", 77.600, 170.205], ["M9", 77.600, 174.205], ["M9", 77.600, 178.205], ["M9", 77.600, 182.205], ["M9", 77.600, 186.205],
-    ["M9", 77.600, 211.969], ["M9", 77.600, 215.969], ["M9", 77.600, 219.969], ["M9", 77.600, 223.969], ["M9", 77.600, 227.969],
-    ["M9", 127.360, 3.151], ["M9", 127.360, 7.151], ["M9", 127.360, 11.151], ["M9", 127.360, 15.151], ["M9", 127.360, 19.151],
-    ["M9", 127.360, 44.915], ["M9", 127.360, 48.915], ["M9", 127.360, 52.915], ["M9", 127.360, 56.915], ["M9", 127.360, 60.915],
-    ["M9", 127.360, 86.678], ["M9", 127.360, 90.678], ["M9", 127.360, 94.678], ["M9", 127.360, 98.678], ["M9", 127.360, 102.678],
-    ["M9", 127.360, 128.442], ["M9", 127.360, 132.442], ["M9", 127.360, 136.442], ["M9", 127.360, 140.442], ["M9", 127.360, 144.442],
-    ["M9", 127.360, 170.205], ["M9", 127.360, 174.205], ["M9", 127.360, 178.205], ["M9", 127.360, 182.205], ["M9", 127.360, 186.205],
-    ["M9", 127.360, 211.969], ["M9", 127.360, 215.969], ["M9", 127.360, 219.969], ["M9", 127.360, 223.969], ["M9", 127.360, 227.969],
-    ["M9", 177.120, 3.151], ["M9", 177.120, 7.151], ["M9", 177.120, 11.151], ["M9", 177.120, 15.151], ["M9", 177.120, 19.151],
-    ["M9", 177.120, 44.915], ["M9", 177.120, 48.915], ["M9", 177.120, 52.915], ["M9", 177.120, 56.915], ["M9", 177.120, 60.915],
-    ["M9", 177.120, 86.678], ["M9", 177.120, 90.678], ["M9", 177.120, 94.678], ["M9", 177.120, 98.678], ["M9", 177.120, 102.678],
-    ["M9", 177.120, 128.442], ["M9", 177.120, 132.442], ["M9", 177.120, 136.442], ["M9", 177.120, 140.442], ["M9", 177.120, 144.442],
-    ["M9", 177.120, 170.205], ["M9", 177.120, 174.205], ["M9", 177.120, 178.205], ["M9", 177.120, 182.205], ["M9", 177.120, 186.205],
-    ["M9", 177.120, 211.969], ["M9", 177.120, 215.969], ["M9", 177.120, 219.969], ["M9", 177.120, 223.969], ["M9", 177.120, 227.969],
-    ["M9", 226.880, 3.151], ["M9", 226.880, 7.151], ["M9", 226.880, 11.151], ["M9", 226.880, 15.151], ["M9", 226.880, 19.151],
-    ["M9", 226.880, 44.915], ["M9", 226.880, 48.915], ["M9", 226.880, 52.915], ["M9", 226.880, 56.915], ["M9", 226.880, 60.915],
-    ["M9", 226.880, 86.678], ["M9", 226.880, 90.678], ["M9", 226.880, 94.678], ["M9", 226.880, 98.678], ["M9", 226.880, 102.678],
-    ["M9", 226.880, 128.442], ["M9", 226.880, 132.442], ["M9", 226.880, 136.442], ["M9", 226.880, 140.442], ["M9", 226.880, 144.442],
-    ["M9", 226.880, 170.205], ["M9", 226.880, 174.205], ["M9", 226.880, 178.205], ["M9", 226.880, 182.205], ["M9", 226.880, 186.205],
-    ["M9", 226.880, 211.969], ["M9", 226.880, 215.969], ["M9", 226.880, 219.969], ["M9", 226.880, 223.969], ["M9", 226.880, 227.969],
-    ["M9", 276.640, 3.151], ["M9", 276.640, 7.151], ["M9", 276.640, 11.151], ["M9", 276.640, 15.151], ["M9", 276.640, 19.151],
-    ["M9", 276.640, 44.915], ["M9", 276.640, 48.915], ["M9", 276.640, 52.915], ["M9", 276.640, 56.915], ["M9", 276.640, 60.915],
-    ["M9", 276.640, 86.678], ["M9", 276.640, 90.678], ["M9", 276.640, 94.678], ["M9", 276.640, 98.678], ["M9", 276.640, 102.678],
-    ["M9", 276.640, 128.442], ["M9", 276.640, 132.442], ["M9", 276.640, 136.442], ["M9", 276.640, 140.442], ["M9", 276.640, 144.442],
-    ["M9", 276.640, 170.205], ["M9", 276.640, 174.205], ["M9", 276.640, 178.205], ["M9", 276.640, 182.205], ["M9", 276.640, 186.205],
-    ["M9", 276.640, 211.969], ["M9", 276.640, 215.969], ["M9", 276.640, 219.969], ["M9", 276.640, 223.969], ["M9", 276.640, 227.969],
-    ["M9", 326.400, 3.151], ["M9", 326.400, 7.151], ["M9", 326.400, 11.151], ["M9", 326.400, 15.151], ["M9", 326.400, 19.151],
-    ["M9", 326.400, 44.915], ["M9", 326.400, 48.915], ["M9", 326.400, 52.915], ["M9", 326.400, 56.915], ["M9", 326.400, 60.915],
-    ["M9", 326.400, 86.678], ["M9", 326.400, 90.678], ["M9", 326.400, 94.678], ["M9", 326.400, 98.678], ["M9", 326.400, 102.678],
-    ["M9", 326.400, 128.442], ["M9", 326.400, 132.442], ["M9", 326.400, 136.442], ["M9", 326.400, 140.442], ["M9", 326.400, 144.442],
-    ["M9", 326.400, 170.205], ["M9", 326.400, 174.205], ["M9", 326.400, 178.205], ["M9", 326.400, 182.205], ["M9", 326.400, 186.205],
-    ["M9", 326.400, 211.969], ["M9", 326.400, 215.969], ["M9", 326.400, 219.969], ["M9", 326.400, 223.969], ["M9", 326.400, 227.969],
-    ["M9", 376.160, 3.151], ["M9", 376.160, 7.151], ["M9", 376.160, 11.151], ["M9", 376.160, 15.151], ["M9", 376.160, 19.151],
-    ["M9", 376.160, 44.915], ["M9", 376.160, 48.915], ["M9", 376.160, 52.915], ["M9", 376.160, 56.915], ["M9", 376.160, 60.915],
-    ["M9", 376.160, 86.678], ["M9", 376.160, 90.678], ["M9", 376.160, 94.678], ["M9", 376.160, 98.678], ["M9", 376.160, 102.678],
-    ["M9", 376.160, 128.442], ["M9", 376.160, 132.442], ["M9", 376.160, 136.442], ["M9", 376.160, 140.442], ["M9", 376.160, 144.442],
-    ["M9", 376.160, 170.205], ["M9", 376.160, 174.205], ["M9", 376.160, 178.205], ["M9", 376.160, 182.205], ["M9", 376.160, 186.205],
-    ["M9", 376.160, 211.969], ["M9", 376.160, 215.969], ["M9", 376.160, 219.969], ["M9", 376.160, 223.969], ["M9", 376.160, 227.969],
-    ["M9", 425.920, 3.151], ["M9", 425.920, 7.151], ["M9", 425.920, 11.151], ["M9", 425.920, 15.151], ["M9", 425.920, 19.151],
-    ["M9", 425.920, 44.915], ["M9", 425.920, 48.915], ["M9", 425.920, 52.915], ["M9", 425.920, 56.915], ["M9", 425.920, 60.915],
-    ["M9", 425.920, 86.678], ["M9", 425.920, 90.678], ["M9", 425.920, 94.678], ["M9", 425.920, 98.678], ["M9", 425.920, 102.678],
-    ["M9", 425.920, 128.442], ["M9", 425.920, 132.442], ["M9", 425.920, 136.442], ["M9", 425.920, 140.442], ["M9", 425.920, 144.442],
-    ["M9", 425.920, 170.205], ["M9", 425.920, 174.205], ["M9", 425.920, 178.205], ["M9", 425.920, 182.205], ["M9", 425.920, 186.205],
-    ["M9", 425.920, 211.969], ["M9", 425.920, 215.969], ["M9", 425.920, 219.969], ["M9", 425.920, 223.969], ["M9", 425.920, 227.969],
+    ["M9", 27.840, 7.560], ["M9", 27.840, 11.560], ["M9", 27.840, 15.560], ["M9", 27.840, 19.560], ["M9", 27.840, 23.560],
+    ["M9", 27.840, 57.560], ["M9", 27.840, 61.560], ["M9", 27.840, 65.560], ["M9", 27.840, 69.560], ["M9", 27.840, 73.560],
+    ["M9", 27.840, 107.560], ["M9", 27.840, 111.560], ["M9", 27.840, 115.560], ["M9", 27.840, 119.560], ["M9", 27.840, 123.560],
+    ["M9", 27.840, 157.560], ["M9", 27.840, 161.560], ["M9", 27.840, 165.560], ["M9", 27.840, 169.560], ["M9", 27.840, 173.560],
+    ["M9", 27.840, 207.560], ["M9", 27.840, 211.560], ["M9", 27.840, 215.560], ["M9", 27.840, 219.560], ["M9", 27.840, 223.560],
+    ["M9", 77.600, 7.560], ["M9", 77.600, 11.560], ["M9", 77.600, 15.560], ["M9", 77.600, 19.560], ["M9", 77.600, 23.560],
+    ["M9", 77.600, 57.560], ["M9", 77.600, 61.560], ["M9", 77.600, 65.560], ["M9", 77.600, 69.560], ["M9", 77.600, 73.560],
+    ["M9", 77.600, 107.560], ["M9", 77.600, 111.560], ["M9", 77.600, 115.560], ["M9", 77.600, 119.560], ["M9", 77.600, 123.560],
+    ["M9", 77.600, 157.560], ["M9", 77.600, 161.560], ["M9", 77.600, 165.560], ["M9", 77.600, 169.560], ["M9", 77.600, 173.560],
+    ["M9", 77.600, 207.560], ["M9", 77.600, 211.560], ["M9", 77.600, 215.560], ["M9", 77.600, 219.560], ["M9", 77.600, 223.560],
+    ["M9", 127.360, 7.560], ["M9", 127.360, 11.560], ["M9", 127.360, 15.560], ["M9", 127.360, 19.560], ["M9", 127.360, 23.560],
+    ["M9", 127.360, 57.560], ["M9", 127.360, 61.560], ["M9", 127.360, 65.560], ["M9", 127.360, 69.560], ["M9", 127.360, 73.560],
+    ["M9", 127.360, 107.560], ["M9", 127.360, 111.560], ["M9", 127.360, 115.560], ["M9", 127.360, 119.560], ["M9", 127.360, 123.560],
+    ["M9", 127.360, 157.560], ["M9", 127.360, 161.560], ["M9", 127.360, 165.560], ["M9", 127.360, 169.560], ["M9", 127.360, 173.560],
+    ["M9", 127.360, 207.560], ["M9", 127.360, 211.560], ["M9", 127.360, 215.560], ["M9", 127.360, 219.560], ["M9", 127.360, 223.560],
+    ["M9", 177.120, 7.560], ["M9", 177.120, 11.560], ["M9", 177.120, 15.560], ["M9", 177.120, 19.560], ["M9", 177.120, 23.560],
+    ["M9", 177.120, 57.560], ["M9", 177.120, 61.560], ["M9", 177.120, 65.560], ["M9", 177.120, 69.560], ["M9", 177.120, 73.560],
+    ["M9", 177.120, 107.560], ["M9", 177.120, 111.560], ["M9", 177.120, 115.560], ["M9", 177.120, 119.560], ["M9", 177.120, 123.560],
+    ["M9", 177.120, 157.560], ["M9", 177.120, 161.560], ["M9", 177.120, 165.560], ["M9", 177.120, 169.560], ["M9", 177.120, 173.560],
+    ["M9", 177.120, 207.560], ["M9", 177.120, 211.560], ["M9", 177.120, 215.560], ["M9", 177.120, 219.560], ["M9", 177.120, 223.560],
+    ["M9", 226.880, 7.560], ["M9", 226.880, 11.560], ["M9", 226.880, 15.560], ["M9", 226.880, 19.560], ["M9", 226.880, 23.560],
+    ["M9", 226.880, 57.560], ["M9", 226.880, 61.560], ["M9", 226.880, 65.560], ["M9", 226.880, 69.560], ["M9", 226.880, 73.560],
+    ["M9", 226.880, 107.560], ["M9", 226.880, 111.560], ["M9", 226.880, 115.560], ["M9", 226.880, 119.560], ["M9", 226.880, 123.560],
+    ["M9", 226.880, 157.560], ["M9", 226.880, 161.560], ["M9", 226.880, 165.560], ["M9", 226.880, 169.560], ["M9", 226.880, 173.560],
+    ["M9", 226.880, 207.560], ["M9", 226.880, 211.560], ["M9", 226.880, 215.560], ["M9", 226.880, 219.560], ["M9", 226.880, 223.560],
+    ["M9", 276.640, 7.560], ["M9", 276.640, 11.560], ["M9", 276.640, 15.560], ["M9", 276.640, 19.560], ["M9", 276.640, 23.560],
+    ["M9", 276.640, 57.560], ["M9", 276.640, 61.560], ["M9", 276.640, 65.560], ["M9", 276.640, 69.560], ["M9", 276.640, 73.560],
+    ["M9", 276.640, 107.560], ["M9", 276.640, 111.560], ["M9", 276.640, 115.560], ["M9", 276.640, 119.560], ["M9", 276.640, 123.560],
+    ["M9", 276.640, 157.560], ["M9", 276.640, 161.560], ["M9", 276.640, 165.560], ["M9", 276.640, 169.560], ["M9", 276.640, 173.560],
+    ["M9", 276.640, 207.560], ["M9", 276.640, 211.560], ["M9", 276.640, 215.560], ["M9", 276.640, 219.560], ["M9", 276.640, 223.560],
+    ["M9", 326.400, 7.560], ["M9", 326.400, 11.560], ["M9", 326.400, 15.560], ["M9", 326.400, 19.560], ["M9", 326.400, 23.560],
+    ["M9", 326.400, 57.560], ["M9", 326.400, 61.560], ["M9", 326.400, 65.560], ["M9", 326.400, 69.560], ["M9", 326.400, 73.560],
+    ["M9", 326.400, 107.560], ["M9", 326.400, 111.560], ["M9", 326.400, 115.560], ["M9", 326.400, 119.560], ["M9", 326.400, 123.560],
+    ["M9", 326.400, 157.560], ["M9", 326.400, 161.560], ["M9", 326.400, 165.560], ["M9", 326.400, 169.560], ["M9", 326.400, 173.560],
+    ["M9", 326.400, 207.560], ["M9", 326.400, 211.560], ["M9", 326.400, 215.560], ["M9", 326.400, 219.560], ["M9", 326.400, 223.560],
+    ["M9", 376.160, 7.560], ["M9", 376.160, 11.560], ["M9", 376.160, 15.560], ["M9", 376.160, 19.560], ["M9", 376.160, 23.560],
+    ["M9", 376.160, 57.560], ["M9", 376.160, 61.560], ["M9", 376.160, 65.560], ["M9", 376.160, 69.560], ["M9", 376.160, 73.560],
+    ["M9", 376.160, 107.560], ["M9", 376.160, 111.560], ["M9", 376.160, 115.560], ["M9", 376.160, 119.560], ["M9", 376.160, 123.560],
+    ["M9", 376.160, 157.560], ["M9", 376.160, 161.560], ["M9", 376.160, 165.560], ["M9", 376.160, 169.560], ["M9", 376.160, 173.560],
+    ["M9", 376.160, 207.560], ["M9", 376.160, 211.560], ["M9", 376.160, 215.560], ["M9", 376.160, 219.560], ["M9", 376.160, 223.560],
+    ["M9", 425.920, 7.560], ["M9", 425.920, 11.560], ["M9", 425.920, 15.560], ["M9", 425.920, 19.560], ["M9", 425.920, 23.560],
+    ["M9", 425.920, 57.560], ["M9", 425.920, 61.560], ["M9", 425.920, 65.560], ["M9", 425.920, 69.560], ["M9", 425.920, 73.560],
+    ["M9", 425.920, 107.560], ["M9", 425.920, 111.560], ["M9", 425.920, 115.560], ["M9", 425.920, 119.560], ["M9", 425.920, 123.560],
+    ["M9", 425.920, 157.560], ["M9", 425.920, 161.560], ["M9", 425.920, 165.560], ["M9", 425.920, 169.560], ["M9", 425.920, 173.560],
+    ["M9", 425.920, 207.560], ["M9", 425.920, 211.560], ["M9", 425.920, 215.560], ["M9", 425.920, 219.560], ["M9", 425.920, 223.560],
 ]
 sources.VSS = [
-    ["M9", 2.960, 2.704], ["M9", 2.960, 6.704], ["M9", 2.960, 10.704], ["M9", 2.960, 14.704], ["M9", 2.960, 18.704],
-    ["M9", 2.960, 44.557], ["M9", 2.960, 48.557], ["M9", 2.960, 52.557], ["M9", 2.960, 56.557], ["M9", 2.960, 60.557],
-    ["M9", 2.960, 86.410], ["M9", 2.960, 90.410], ["M9", 2.960, 94.410], ["M9", 2.960, 98.410], ["M9", 2.960, 102.410],
-    ["M9", 2.960, 128.263], ["M9", 2.960, 132.263], ["M9", 2.960, 136.263], ["M9", 2.960, 140.263], ["M9", 2.960, 144.263],
-    ["M9", 2.960, 170.116], ["M9", 2.960, 174.116], ["M9", 2.960, 178.116], ["M9", 2.960, 182.116], ["M9", 2.960, 186.116],
-    ["M9", 2.960, 211.969], ["M9", 2.960, 215.969], ["M9", 2.960, 219.969], ["M9", 2.960, 223.969], ["M9", 2.960, 227.969],
-    ["M9", 52.720, 2.704], ["M9", 52.720, 6.704], ["M9", 52.720, 10.704], ["M9", 52.720, 14.704], ["M9", 52.720, 18.704],
-    ["M9", 52.720, 44.557], ["M9", 52.720, 48.557], ["M9", 52.720, 52.557], ["M9", 52.720, 56.557], ["M9", 52.720, 60.557],
-    ["M9", 52.720, 86.410], ["M9", 52.720, 90.410], ["M9", 52.720, 94.410], ["M9", 52.720, 98.410], ["M9", 52.720, 102.410],
-    ["M9", 52.720, 128.263], ["M9", 52.720, 132.263], ["M9", 52.720, 136.263], ["M9", 52.720, 140.263], ["M9", 52.720, 144.263],
-    ["M9", 52.720, 170.116], ["M9", 52.720, 174.116], ["M9", 52.720, 178.116], ["M9", 52.720, 182.116], ["M9", 52.720, 186.116],
-    ["M9", 52.720, 211.969], ["M9", 52.720, 215.969], ["M9", 52.720, 219.969], ["M9", 52.720, 223.969], ["M9", 52.720, 227.969],
-    ["M9", 102.480, 2.704], ["M9", 102.480, 6.704], ["M9", 102.480, 10.704], ["M9", 102.480, 14.704], ["M9", 102.480, 18.704],
-    ["M9", 102.480, 44.557], ["M9", 102.480, 48.557], ["M9", 102.480, 52.557], ["M9", 102.480, 56.557], ["M9", 102.480, 60.557],
-    ["M9", 102.480, 86.410], ["M9", 102.480, 90.410], ["M9", 102.480, 94.410], ["M9", 102.480, 98.410], ["M9", 102.480, 102.410],
-    ["M9", 102.480, 128.263], ["M9", 102.480, 132.263], ["M9", 102.480, 136.263], ["M9", 102.480, 140.263], ["M9", 102.480, 144.263],
-    ["M9", 102.480, 170.116], ["M9", 102.480, 174.116], ["M9", 102.480, 178.116], ["M9", 102.480, 182.116], ["M9", 102.480, 186.116],
-    ["M9", 102.480, 211.969], ["M9", 102.480, 215.969], ["M9", 102.480, 219.969], ["M9", 102.480, 223.969], ["M9", 102.480, 227.969],
-    ["M9", 152.240, 2.704], ["M9", 152.240, 6.704], ["M9", 152.240, 10.704], ["M9", 152.240, 14.704], ["M9", 152.240, 18.704],
-    ["M9", 152.240, 44.557], ["M9", 152.240, 48.557], ["M9", 152.240, 52.557], ["M9", 152.240, 56.557], ["M9", 152.240, 60.557],
-    ["M9", 152.240, 86.410], ["M9", 152.240, 90.410], ["M9", 152.240, 94.410], ["M9", 152.240, 98.410], ["M9", 152.240, 102.410],
-    ["M9", 152.240, 128.263], ["M9", 152.240, 132.263], ["M9", 152.240, 136.263], ["M9", 152.240, 140.263], ["M9", 152.240, 144.263],
-    ["M9", 152.240, 170.116], ["M9", 152.240, 174.116], ["M9", 152.240, 178.116], ["M9", 152.240, 182.116], ["M9", 152.240, 186.116],
-    ["M9", 152.240, 211.969], ["M9", 152.240, 215.969], ["M9", 152.240, 219.969], ["M9", 152.240, 223.969], ["M9", 152.240, 227.969],
-    ["M9", 202.000, 2.704], ["M9", 202.000, 6.704], ["M9", 202.000, 10.704], ["M9", 202.000, 14.704], ["M9", 202.000, 18.704],
-    ["M9", 202.000, 44.557], ["M9", 202.000, 48.557], ["M9", 202.000, 52.557], ["M9", 202.000, 56.557], ["M9", 202.000, 60.557],
-    ["M9", 202.000, 86.410], ["M9", 202.000, 90.410], ["M9", 202.000, 94.410], ["M9", 202.000, 98.410], ["M9", 202.000, 102.410],
-    ["M9", 202.000, 128.263], ["M9", 202.000, 132.263], ["M9", 202.000, 136.263], ["M9", 202.000, 140.263], ["M9", 202.000, 144.263],
-    ["M9", 202.000, 170.116], ["M9", 202.000, 174.116], ["M9", 202.000, 178.116], ["M9", 202.000, 182.116], ["M9", 202.000, 186.116],
-    ["M9", 202.000, 211.969], ["M9", 202.000, 215.969], ["M9", 202.000, 219.969], ["M9", 202.000, 223.969], ["M9", 202.000, 227.969],
-    ["M9", 251.760, 2.704], ["M9", 251.760, 6.704], ["M9", 251.760, 10.704], ["M9", 251.760, 14.704], ["M9", 251.760, 18.704],
-    ["M9", 251.760, 44.557], ["M9", 251.760, 48.557], ["M9", 251.760, 52.557], ["M9", 251.760, 56.557], ["M9", 251.760, 60.557],
-    ["M9", 251.760, 86.410], ["M9", 251.760, 90.410], ["M9", 251.760, 94.410], ["M9", 251.760, 98.410], ["M9", 251.760, 102.410],
-    ["M9", 251.760, 128.263], ["M9", 251.760, 132.263], ["M9", 251.760, 136.263], ["M9", 251.760, 140.263], ["M9", 251.760, 144.263],
-    ["M9", 251.760, 170.116], ["M9", 251.760, 174.116], ["M9", 251.760, 178.116], ["M9", 251.760, 182.116], ["M9", 251.760, 186.116],
-    ["M9", 251.760, 211.969], ["M9", 251.760, 215.969], ["M9", 251.760, 219.969], ["M9", 251.760, 223.969], ["M9", 251.760, 227.969],
-    ["M9", 301.520, 2.704], ["M9", 301.520, 6.704], ["M9", 301.520, 10.704], ["M9", 301.520, 14.704], ["M9", 301.520, 18.704],
-    ["M9", 301.520, 44.557], ["M9", 301.520, 48.557], ["M9", 301.520, 52.557], ["M9", 301.520, 56.557], ["M9", 301.520, 60.557],
-    ["M9", 301.520, 86.410], ["M9", 301.520, 90.410], ["M9", 301.520, 94.410], ["M9", 301.520, 98.410], ["M9", 301.520, 102.410],
-    ["M9", 301.520, 128.263], ["M9", 301.520, 132.263], ["M9", 301.520, 136.263], ["M9", 301.520, 140.263], ["M9", 301.520, 144.263],
-    ["M9", 301.520, 170.116], ["M9", 301.520, 174.116], ["M9", 301.520, 178.116], ["M9", 301.520, 182.116], ["M9", 301.520, 186.116],
-    ["M9", 301.520, 211.969], ["M9", 301.520, 215.969], ["M9", 301.520, 219.969], ["M9", 301.520, 223.969], ["M9", 301.520, 227.969],
-    ["M9", 351.280, 2.704], ["M9", 351.280, 6.704], ["M9", 351.280, 10.704], ["M9", 351.280, 14.704], ["M9", 351.280, 18.704],
-    ["M9", 351.280, 44.557], ["M9", 351.280, 48.557], ["M9", 351.280, 52.557], ["M9", 351.280, 56.557], ["M9", 351.280, 60.557],
-    ["M9", 351.280, 86.410], ["M9", 351.280, 90.410], ["M9", 351.280, 94.410], ["M9", 351.280, 98.410], ["M9", 351.280, 102.410],
-    ["M9", 351.280, 128.263], ["M9", 351.280, 132.263], ["M9", 351.280, 136.263], ["M9", 351.280, 140.263], ["M9", 351.280, 144.263],
-    ["M9", 351.280, 170.116], ["M9", 351.280, 174.116], ["M9", 351.280, 178.116], ["M9", 351.280, 182.116], ["M9", 351.280, 186.116],
-    ["M9", 351.280, 211.969], ["M9", 351.280, 215.969], ["M9", 351.280, 219.969], ["M9", 351.280, 223.969], ["M9", 351.280, 227.969],
-    ["M9", 401.040, 2.704], ["M9", 401.040, 6.704], ["M9", 401.040, 10.704], ["M9", 401.040, 14.704], ["M9", 401.040, 18.704],
-    ["M9", 401.040, 44.557], ["M9", 401.040, 48.557], ["M9", 401.040, 52.557], ["M9", 401.040, 56.557], ["M9", 401.040, 60.557],
-    ["M9", 401.040, 86.410], ["M9", 401.040, 90.410], ["M9", 401.040, 94.410], ["M9", 401.040, 98.410], ["M9", 401.040, 102.410],
-    ["M9", 401.040, 128.263], ["M9", 401.040, 132.263], ["M9", 401.040, 136.263], ["M9", 401.040, 140.263], ["M9", 401.040, 144.263],
-    ["M9", 401.040, 170.116], ["M9", 401.040, 174.116], ["M9", 401.040, 178.116], ["M9", 401.040, 182.116], ["M9", 401.040, 186.116],
-    ["M9", 401.040, 211.969], ["M9", 401.040, 215.969], ["M9", 401.040, 219.969], ["M9", 401.040, 223.969], ["M9", 401.040, 227.969],
+    ["M9", 2.960, 7.246], ["M9", 2.960, 11.246], ["M9", 2.960, 15.246], ["M9", 2.960, 19.246], ["M9", 2.960, 23.246],
+    ["M9", 2.960, 57.246], ["M9", 2.960, 61.246], ["M9", 2.960, 65.246], ["M9", 2.960, 69.246], ["M9", 2.960, 73.246],
+    ["M9", 2.960, 107.246], ["M9", 2.960, 111.246], ["M9", 2.960, 115.246], ["M9", 2.960, 119.246], ["M9", 2.960, 123.246],
+    ["M9", 2.960, 157.246], ["M9", 2.960, 161.246], ["M9", 2.960, 165.246], ["M9", 2.960, 169.246], ["M9", 2.960, 173.246],
+    ["M9", 2.960, 207.246], ["M9", 2.960, 211.246], ["M9", 2.960, 215.246], ["M9", 2.960, 219.246], ["M9", 2.960, 223.246],
+    ["M9", 52.720, 7.246], ["M9", 52.720, 11.246], ["M9", 52.720, 15.246], ["M9", 52.720, 19.246], ["M9", 52.720, 23.246],
+    ["M9", 52.720, 57.246], ["M9", 52.720, 61.246], ["M9", 52.720, 65.246], ["M9", 52.720, 69.246], ["M9", 52.720, 73.246],
+    ["M9", 52.720, 107.246], ["M9", 52.720, 111.246], ["M9", 52.720, 115.246], ["M9", 52.720, 119.246], ["M9", 52.720, 123.246],
+    ["M9", 52.720, 157.246], ["M9", 52.720, 161.246], ["M9", 52.720, 165.246], ["M9", 52.720, 169.246], ["M9", 52.720, 173.246],
+    ["M9", 52.720, 207.246], ["M9", 52.720, 211.246], ["M9", 52.720, 215.246], ["M9", 52.720, 219.246], ["M9", 52.720, 223.246],
+    ["M9", 102.480, 7.246], ["M9", 102.480, 11.246], ["M9", 102.480, 15.246], ["M9", 102.480, 19.246], ["M9", 102.480, 23.246],
+    ["M9", 102.480, 57.246], ["M9", 102.480, 61.246], ["M9", 102.480, 65.246], ["M9", 102.480, 69.246], ["M9", 102.480, 73.246],
+    ["M9", 102.480, 107.246], ["M9", 102.480, 111.246], ["M9", 102.480, 115.246], ["M9", 102.480, 119.246], ["M9", 102.480, 123.246],
+    ["M9", 102.480, 157.246], ["M9", 102.480, 161.246], ["M9", 102.480, 165.246], ["M9", 102.480, 169.246], ["M9", 102.480, 173.246],
+    ["M9", 102.480, 207.246], ["M9", 102.480, 211.246], ["M9", 102.480, 215.246], ["M9", 102.480, 219.246], ["M9", 102.480, 223.246],
+    ["M9", 152.240, 7.246], ["M9", 152.240, 11.246], ["M9", 152.240, 15.246], ["M9", 152.240, 19.246], ["M9", 152.240, 23.246],
+    ["M9", 152.240, 57.246], ["M9", 152.240, 61.246], ["M9", 152.240, 65.246], ["M9", 152.240, 69.246], ["M9", 152.240, 73.246],
+    ["M9", 152.240, 107.246], ["M9", 152.240, 111.246], ["M9", 152.240, 115.246], ["M9", 152.240, 119.246], ["M9", 152.240, 123.246],
+    ["M9", 152.240, 157.246], ["M9", 152.240, 161.246], ["M9", 152.240, 165.246], ["M9", 152.240, 169.246], ["M9", 152.240, 173.246],
+    ["M9", 152.240, 207.246], ["M9", 152.240, 211.246], ["M9", 152.240, 215.246], ["M9", 152.240, 219.246], ["M9", 152.240, 223.246],
+    ["M9", 202.000, 7.246], ["M9", 202.000, 11.246], ["M9", 202.000, 15.246], ["M9", 202.000, 19.246], ["M9", 202.000, 23.246],
+    ["M9", 202.000, 57.246], ["M9", 202.000, 61.246], ["M9", 202.000, 65.246], ["M9", 202.000, 69.246], ["M9", 202.000, 73.246],
+    ["M9", 202.000, 107.246], ["M9", 202.000, 111.246], ["M9", 202.000, 115.246], ["M9", 202.000, 119.246], ["M9", 202.000, 123.246],
+    ["M9", 202.000, 157.246], ["M9", 202.000, 161.246], ["M9", 202.000, 165.246], ["M9", 202.000, 169.246], ["M9", 202.000, 173.246],
+    ["M9", 202.000, 207.246], ["M9", 202.000, 211.246], ["M9", 202.000, 215.246], ["M9", 202.000, 219.246], ["M9", 202.000, 223.246],
+    ["M9", 251.760, 7.246], ["M9", 251.760, 11.246], ["M9", 251.760, 15.246], ["M9", 251.760, 19.246], ["M9", 251.760, 23.246],
+    ["M9", 251.760, 57.246], ["M9", 251.760, 61.246], ["M9", 251.760, 65.246], ["M9", 251.760, 69.246], ["M9", 251.760, 73.246],
+    ["M9", 251.760, 107.246], ["M9", 251.760, 111.246], ["M9", 251.760, 115.246], ["M9", 251.760, 119.246], ["M9", 251.760, 123.246],
+    ["M9", 251.760, 157.246], ["M9", 251.760, 161.246], ["M9", 251.760, 165.246], ["M9", 251.760, 169.246], ["M9", 251.760, 173.246],
+    ["M9", 251.760, 207.246], ["M9", 251.760, 211.246], ["M9", 251.760, 215.246], ["M9", 251.760, 219.246], ["M9", 251.760, 223.246],
+    ["M9", 301.520, 7.246], ["M9", 301.520, 11.246], ["M9", 301.520, 15.246], ["M9", 301.520, 19.246], ["M9", 301.520, 23.246],
+    ["M9", 301.520, 57.246], ["M9", 301.520, 61.246], ["M9", 301.520, 65.246], ["M9", 301.520, 69.246], ["M9", 301.520, 73.246],
+    ["M9", 301.520, 107.246], ["M9", 301.520, 111.246], ["M9", 301.520, 115.246], ["M9", 301.520, 119.246], ["M9", 301.520, 123.246],
+    ["M9", 301.520, 157.246], ["M9", 301.520, 161.246], ["M9", 301.520, 165.246], ["M9", 301.520, 169.246], ["M9", 301.520, 173.246],
+    ["M9", 301.520, 207.246], ["M9", 301.520, 211.246], ["M9", 301.520, 215.246], ["M9", 301.520, 219.246], ["M9", 301.520, 223.246],
+    ["M9", 351.280, 7.246], ["M9", 351.280, 11.246], ["M9", 351.280, 15.246], ["M9", 351.280, 19.246], ["M9", 351.280, 23.246],
+    ["M9", 351.280, 57.246], ["M9", 351.280, 61.246], ["M9", 351.280, 65.246], ["M9", 351.280, 69.246], ["M9", 351.280, 73.246],
+    ["M9", 351.280, 107.246], ["M9", 351.280, 111.246], ["M9", 351.280, 115.246], ["M9", 351.280, 119.246], ["M9", 351.280, 123.246],
+    ["M9", 351.280, 157.246], ["M9", 351.280, 161.246], ["M9", 351.280, 165.246], ["M9", 351.280, 169.246], ["M9", 351.280, 173.246],
+    ["M9", 351.280, 207.246], ["M9", 351.280, 211.246], ["M9", 351.280, 215.246], ["M9", 351.280, 219.246], ["M9", 351.280, 223.246],
+    ["M9", 401.040, 7.246], ["M9", 401.040, 11.246], ["M9", 401.040, 15.246], ["M9", 401.040, 19.246], ["M9", 401.040, 23.246],
+    ["M9", 401.040, 57.246], ["M9", 401.040, 61.246], ["M9", 401.040, 65.246], ["M9", 401.040, 69.246], ["M9", 401.040, 73.246],
+    ["M9", 401.040, 107.246], ["M9", 401.040, 111.246], ["M9", 401.040, 115.246], ["M9", 401.040, 119.246], ["M9", 401.040, 123.246],
+    ["M9", 401.040, 157.246], ["M9", 401.040, 161.246], ["M9", 401.040, 165.246], ["M9", 401.040, 169.246], ["M9", 401.040, 173.246],
+    ["M9", 401.040, 207.246], ["M9", 401.040, 211.246], ["M9", 401.040, 215.246], ["M9", 401.040, 219.246], ["M9", 401.040, 223.246],
 ]
 # end of bumps

@@ -57,7 +57,7 @@ foreach place $partition_places {
 # One strap every 5.4 um, the nets alternating, on the partition's rail pitch. The phase is the one that leaves the
 # trunk rows the widest gap while staying clear of the partitions' own M6 rails, which the straps meet in the columns
 # and channels.
-set strap_width 0.288
+set strap_width 0.544
 set rail_pitch 5.4
 proc distance_in_pitch {a b pitch} {
     set gap [expr {fmod(abs($a - $b), $pitch)}]
@@ -91,6 +91,12 @@ set m6_offset [grid_snap [expr {fmod($m6_phase - $core_bottom + 10 * $rail_pitch
 set m7_pitch [grid_snap [expr {$partition_pitch / round($partition_pitch / (2 * $rail_pitch))}]]
 set m7_offset [grid_snap [expr {fmod([lindex $trunk_taps 0] - $m7_pitch / 4 - $core_left, $m7_pitch)}]]
 
+# M8 STRAPS
+# No signal routes above M7, so M8 takes straps of nearly the 2 um maximum width, 1.64 um apart, the deck's 1 um
+# spacing for wide metal and some margin. They carry the store SRAMs' 42 mA sideways to the M9 straps.
+set m8_width 1.96
+set m8_pitch 7.2
+
 # M9 STRAPS
 # The straps alternate VDD and VSS at an even step from one core edge to the other, so that no point of the core is
 # further than one step from a strap of each rail. The step is at most half the 50 um bump pitch of a rail.
@@ -100,15 +106,8 @@ set core_width [expr {$core_right - $core_left}]
 set mesh_pairs [expr {int(ceil((($core_width - $mesh_width) / ($bump_pitch / 2) + 1) / 2))}]
 set mesh_step [expr {floor(($core_width - $mesh_width) / (2 * $mesh_pairs - 1) * 100) / 100}]
 
-# TRACK SHARE
-# A strap takes every track whose wire would come within one spacing of it.
-proc track_share {width pitch track} {
-    expr {100.0 * 2 * ceil(($width + $track) / $track) / ($pitch / $track)}
-}
 puts [format "grid: M6 every %.3f um at %.3f um offset, %.1f um from the trunk rows; M7 pairs every %.3f um;\
     M9 %d pairs, %.2f um apart" $rail_pitch $m6_offset $best_clearance $m7_pitch $mesh_pairs $mesh_step]
-puts [format "grid: straps take %.1f%% of the M6 tracks and %.1f%% of the M7 tracks in the band and the columns" \
-    [track_share $strap_width [expr {2 * $rail_pitch}] 0.064] [track_share $strap_width $m7_pitch 0.064]]
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -119,8 +118,8 @@ add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing [expr {$rail_pi
     -pitch [expr {2 * $rail_pitch}] -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing [grid_snap [expr {$m7_pitch / 2 - $strap_width}]] \
     -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$rail_pitch - $mesh_width}] \
-    -pitch [expr {2 * $rail_pitch}] -offset 0.344
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+    -pitch $m8_pitch -offset 0.344
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [grid_snap [expr {$mesh_step - $mesh_width}]] \
     -pitch [grid_snap [expr {2 * $mesh_step}]] -offset [expr {$mesh_width / 2}]
 
@@ -139,8 +138,63 @@ define_pdn_grid -name partition -macro -cells bank_partition -voltage_domains CO
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # STORE SRAMS
-# The SRAMs' rails are horizontal M4 bars, reached by the core grid's M5 straps, which pass over them.
-define_pdn_grid -name store -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2 2 2 2}
+# The SRAMs' rails are horizontal M4 bars. Each SRAM draws 8.5 mA, six times the band's density, which one core M5
+# strap a rail could not carry up to the M6 straps, so the SRAM grid adds a pair of M5 straps every 1.08 um over
+# the SRAM, clear of the pins on its west edge, and M7 straps every 2.7 um. Above the SRAMs the halo is the rows'
+# own 0.54 um, so the cells of the first row there keep their rails.
+define_pdn_grid -name store -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2 0 0.54 0.54}
+add_pdn_stripe -grid store -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.2
+add_pdn_stripe -grid store -layer M7 -width $strap_width -spacing [expr {$rail_pitch / 2 - $strap_width}] \
+    -pitch $rail_pitch -offset 1.46
 add_pdn_connect -grid store -layers {M4 M5}
+add_pdn_connect -grid store -layers {M5 M6}
+add_pdn_connect -grid store -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid store -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
+
+# TRACK SHARE
+# The share of the band's M6 and M7 track length that the straps take. A strap takes every 64 nm track whose wire
+# would come within one spacing of it. Pieces of one strap are merged along its length first.
+set track 0.064
+set band_width [expr {$core_right - $core_left}]
+set band_height [expr {$band_top - $core_bottom}]
+foreach layer {M6 M7} {
+    set pieces [dict create]
+    foreach net {VDD VSS} {
+        foreach swire [[$grid_block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                set x0 [grid_um [$box xMin]]
+                set x1 [grid_um [$box xMax]]
+                set y0 [expr {max([grid_um [$box yMin]], $core_bottom)}]
+                set y1 [expr {min([grid_um [$box yMax]], $band_top)}]
+                if {$y1 <= $y0} continue
+                if {$layer eq "M6"} {
+                    dict lappend pieces [list $y0 $y1] [list $x0 $x1]
+                } else {
+                    dict lappend pieces [list $x0 $x1] [list $y0 $y1]
+                }
+            }
+        }
+    }
+    set taken 0.0
+    dict for {across spans} $pieces {
+        lassign $across low high
+        set reach -1e9
+        set length 0.0
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span start end
+            set start [expr {max($start, $reach)}]
+            if {$end > $start} {
+                set length [expr {$length + $end - $start}]
+            }
+            set reach [expr {max($reach, $end)}]
+        }
+        set taken [expr {$taken + $length * ceil(($high - $low + $track) / $track)}]
+    }
+    set tracks [expr {$layer eq "M6" ? $band_height / $track : $band_width / $track}]
+    set span [expr {$layer eq "M6" ? $band_width : $band_height}]
+    puts [format "grid: supply straps take %.1f%% of the %s track length in the band" \
+        [expr {100 * $taken / ($tracks * $span)}] $layer]
+}
