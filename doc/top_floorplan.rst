@@ -91,24 +91,99 @@ check slew at ports.
 Power grid
 ----------
 
-=========  ============  ===========  ===========================================
-layer      width (um)    pitch (um)   use
-=========  ============  ===========  ===========================================
-M1, M2     0.018         0.54         rails on every row
-M5         0.12          5.4          straps over the band, columns and SRAMs
-M8         1.6           10.8         mesh over the whole die
-M9         1.6           50           mesh, VDD and VSS 25 um apart, bump straps
-=========  ============  ===========  ===========================================
+The grid is built by ``flow/cancrinite_bf/grid.tcl`` at the end of the
+floorplan. Every strap position is computed from the core, the partitions'
+places and the partition's own pins, so a new partition outline moves the
+grid without an edit. Each via joins two neighbouring layers, and no via stack
+leaves a pad on a layer in between.
 
-The rails reach M5 through stacked vias, M5 reaches M8 through stacks over M6
-and M7, and M8 reaches M9. The partitions' M6 supply pins are reached from M9
-through stacks at every crossing (66 stacks on VDD and 33 on VSS for each
-partition). The store SRAMs' M4 rails are joined to the M5 straps that pass
-over them. The top has no M6 straps. With them in place, pdngen made no M5 to
-M8 stack on VDD, and the band's VDD was joined to the mesh only through the
-partitions. The cut pitches of the V5, V6 and V8 arrays follow the kit's
-spacing rules. Every placement session gives M8 and M9 the extraction rules'
-resistance (8.4e-3 and 8.9e-3), which the platform leaves out.
+=====  ==========  ======================  ==================================================
+layer  width (um)  pitch (um)              where
+=====  ==========  ======================  ==================================================
+M1,M2  0.018       0.54                    rails in the band and the columns
+M5     0.12        5.4 per net             band, columns and channels, over the store SRAMs
+M5     0.12        1.08 per net            over each store SRAM, clear of its pin edge
+M6     0.544       10.8 per net            band, columns and channels
+M7     0.544       10.896 per net          the whole core, over the partitions too
+M7     0.544       5.4 per net             over each store SRAM
+M8     1.96        7.2 per net             the whole core
+M9     1.6         49.76 per net           the whole core, VDD and VSS alternating 24.88 apart
+=====  ==========  ======================  ==================================================
+
+The straps of each layer alternate between the nets, so on M6 a strap lies
+every 5.4 um and on M8 every 3.6 um. No signal routes above M7, so M8 takes
+straps close to its 2 um maximum width, 1.64 um apart, which is the deck's
+1 um spacing for wide metal with some margin. The partitions' M6 rails
+(0.288 um, 5.4 um per net) are their supply pins, and every M7 strap that crosses
+them is joined to them by a V6 array. The partitions' obstructions stop the
+top's M5 and M6 at their edges.
+
+The M7 pitch is the partition pitch divided by nine (98.064 / 9), so the
+straps stand at the same place over every partition. The cut pitches of the
+via arrays are the deck's cut width plus its spacing, rounded up:
+
+========  =================  ==========
+via       deck minimum (nm)  used (nm)
+========  =================  ==========
+V5        57                 pdngen's
+V6, V7    77                 78
+V8        97                 114
+========  =================  ==========
+
+M9 straps
+~~~~~~~~~
+
+Each rail has a strap at one core edge and the other rail at the other edge,
+so no point of the core lies further than one step from a strap of either
+rail. With a core width W and a strap width w, the number of straps of a rail
+is n = ceil(((W - w) / 25 + 1) / 2), the smallest that keeps the step at
+25 um, half the bump pitch of a rail. The step is (W - w) / (2n - 1). For
+W = 424.656 um this gives 9 straps a rail, 24.88 um apart, from 2.96 to
+425.92 um.
+
+The bump feed points in the ``[power]`` table of ``signoff/cancrinite_bf.toml``
+are written by ``signoff/bumps.py`` from the M9 straps of the top's DEF. A
+16 um bump stands on every strap in rows 50 um apart, centred on the straps'
+length (5 rows at 15.56 to 215.56 um on this floorplan), and feeds its strap
+at five points under its pad, 90 bumps and 450 points in all. The script
+must be run again after every change of the floorplan, once the final stage
+has written the DEF::
+
+    python3 signoff/bumps.py build/cancrinite_bf/6_final.def
+
+Clock trunks
+~~~~~~~~~~~~
+
+The top's clock trunk runs on M6 across the band at mid-height and about
+4 um under the partitions (27.0 and 48.0 um here), and rises on M7 to the
+partitions' clock pins (x = 67.26, 165.32, 263.39 and 361.45 um). The phase
+of the M6 straps is the one on the 5.4 um pitch that leaves the trunk rows
+the widest gap, among those that stay 0.2 um clear of the partitions' M6
+rails where the straps meet them in the columns and channels. The trunk rows
+are then 2.1 um from the nearest strap edge. Each M7 pair stands a quarter
+pitch on either side of a clock pin, so the tap has 2.45 um of free M7 on
+each side.
+
+The straps take 12.7% of the band's M6 track length and 11.7% of its M7
+track length, counted as every 64 nm track whose wire would come within one
+spacing of a strap. ``grid.tcl`` prints both figures.
+
+Store SRAMs
+~~~~~~~~~~~
+
+Each store SRAM draws about 8.5 mA (5.9 mW) over 8.36 x 33.6 um, six times
+the density of the band's logic, and the five together draw 42 mA from a
+70 um stretch of the band. With one core M5 strap of each net over an SRAM,
+the nearest M7 straps up to 5 um away and 1.6 um M8 straps every 10.8 um, the
+drop at the SRAMs was 3.9% on VDD (runs G1). The SRAM grid therefore adds a
+pair of M5 straps every 1.08 um over each SRAM, from 1.2 um off its pin
+edge, and M7 straps every 2.7 um, and the M8 straps are the wide ones above.
+The SRAMs' M4 rails are joined to every M5 strap over them. Above the SRAMs
+the SRAM grid's halo is 0.54 um, the rows' own cut, where a halo of 2 um had
+cut the rails of the first row of cells over each SRAM.
+
+Every placement session gives M8 and M9 the extraction rules' resistance
+(8.4e-3 and 8.9e-3), which the platform leaves out.
 
 Signals route on M2 to M7. The partitions' obstructions cover M1 to M6, so
 only M7 crosses them.

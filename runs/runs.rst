@@ -417,6 +417,107 @@ gatesim, IR, the grid's via stacks in DRC, shift hold, the late ingress leaf
 branch in clocks, and data slew; the verdict would read OPEN. The own
 physical scripts were not rerun on T6.
 
+G1 to G5: the top's power grid
+------------------------------
+
+The grid of T6 broke four deck rules in its via stacks and dropped 3.70% on
+VDD and 2.90% on VSS (T6). We rebuilt the grid alone on copies of the T6
+databases instead of running the whole flow. The trial script removes a
+database's supply wires and pins and sources ``grid.tcl``. It became
+``flow/cancrinite_bf/grid_trial.tcl``, which makes the same grid::
+
+    IN_DB=build/t6/cancrinite_bf/6_final.odb OUT_DIR=build/trial/t6grid4 \
+        openroad -no_init -threads 4 -exit flow/cancrinite_bf/grid_trial.tcl
+
+Each copy was judged by sign-off's own ir check, which runs its activity,
+extraction and power steps first. The top folder holds the copy as
+``final.odb`` beside T6's ``synth.v`` and ``final.gds``::
+
+    signoff run signoff/cancrinite_bf.toml --only ir -D top=build/trial/t6grid4 \
+        -D views=build/bank_partition/views -j 4 --out build/signoff/g4_ir
+
+T6's signal wiring is left as it was and crosses the new straps, which does
+not change the drop. A run took about 12 minutes, most of it in the activity
+and power steps. A proxy was tried first: OpenROAD's ``analyze_power_grid``
+on T6's final database, with T6's instance power and the bump points as
+voltage sources. It read 82.7% on VDD and 63.0% on VSS against sign-off's
+3.70% and 2.90%, and still 81.7% with the partitions' and SRAMs' power left
+out, so it could not be calibrated and was not used. Its cause was not found.
+
+=====  =======================================================  ======  ======  ==========================
+run    grid                                                     VDD     VSS     worst point, VDD and VSS
+=====  =======================================================  ======  ======  ==========================
+T6     M5 to M8 and M6 to M9 stacks, M9 every 50 um a rail      3.70%   2.90%   east column, store SRAM 3
+G1     M6 and M7 straps of 0.288 um, M9 from edge to edge       3.94%   2.97%   store SRAMs 1 and 0
+G2     M6 and M7 of 0.544 um, M5 every 1.08 um over the SRAMs   1.98%   2.14%   store SRAMs 1 and 2
+G3     M7 every 2.7 um over the SRAMs, halo 0.54 um above them  1.98%   2.02%   store SRAMs 1 and 2
+G4     M8 of 1.96 um every 3.6 um                               1.56%   1.49%   store SRAMs 1 and 2
+G5     G4 with the bump points of its own DEF                   1.56%   1.49%   store SRAMs 1 and 2
+=====  =======================================================  ======  ======  ==========================
+
+G1 is commit ``f99eb29``, with six bump rows 41.8 um apart. From G2 on the
+rows are 50 um apart, as the bump array is. G2 and G3 were working states
+between the two commits. G4 has the grid of commit ``5d1f0b6``, but its bump
+points came from G3's DEF, where the westmost VSS strap ended 0.22 um lower.
+G5 is ``5d1f0b6`` as committed, on G4's database. Each run's report is in
+``build/signoff/gN_ir``. From G5::
+
+    drop/VDD pass 1.5556 % (at most 2), 10.9 mV at u_store.g_slice[1].u_sram.u_macro (358.42, 19.104)
+    drop/VSS pass 1.4914 % (at most 2), 10.4 mV at u_store.g_slice[2].u_sram.u_macro (373.108, 18.72)
+
+Both runs also fail the item ``pending/*``, because nothing fails any more
+under the row ``cancrinite_bf:ir`` of ``signoff/pending``. That row has to go
+once a full run confirms the drop.
+
+G1 moved the worst points from the columns to the store SRAMs. The columns
+then dropped at most 0.29% and the band west of x = 330 um at most 0.91%
+(0.29% and 0.65% in G4), and the rest of the work went into the SRAMs, which
+draw 42 mA a rail from 70 um of the band. The sign-off currents of G1
+showed one M5 strap of each net over an SRAM carrying 2.6 mA at each
+M6 crossing, and M6 carrying it 5 um sideways to the nearest M7 strap. G2's
+SRAM grid and wider straps fixed the first, G3's M7 straps over the SRAMs
+the second, and G4's wide M8 straps then carried the current to the M9
+straps. The drop map (``runs/cancrinite_bf_ir.png``, drawn by
+``flow/cancrinite_bf/ir_map.py`` from sign-off's pin voltages of G5) has VDD
+above and VSS below, blue for no drop, red at 2.0% and white beyond.
+
+The via rules were checked with the kit's KLayout deck on grid-only layouts:
+the T6 floorplan database with the old and the new grid, streamed by
+``def2stream.py`` with the arguments of the final stage and the partition's
+P6 GDS, with the layers below M4 removed, and the deck run on the whole die.
+The run-time files are in ``build/trial`` (the deck is a copy with 4
+threads), and a deck run took about 2 minutes::
+
+    IN_DB=build/t6/cancrinite_bf/2_floorplan.odb OUT_DIR=build/trial/fp7 \
+        openroad -no_init -threads 4 -exit flow/cancrinite_bf/grid_trial.tcl
+    klayout -zz -rd in_def=build/trial/fp7/grid.def ... -r $FLOW_HOME/util/def2stream.py
+    klayout -b -r build/trial/kit_deck.lydrc -rd in_gds=grid_upper.gds -rd report_file=drc.lyrdb
+
+================  ========  ========  ================
+rule              T6 grid   G4 grid   stock blocks too
+================  ========  ========  ================
+M6.W.2            1111      0         no
+M7.W.2            396       0         no
+V8.S.1-2          262       0         no
+V5.M6.AUX.2       38        33        yes
+V6.M7.AUX.2       0         77        yes
+V7.M8.AUX.2       131       175       yes
+M9.S.8            1         0         yes
+M4.S.3, .4, .5    354       354       yes
+M5.S.5, V4.M5     4         4         yes
+================  ========  ========  ================
+
+No rule beyond the stock ones is left. V7.M7.EN.1 (135 in T6's sign-off)
+did not show on the grid-only layout of either grid, so this check does not
+prove it gone. Every V7 cut now sits on an M7 strap that runs on past it.
+The grid was also built on a floorplan with a partition LEF cut to the coming
+86.94 x 173.88 um core (89.10 x 176.04 um outline). The M7 pitch became
+10.8 um, the M9 step 24.70 um, and no supply strap overlapped a pin of the
+other net.
+
+Not checked yet: routing with the new straps, the full sign-off DRC with
+signal wiring and LVS, and the clock trunks themselves.
+
 RTL freeze
 ----------
 
