@@ -1,0 +1,155 @@
+# CLOCK BALANCE
+# The taps of the clock plan are balanced by measurement, after the leaf level is built and again on the global
+# route, whose leaf wires came out up to 80 ps slower than the placement estimate. Arrivals are taken as the sign-off's
+# port budgets take them, midway between early and late, at SS. An early tap gets a delay buffer in front of it, and
+# a late one that has such buffers loses one. The band's repeaters then bring the registers' mean to the partitions'
+# pins plus the partitions' own insertion delay, which their view gives as the shortest and longest tree paths.
+proc clock_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc clock_arrival_at {iterm corner} {
+    set arrival [::clock_arrival::at_vertex [lindex [[clock_pin $iterm] vertices] 0] rise]
+    if {![dict size $arrival]} {
+        error "no clock arrival at [get_full_name [clock_pin $iterm]]"
+    }
+    sta::time_sta_ui [dict get $arrival [lindex [dict keys $arrival] 0] $corner]
+}
+
+proc tap_arrival {buffer corner} {
+    set block [ord::get_db_block]
+    set sum 0
+    set count 0
+    set pending [list [[[$block findInst $buffer] findITerm Y] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            } elseif {[[$inst getMaster] isBlock] || [get_property [clock_pin $iterm] is_register_clock]} {
+                set sum [expr {$sum + [clock_arrival_at $iterm $corner]}]
+                incr count
+            }
+        }
+    }
+    expr {$sum / $count}
+}
+
+proc partition_insertion {corner} {
+    global design
+    set handle [open $design(partition_views)/$design(partition)_$corner.lib]
+    set text [read $handle]
+    close $handle
+    set paths {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+        if {![regexp $pattern $text -> value]} {
+            error "no $type in the partition's $corner view"
+        }
+        lappend paths $value
+    }
+    expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
+}
+
+proc clock_instances {pattern} {
+    lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[regexp $pattern [$inst getName]] ? [$inst getName] : [continue]}
+    }]
+}
+
+proc refresh_parasitics {source} {
+    if {$source eq "-placement"} {
+        estimate_parasitics -placement
+    } else {
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+    sta::delays_invalid
+    sta::worst_slack_cmd max
+}
+
+# A buffer placed on top of the one that it feeds, named by the stage and round
+proc delay_in_front {buffer cell tag} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $buffer]
+    lassign [$inst getLocation] x y
+    set name ${buffer}_delay_$tag
+    set delay [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $buffer/A] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]]
+    $delay rename $name
+    $delay setDoNotTouch 1
+}
+
+proc balance_clock {source} {
+    global design
+    set block [ord::get_db_block]
+    set tag [expr {$source eq "-placement" ? "p" : "g"}]
+    set taps [lmap tap [clock_instances {^clock_(\w+_tap_\d|store_tap)$}] {
+        expr {[string match clock_partition_* $tap] ? [continue] : $tap}
+    }]
+    sta::delays_invalid
+    sta::worst_slack_cmd max
+
+    # TAPS
+    # The target is the latest tap that has no delay buffer, so that delay added in one round or stage can be taken
+    # out again in a later one.
+    set target ""
+    for {set round 0} {$round < 10} {incr round} {
+        set arrivals [lmap tap $taps {tap_arrival $tap ss}]
+        if {$target eq ""} {
+            set target 0
+            foreach tap $taps time $arrivals {
+                if {![llength [clock_instances "^${tap}_delay_\\w+$"]]} {
+                    set target [expr {max($target, $time)}]
+                }
+            }
+        }
+        set changed 0
+        foreach tap $taps time $arrivals {
+            set delays [clock_instances "^${tap}_delay_\\w+$"]
+            if {$time > $target + 12 && [llength $delays]} {
+                remove_buffers [lindex $delays end]
+                incr changed
+            } elseif {$time < $target - 12} {
+                delay_in_front $tap [expr {$target - $time > 35 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}] $tag$round
+                incr changed
+            }
+        }
+        puts [format "balance %s round %d: taps %.1f to %.1f ps at SS against %.1f ps, %d delay buffers changed" $tag \
+            $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $changed]
+        if {!$changed} break
+        refresh_parasitics $source
+    }
+
+    # PARTITIONS
+    set partition_pin [[$block findInst clock_partition_tap_0] findITerm Y]
+    set partition_pin [lindex [lmap iterm [[$partition_pin getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    set insertion [partition_insertion ss]
+    for {set round 0} {$round < 8} {incr round} {
+        set pins [clock_arrival_at $partition_pin ss]
+        set registers [mean_clock_arrival clk ss]
+        set gap [expr {$registers - $pins - $insertion}]
+        puts [format "balance %s partitions round %d: registers %.1f ps, partition pins %.1f ps plus %.1f ps inside" \
+            $tag $round $registers $pins $insertion]
+        if {abs($gap) < 15} break
+        set late_side [expr {$gap < 0 ? "band_root" : "partition_head"}]
+        set early_side [expr {$gap < 0 ? "partition_head" : "band_root"}]
+        set undo [clock_instances "^clock_${early_side}_delay_\\w+$"]
+        if {[llength $undo]} {
+            remove_buffers [lindex $undo end]
+        } else {
+            delay_in_front clock_$late_side BUFx4_ASAP7_75t_L $tag$round
+        }
+        refresh_parasitics $source
+    }
+    puts [format "balance %s at FF: registers %.1f ps, partition pins %.1f ps plus %.1f ps inside" $tag \
+        [mean_clock_arrival clk ff] [clock_arrival_at $partition_pin ff] [partition_insertion ff]]
+    global_connect
+}
