@@ -417,7 +417,7 @@ gatesim, IR, the grid's via stacks in DRC, shift hold, the late ingress leaf
 branch in clocks, and data slew; the verdict would read OPEN. The own
 physical scripts were not rerun on T6.
 
-G1 to G5: the top's power grid
+G1 to G6: the top's power grid
 ------------------------------
 
 The grid of T6 broke four deck rules in its via stacks and dropped 3.70% on
@@ -510,6 +510,19 @@ M5.S.5, V4.M5     4         4         yes
 No rule beyond the stock ones is left. V7.M7.EN.1 (135 in T6's sign-off)
 did not show on the grid-only layout of either grid, so this check does not
 prove it gone. Every V7 cut now sits on an M7 strap that runs on past it.
+
+G6 ran sign-off's own drc check on the same grid-only layout of ``5d1f0b6``
+(``signoff run ... --only drc -D top=build/trial/fp7top --out
+build/signoff/g_drc``, 22 minutes on 207 of 1032 windows). It found no rule
+beyond the stock ones (``drc_violations`` 0), and nothing under the four
+pending rows of the grid's rules::
+
+    fail pending/rule/M6.W.2: nothing fails under the pending row cancrinite_bf:drc:rule/M6.W.2: remove the row
+    note: 146483 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Of the stock markers, 85,459 are V7.M8.AUX.2 on the V7 arrays under the wide
+M8 straps (13,311 in T6). Its gds/cells item failed only because the
+floorplan database holds the netlist's cells unplaced.
 The grid was also built on a floorplan with a partition LEF cut to the coming
 86.94 x 173.88 um core (89.10 x 176.04 um outline). The M7 pitch became
 10.8 um, the M9 step 24.70 um, and no supply strap overlapped a pin of the
