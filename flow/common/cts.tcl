@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
+source flow/common/modes.tcl
 
 # CLOCK FIGURES
 # Arrivals come from the procedures that the SDC takes its port budgets
@@ -60,14 +61,16 @@ proc stage_summary {name} {
     set text [string map {{ideal clocks} {propagated clocks}} [string trim [read $handle]]]
     close $handle
     set clocks [clock_summary]
+    set shift [lsearch -all -inline [split [mode_summary] \n] {shift *}]
     set handle [open $out/$name.rpt a]
-    puts $handle $clocks
+    puts $handle [join [concat $shift [list $clocks]] \n]
     close $handle
-    write_summary $out/$name.rpt "$text\n$clocks"
+    write_summary $out/$name.rpt [join [concat [list $text] $shift [list $clocks]] \n]
 }
 
-open_stage $out/4_placed.odb
-read_constraints
+# The shift constraints are read once the tree stands, since shift mode has nothing to add to the tree.
+open_modes $out/4_placed.odb
+read_mode_constraints func
 
 source flow/$::env(BLOCK)/clock.tcl
 
@@ -77,8 +80,7 @@ source flow/$::env(BLOCK)/clock.tcl
 # on the tree's latency balancing buffers until every delay is computed
 # again, and repair would then mend skew that is not there.
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_all_modes
 estimate_parasitics -placement
 sta::delays_invalid
 stage_summary 5_cts_tree
@@ -86,19 +88,22 @@ stage_summary 5_cts_tree
 # ELECTRICAL REPAIR
 # The clock gates have moved, so their enables can be long nets now.
 # scan_en is released as in placement.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+set wire_limit [expr {[info exists design(max_wire_length)] ? [list -max_wire_length $design(max_wire_length)] : {}}]
+release_scan_enable
+repair_design {*}$wire_limit
+hold_scan_enable
 
 # SETUP REPAIR
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # HOLD REPAIR
 # The margin covers the step from estimated to extracted parasitics, and
-# hold inside the partition that reads a few ps worse from the top.
-unset_case_analysis [get_ports scan_en]
+# hold inside the partition that reads a few ps worse from the top. Both
+# modes are repaired at once, so the shift paths from the scan ports, which
+# function mode leaves out, are repaired as well.
+release_scan_enable
 repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 global_connect
 
 # LEGALIZATION

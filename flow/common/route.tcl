@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
+source flow/common/modes.tcl
 
 # report_stage names the clocks ideal, which holds only before the tree
 proc stage_summary {name} {
@@ -8,17 +9,20 @@ proc stage_summary {name} {
     set handle [open $out/$name.summary]
     set text [string map {{ideal clocks} {propagated clocks}} [string trim [read $handle]]]
     close $handle
-    write_summary $out/$name.rpt $text
+    set shift [lsearch -all -inline [split [mode_summary] \n] {shift *}]
+    set handle [open $out/$name.rpt a]
+    puts $handle [join $shift \n]
+    close $handle
+    write_summary $out/$name.rpt [join [concat [list $text] $shift] \n]
 }
 
 proc slack {corner side} {
     sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
 }
 
-open_stage $out/5_cts.odb
+open_modes $out/5_cts.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_all_modes
 set block [ord::get_db_block]
 
 # LAYERS
@@ -43,19 +47,22 @@ stage_summary 6_global_route
 
 # REPAIR ON THE GLOBAL ROUTE
 # A level can ask for a slew margin here, for the step from the global route's
-# parasitics to the extracted ones.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin [expr {[info exists design(route_slew_margin)] ? $design(route_slew_margin) : 0}]
-set_case_analysis 0 [get_ports scan_en]
+# parasitics to the extracted ones, and cap the wire length as in placement.
+set wire_limit [expr {[info exists design(max_wire_length)] ? [list -max_wire_length $design(max_wire_length)] : {}}]
+release_scan_enable
+repair_design -slew_margin [expr {[info exists design(route_slew_margin)] ? $design(route_slew_margin) : 0}] \
+    {*}$wire_limit
+hold_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_congestion_repair.rpt
 estimate_parasitics -global_routing
 
+# Hold is repaired in both modes at once, as in the tree stage.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
+release_scan_enable
 repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_congestion_timing.rpt
