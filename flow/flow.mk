@@ -57,12 +57,13 @@ $(KIT_DIR)/lib.done: $(KIT_DIR)/lib.key
 # STAGES
 # Each block fragment sets <block>_RTL, <block>_FILES (its scripts and
 # constraints) and <block>_SETTINGS, and names itself in BLOCKS. A block's
-# clock plan is read from the tree stage on, so the keys before it leave
-# the plan out.
+# clock plan is read from the tree stage on and its ECO script in the ECO
+# stage alone, so the keys before them leave them out.
 run_yosys = BLOCK_SETUP=flow/$(1)/setup.tcl OUT_DIR=$(2) RTL_FILES="$($(1)_RTL)" \
 	$(YOSYS) -q -l $(2)/synth.log -c flow/common/synth.tcl > /dev/null \
 	|| { tail -n 40 $(2)/synth.log; exit 1; }
-placed_files = $(filter-out flow/$*/clock.tcl,$($*_FILES))
+placed_files = $(filter-out flow/$*/clock.tcl flow/$*/eco.tcl,$($*_FILES))
+late_files = $(filter-out flow/$*/eco.tcl,$($*_FILES))
 
 run_openroad = BLOCK=$(1) BLOCK_SETUP=flow/$(1)/setup.tcl OUT_DIR=$(BUILD)/$(1) \
 	$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
@@ -147,7 +148,7 @@ run_late = NUM_THREADS=$(ROUTE_THREADS) BLOCK=$(1) BLOCK_SETUP=flow/$(1)/setup.t
 	|| { tail -n 40 $(BUILD)/$(1)/$(3).log; exit 1; }
 
 $(BUILD)/%/5_cts.key: $(BUILD)/%/4_placed.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/cts.tcl $($*_FILES),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/cts.tcl $(late_files),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.key
 	@echo "clock tree and repair $*"
@@ -155,14 +156,24 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.key
 	@cat $(@D)/5_cts.summary
 
 $(BUILD)/%/6_routed.key: $(BUILD)/%/5_cts.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/route.tcl $($*_FILES),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/route.tcl $(late_files),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/%/6_routed.odb: $(BUILD)/%/6_routed.key
 	@echo "routing $*"
 	@$(call run_late,$*,flow/common/route.tcl,6_routed)
 	@cat $(@D)/6_routed.summary
 
-$(BUILD)/%/6_final.key: $(BUILD)/%/6_routed.odb FORCE
+# The ECO repairs what the extraction of the routed block still shows, in
+# both modes, and routes the changes.
+$(BUILD)/%/6_eco.key: $(BUILD)/%/6_routed.odb FORCE
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/eco.tcl $($*_FILES),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/%/6_eco.odb: $(BUILD)/%/6_eco.key
+	@echo "ECO $*"
+	@$(call run_late,$*,flow/$*/eco.tcl,6_eco)
+	@cat $(@D)/6_eco.summary
+
+$(BUILD)/%/6_final.key: $(BUILD)/%/6_eco.odb FORCE
 	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/final.tcl flow/common/stitch.tcl $(STREAM_FILES) $($*_FILES),$($*_SETTINGS) '$(shell $(KLAYOUT) -v 2>/dev/null)')
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.key
@@ -171,10 +182,11 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.key
 	@cat $(@D)/6_final.summary
 
 .PRECIOUS: $(BUILD)/%/5_cts.key $(BUILD)/%/5_cts.odb $(BUILD)/%/6_routed.key $(BUILD)/%/6_routed.odb \
-           $(BUILD)/%/6_final.key $(BUILD)/%/6_final.odb
+           $(BUILD)/%/6_eco.key $(BUILD)/%/6_eco.odb $(BUILD)/%/6_final.key $(BUILD)/%/6_final.odb
 
 cts-%: $(BUILD)/%/5_cts.odb ;
 route-%: $(BUILD)/%/6_routed.odb ;
+eco-%: $(BUILD)/%/6_eco.odb ;
 final-%: $(BUILD)/%/6_final.odb ;
 
 # CI CHECKS

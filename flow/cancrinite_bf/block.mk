@@ -15,7 +15,8 @@ cancrinite_bf_RTL ?= rtl/cancrinite_pkg.sv $(cancrinite_bf_STUB) \
                      inflight_store.sv fp_ingress.sv bank_crossbar.sv collector.sv result_egress.sv \
                      event_counters.sv clear_control.sv apb_registers.sv cancrinite_bf.sv)
 cancrinite_bf_FILES := $(wildcard flow/cancrinite_bf/*.tcl flow/cancrinite_bf/*.sdc)
-cancrinite_bf_PLACED := $(filter-out flow/cancrinite_bf/clock.tcl flow/cancrinite_bf/run_late.tcl,$(cancrinite_bf_FILES))
+cancrinite_bf_PLACED := $(filter-out flow/cancrinite_bf/clock.tcl flow/cancrinite_bf/run_late.tcl flow/cancrinite_bf/eco.tcl,\
+                        $(cancrinite_bf_FILES))
 cancrinite_bf_SETTINGS := VT_FLAVOURS=$(VT_FLAVOURS)
 
 # PARTITION BLACK BOX
@@ -76,7 +77,8 @@ $(cancrinite_bf_DIR)/4_placed.odb: $(cancrinite_bf_DIR)/4_placed.key
 .PRECIOUS: $(cancrinite_bf_DIR)/stub.key $(cancrinite_bf_STUB)
 
 # TREE, ROUTING AND GDS
-# The common stage scripts, run through the top's wrapper. The keys are the common ones.
+# The common stage scripts, run through the top's wrapper. The keys are the common ones. The ECO stage runs the top's
+# own script, which opens the top as its stages do.
 define top_late_stage
 $(cancrinite_bf_DIR)/$(1).odb: $(cancrinite_bf_DIR)/$(1).key
 	@echo "$(3) cancrinite_bf"

@@ -16,7 +16,7 @@ proc relative_path {path folder} {
     file join {*}[lrepeat [expr {[llength $from] - $common}] ..] {*}[lrange $to $common end]
 }
 
-open_stage $out/6_routed.odb
+open_stage $out/6_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -1,0 +1,289 @@
+source flow/common/modes.tcl
+
+set start [clock seconds]
+open_modes $out/6_routed.odb
+set ::clock_tree_built 1
+read_all_modes
+set block [ord::get_db_block]
+
+# REPORTS
+# Fill is left out of the counts, as in the final stage.
+proc cell_summary {} {
+    set cells 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        incr cells
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    format "cells %d (%.0f um2) without fill and taps" $cells $area
+}
+
+proc report_modes {file} {
+    global mode_scenes
+    set handle [open $file w]
+    puts $handle [cell_summary]
+    close $handle
+    dict for {mode scenes} $mode_scenes {
+        foreach scene $scenes {
+            report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 1 >> $file
+            report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded \
+                -digits 1 >> $file
+        }
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    set summary [mode_summary]
+    set handle [open $file a]
+    puts $handle $summary
+    close $handle
+    write_summary $file "[cell_summary]\n$summary"
+}
+
+# EXTRACTION
+# The extraction is read for every scene, so that fast hold is timed on its own annotation in both modes.
+define_process_corner -ext_model_index 0 X
+
+proc extract_modes {name} {
+    global kit out mode_scenes
+    extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+    write_spef $out/$name.spef
+    foreach scene [concat {*}[dict values $mode_scenes]] {
+        read_spef -corner $scene $out/$name.spef
+    }
+}
+
+# LAYERS
+# As in the route stage, so that the global route of the repaired nets follows the routed ones.
+set trunk_layers [odb::dbStringProperty_find $block clock_trunk_layers]
+if {$trunk_layers ne "NULL"} {
+    set_routing_layers -signal $design(signal_layers) -clock [$trunk_layers getValue]
+}
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M6 0.25
+
+# FILL RECORD
+# The fill goes back where it was, so that the block keeps its decaps, and only the spans that repair freed or half
+# covered get plain fillers.
+proc fill_record {} {
+    set record {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            lappend record [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $record
+}
+
+proc place_filler {name master x y orient} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Standard cells and fill are one row high, so each span is checked against the changed cells of its own row.
+proc restore_fill {fill cells changed} {
+    global kit
+    set db [ord::get_db]
+    set occupied [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+
+    # Old fill that no changed cell touches, and the spans left to fill
+    set restored 0
+    set spans {}
+    foreach entry $fill {
+        lassign $entry name master_name x y orient
+        set master [$db findMaster $master_name]
+        set x_end [expr {$x + [$master getWidth]}]
+        set clear 1
+        if {[dict exists $occupied $y]} {
+            foreach box [dict get $occupied $y] {
+                if {[lindex $box 0] < $x_end && $x < [lindex $box 1]} {
+                    set clear 0
+                    break
+                }
+            }
+        }
+        if {$clear} {
+            place_filler $name $master $x $y $orient
+            incr restored
+        } else {
+            lappend spans [list $x $x_end $y $orient]
+        }
+    }
+    set block [ord::get_db_block]
+    set moved [dict create]
+    foreach inst $changed {
+        dict set moved [$inst getName] 1
+    }
+    dict for {name cell} $cells {
+        if {[dict exists $moved $name] || [$block findInst $name] eq "NULL"} {
+            lassign $cell master_name x y orient
+            lappend spans [list $x [expr {$x + [[$db findMaster $master_name] getWidth]}] $y $orient]
+        }
+    }
+
+    # Plain fillers in what the changed cells leave of each span
+    set wide [$db findMaster FILLER_ASAP7_75t_$kit(tag)]
+    set narrow [$db findMaster FILLERxp5_ASAP7_75t_$kit(tag)]
+    set added 0
+    foreach span $spans {
+        lassign $span left right y orient
+        set pieces [list [list $left $right]]
+        if {[dict exists $occupied $y]} {
+            foreach box [dict get $occupied $y] {
+                lassign $box box_left box_right
+                set cut {}
+                foreach piece $pieces {
+                    lassign $piece from to
+                    if {$box_right <= $from || $box_left >= $to} {
+                        lappend cut $piece
+                        continue
+                    }
+                    if {$box_left > $from} {
+                        lappend cut [list $from $box_left]
+                    }
+                    if {$box_right < $to} {
+                        lappend cut [list $box_right $to]
+                    }
+                }
+                set pieces $cut
+            }
+        }
+        foreach piece $pieces {
+            lassign $piece x to
+            while {$x + [$wide getWidth] <= $to} {
+                place_filler ECO_FILLER_[incr added] $wide $x $y $orient
+                incr x [$wide getWidth]
+            }
+            while {$x + [$narrow getWidth] <= $to} {
+                place_filler ECO_FILLER_[incr added] $narrow $x $y $orient
+                incr x [$narrow getWidth]
+            }
+        }
+    }
+    return [list $restored $added]
+}
+
+extract_modes 6_eco_before
+set fill [fill_record]
+remove_fillers
+report_modes $out/6_eco_before.rpt
+
+# PLACEMENT RECORD
+# Cells that repair leaves alone are locked while the new and resized ones are legalized, so that no neighbour moves.
+proc placement_record {} {
+    set record [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        dict set record [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $record
+}
+
+proc changed_insts {record} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $record $name] || [dict get $record $name] ne $now} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+proc lock_unchanged {record status} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+        set name [$inst getName]
+        if {![dict exists $record $name]} continue
+        if {[dict get $record $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            $inst setPlacementStatus $status
+        }
+    }
+}
+
+# REPAIR
+# Fill is gone, so that buffers find room. The extracted parasitics stay on every net that repair leaves alone.
+set record [placement_record]
+global_route -start_incremental
+
+set wire_limit [expr {[info exists eco(max_wire_length)] ? [list -max_wire_length $eco(max_wire_length)] : {}}]
+release_scan_enable
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) {*}$wire_limit
+hold_scan_enable
+
+repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $eco(hold_margin)
+global_connect
+
+# LEGALIZATION
+lock_unchanged $record LOCKED
+detailed_placement
+lock_unchanged $record PLACED
+check_placement -verbose
+
+# INCREMENTAL ROUTE
+set touched [dict create]
+foreach inst [changed_insts $record] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
+
+# The routed database keeps no global route, so the incremental one ends with fresh guides for every net. With the
+# old wires of untouched nets kept beside them, detailed routing drew the guides over those wires as well and ended
+# with over 500,000 violations on the partition. Every signal wire is therefore removed, and the block is routed
+# again on the new guides.
+set rerouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+set changed [llength [changed_insts $record]]
+
+# FILL
+lassign [restore_fill $fill $record [changed_insts $record]] restored added
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+file delete $out/6_eco_drc.rpt
+detailed_route -output_drc $out/6_eco_drc.rpt -output_maze $out/6_eco_maze.log -drc_report_iter_step 5 -verbose 1
+set handle [open $out/6_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+
+# EXTRACTED TIMING
+extract_modes 6_eco
+report_modes $out/6_eco.rpt
+set lines [list "cells changed or added $changed on [dict size $touched] nets, nets routed again $rerouted" \
+    "fill cells restored $restored of [llength $fill], fillers added $added" \
+    "detailed route violations $violations" [format "run time %.1f min" [expr {([clock seconds] - $start) / 60.0}]]]
+set handle [open $out/6_eco.summary]
+set summary [string trim [read $handle]]
+close $handle
+set handle [open $out/6_eco.rpt a]
+puts $handle [join $lines \n]
+close $handle
+write_summary $out/6_eco.rpt "$summary\n[join $lines \n]"
+
+if {$violations} {
+    save_stage 6_eco_failed
+    error "detailed routing left $violations violations"
+}
+save_stage 6_eco
