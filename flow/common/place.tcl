@@ -9,8 +9,11 @@ estimate_parasitics -placement
 # scan_en is released while slew and fanout are repaired, because it
 # switches in shift mode and its tree to every SE pin must meet the limits
 # there too. Functional mode holds it low again for timing repair.
+# A level can cap the wire length, where the placement estimate of a long
+# net's slew falls far short of its extraction.
+set wire_limit [expr {[info exists design(max_wire_length)] ? [list -max_wire_length $design(max_wire_length)] : {}}]
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design {*}$wire_limit
 set_case_analysis 0 [get_ports scan_en]
 
 # SETUP REPAIR
