@@ -212,8 +212,11 @@ proc lock_unchanged {record status} {
 }
 
 # REPAIR
-# Fill is gone, so that buffers find room. The extracted parasitics stay on every net that repair leaves alone.
+# Fill is gone, so that buffers find room. The extracted parasitics stay on every net that repair leaves alone, and a
+# net that repair makes or changes is estimated from placement. With no source named, those nets had no wire at all,
+# and on T6 the buffers sized so left setup at -117 ps after the route.
 set record [placement_record]
+est::set_parasitics_src placement
 global_route -start_incremental
 
 set wire_limit [expr {[info exists eco(max_wire_length)] ? [list -max_wire_length $eco(max_wire_length)] : {}}]
