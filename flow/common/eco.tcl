@@ -217,7 +217,6 @@ proc lock_unchanged {record status} {
 # and on T6 the buffers sized so left setup at -117 ps after the route.
 set record [placement_record]
 est::set_parasitics_src placement
-global_route -start_incremental
 
 set wire_limit [expr {[info exists eco(max_wire_length)] ? [list -max_wire_length $eco(max_wire_length)] : {}}]
 release_scan_enable
@@ -234,7 +233,7 @@ detailed_placement
 lock_unchanged $record PLACED
 check_placement -verbose
 
-# INCREMENTAL ROUTE
+# ROUTE
 set touched [dict create]
 foreach inst [changed_insts $record] {
     foreach iterm [$inst getITerms] {
@@ -244,12 +243,10 @@ foreach inst [changed_insts $record] {
         }
     }
 }
-global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
-
-# The routed database keeps no global route, so the incremental one ends with fresh guides for every net. With the
+# The routed database keeps no global route, so an incremental one ended with fresh guides for every net. With the
 # old wires of untouched nets kept beside them, detailed routing drew the guides over those wires as well and ended
-# with over 500,000 violations on the partition. Every signal wire is therefore removed, and the block is routed
-# again on the new guides.
+# with over 500,000 violations on the partition, and on the top the incremental router stopped inside setup repair
+# (GRT-0703). Every signal wire is therefore removed, and the block is routed again from a new global route.
 set rerouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -264,12 +261,23 @@ lassign [restore_fill $fill $record [changed_insts $record]] restored added
 global_connect
 check_placement -verbose
 
+pin_access
+global_route -congestion_report_file $out/6_eco_congestion.rpt -verbose
+
 # DETAILED ROUTE
 file delete $out/6_eco_drc.rpt
 detailed_route -output_drc $out/6_eco_drc.rpt -output_maze $out/6_eco_maze.log -drc_report_iter_step 5 -verbose 1
 set handle [open $out/6_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
+if {$violations} {
+    save_stage 6_eco_failed
+    error "detailed routing left $violations violations"
+}
+
+# Extraction drops the router's patches, so the database is written ahead of it, and named only once the reports
+# stand.
+write_db $out/6_eco.odb.tmp
 
 # EXTRACTED TIMING
 extract_modes 6_eco
@@ -284,9 +292,4 @@ set handle [open $out/6_eco.rpt a]
 puts $handle [join $lines \n]
 close $handle
 write_summary $out/6_eco.rpt "$summary\n[join $lines \n]"
-
-if {$violations} {
-    save_stage 6_eco_failed
-    error "detailed routing left $violations violations"
-}
-save_stage 6_eco
+file rename -force $out/6_eco.odb.tmp $out/6_eco.odb

@@ -70,13 +70,10 @@ set handle [open $out/6_final_stream.log]
 set stream_log [read $handle]
 close $handle
 # The DEF is in 1000ths of a micron and the technology file reads 4000ths,
-# which loses nothing. A wire whose first or last segment is shorter than
-# its width is drawn as one path with its neighbour, which gives the same
-# shape. Every other warning fails the stream.
+# which loses nothing. Every other warning fails the stream.
 set problems {}
 foreach line [regexp -all -inline -line {^.*(?:ERROR|[Ww]arning|[Ee]rror).*$} $stream_log] {
-    if {![string match "*DEF UNITS does not match reader DBU*" $line] &&
-        ![string match "*Joining path (or parts of it) because of short-edged begin or end segments*" $line]} {
+    if {![string match "*DEF UNITS does not match reader DBU*" $line]} {
         lappend problems $line
     }
 }
