@@ -27,6 +27,13 @@ T5   cancrinite_bf  final, extracted -8.0       -28.8     -8.6      FF          
 T5   cancrinite_bf  signoff, full    -8.0       -28.8     -204.4    SS shift      0        fail  7667
 T6   cancrinite_bf  final, extracted +6.4       0         -5.2      FF            0        0     7733
 T6   cancrinite_bf  signoff, full    +2.9       0         -155.0    SS shift      0        open  7733
+E3   bank_partition ECO on P6        +47.7      0         +10.0     FF            ,        0     ,
+E4   cancrinite_bf  ECO on T6        -117.1     -14,842.3 +3.1      FF shift      ,        0     ,
+E4   cancrinite_bf  signoff, timing  -117.1     ,         +8.0      ,             ,        ,     ,
+E5   bank_partition final, extracted +36.4      0         +9.3      FF            0        0     2497
+E5   bank_partition signoff, partial +20.3      ,         +11.5     ,             0        fail  2497
+E6   bank_partition final, extracted +38.0      0         +6.4      FF            0        0     2497
+E6   bank_partition signoff, partial +22.0      ,         +7.9      ,             0        pass  2497
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 
 P4's DRC column is the router's count; KLayout's deck ran in the sign-off run
@@ -416,6 +423,251 @@ at store SRAM 3. With the pending rows of T6, the remaining misses are
 gatesim, IR, the grid's via stacks in DRC, shift hold, the late ingress leaf
 branch in clocks, and data slew; the verdict would read OPEN. The own
 physical scripts were not rerun on T6.
+
+E1: both modes in one timing session
+------------------------------------
+
+The E runs were trials on 6 threads (``-threads 6``, ``NUM_THREADS=6
+ROUTE_THREADS=6``), where the committed flow pins 8, on a machine shared with
+other runs, so their times are longer than a quiet machine's. Their stage
+scripts were run by hand on copies of earlier databases, except where a make
+command is named.
+
+Hold was repaired in one session with the function SDC, which false-paths
+``scan_in`` and ``scan_out``, so the shift paths from the scan ports were
+never repaired. We looked at two ways to time both modes in the repair
+sessions of this OpenROAD: each mode as its own set of scenes, or the shift
+SDC read over the function SDC in turn. Reading in turn would leave the
+function mode's false paths on ``scan_in`` and ``scan_out`` in force, since
+OpenSTA has no command that clears the constraints, and each repair would see
+one mode only. We chose the scenes, so that ``repair_timing -hold`` sees both
+modes at once and cannot undo either. The reading in turn was not tried.
+
+Probe sessions on the partition's routed database (P6, 6 threads) showed
+these traps, now handled in ``flow/common/modes.tcl``:
+
+- ``set_mode`` on a session whose only mode is still ``default`` renames it,
+  and ``set_mode`` alone does not move the command scene. Commands follow the
+  command scene, so the constraints are read after ``sta::set_cmd_scene``.
+- Scenes added after ``define_corners`` and ``read_db`` broke the session.
+  The function scenes lost their paths (no slack at all), and
+  ``estimate_parasitics -placement`` stopped on an assertion in the parasitics
+  estimator. All four scenes (``ss``, ``ff``, ``ss_shift``, ``ff_shift``) are
+  now defined from the Liberty files before the database is read.
+- The port budgets' guard in the signoff SDC helper refused the shift mode's
+  input delays (``req_bank[7] already has an input delay with a reference
+  pin``), because it keeps one record of referenced ports for the session.
+  Each mode now keeps its own record, since no mode replaces the other's
+  delays.
+
+With the extraction of P6 read at every scene, the session gives the final
+stage's figures exactly in function mode, and shift mode with its 10 ns
+clock:
+
+====================  ========  ========  ========  ========
+P6, extracted         setup SS  setup FF  hold SS   hold FF
+====================  ========  ========  ========  ========
+final stage (func)    +53.1 ps  +321.7    +25.9     +4.1
+two-mode session      +53.1 ps  +321.7    +25.9     +4.1
+same, shift mode      +7368.3   +7641.2   +25.9     +4.1
+====================  ========  ========  ========  ========
+
+E2: first ECO attempts on the partition
+---------------------------------------
+
+The ECO script ran on a copy of P6's ``6_routed.odb``
+(``BLOCK=bank_partition ... openroad -threads 6 -exit
+flow/bank_partition/eco.tcl``, build folder ``/var/cache/cancrinite-eco``).
+Four attempts failed before the stage routed clean:
+
+- With ``est::set_parasitics_src detailed_routing``, repair stopped at once
+  with ``RSZ-0074`` (no global route for ``_11019_``), because the routed
+  database keeps no global route. Repair now runs on the extraction, and a net
+  that it changes is estimated without wire (``EST-0027``), so the new nets are
+  judged by the second extraction.
+- ``optimize_mirroring`` after legalization mirrored 8,272 cells that no
+  repair had touched. It is left out.
+- With the wires of the touched nets alone removed, the global route's
+  ``-end_incremental`` wrote guides for every net, and detailed routing laid
+  them over the kept wires: 213,927 violations at 30% of the first iteration,
+  547,724 at its end, then a crash. Restoring the old fill instead of new
+  decaps gave the same 213,927, so the fill was not the cause. Every signal
+  wire is now removed and the block is routed again on the new guides, which
+  the closing notes found to keep slack within a few ps. The ``DRT-1231``
+  stop of those notes was not met.
+
+E3: partition ECO on P6
+-----------------------
+
+The same command on P6's routed database, on commit ``77d6476``'s script
+before its report lines were reworded. The 10 ps hold margin covers the
+partition's hold as the top reads it. From ``6_eco_before.rpt`` and
+``6_eco.rpt``:
+
+==============================  =============  =============
+P6 routed, extracted            before         after ECO
+==============================  =============  =============
+function setup, SS              +53.1 ps       +47.7 ps
+function hold, SS and FF        +25.9, +4.1    +37.0, +10.0
+shift hold, SS and FF           +25.9, +4.1    +37.0, +10.0
+pins over the slew limit        0              0
+capacitance violations          0              0
+worst data slew, SS             128.5 ps       128.4 ps
+cells changed or added                         36 hold buffers
+detailed route violations       0              0
+run time, 6 threads                            12.0 min (9.2 in routing)
+==============================  =============  =============
+
+The fill went back for 38,407 of 38,457 cells, and 197 plain fillers closed
+the gaps. The worst setup path is still the root gate's enable from
+``req_valid``, 5.4 ps worse after the route was drawn again.
+
+E4: top ECO on T6, parasitics of new nets left out
+--------------------------------------------------
+
+The ECO script ran on a copy of T6's ``6_routed.odb`` against P6's views
+(``BLOCK=cancrinite_bf ... PARTITION_VIEWS=build/bank_partition/views
+openroad -threads 6 -exit flow/cancrinite_bf/eco.tcl``), with a maximum wire
+length of 60 um, 0 ps of setup margin and 5 ps of hold margin.
+
+The cause of the slow data pins was read from T6's extraction first. Every
+pin over 150 ps lay on a net of 67 to 158 um (its bounding box), and on the
+same placement the estimate of each of those nets gave 1.2 to 2.2 times less
+slew than the extraction (``net19556``, 158.5 um, 203.4 against 356.4 ps).
+Of the 1,089 signal nets over 60 um, 19 broke the limit after extraction, and
+none of the 54,772 shorter ones did. The nets over the limit at the ``crossbar_clk``
+tree's leaf buffers are clock nets, which repair leaves to the clock plan.
+
+Repair split 851 long wires and 49 slow nets with 871 buffers, and put 156
+hold buffers on 90 endpoints, most of them on the shift paths from
+``scan_in[16]``. From ``6_eco_before.rpt`` and ``6_eco.rpt``:
+
+==============================  ==================  ==================
+T6 routed, extracted            before              after ECO (E4)
+==============================  ==================  ==================
+function setup, SS              +6.4 ps             -117.1 ps
+function hold, SS and FF        +26.1, -5.2 ps      +27.0, +3.2 ps
+shift hold, SS and FF           -167.9, -127.7 ps   +27.0, +3.1 ps
+data pins over 150 ps, SS       50                  0
+clock pins over 150 ps, SS      8                   9
+worst data slew, SS             356.4 ps            under 150 ps
+detailed route violations       0                   0
+run time, 6 threads                                 54.7 min (41.0 in routing)
+==============================  ==================  ==================
+
+``signoff run signoff/cancrinite_bf.toml -D top=build/e4_top -D
+views=build/p6_views --only timing --out build/signoff_e4_top``, after the
+final stage on this database, confirmed every figure. Setup at SS read
+-117.1 ps on the same path (602 of 16,247 endpoints, and ``fp_ready`` from
+``core_reset_sync_n`` by 24.7 ps), hold +8.0 ps over both modes and all
+corners, with nothing left under the shift hold row of the open items. Data
+slew passed, and only the ``crossbar_clk`` leaf buffers (9 pins at SS) and the
+port skew of the late ingress leaf branch (101.6 ps at SS) stayed open::
+
+    fail setup/func/SS: -0.11711 ns (at least 0), transfer$_DFF_P_/QN to store_read_address[6]$_SDFFE_PN0P_/D
+    fail pending/hold/shift/*: nothing fails under the pending row cancrinite_bf:slack:hold/shift/*: remove the row
+    figures: period_ns=1.176 setup_slack_ns=-0.11711 hold_slack_ns=0.007997
+
+Hold in both modes and data slew closed, and setup broke. Repair had judged
+each new net without wire (``EST-0027``), so the long-wire buffers came out as
+``BUFx2`` cells driving 50 um or more. The worst path, ``transfer`` to
+``store_read_address[6]``, passes three of them (``wire30594`` alone takes
+67.7 ps at 92.5 ps of slew). Repair now estimates every net that it makes or
+changes from placement (``est::set_parasitics_src placement``). A probe on
+P6 showed that the extraction stays on every other net with this setting: FF
+hold read +4.09 ps before and after it, the same 36 endpoints were repaired,
+and only a full placement estimate moved the figures.
+
+E5: partition from global placement on the two-mode flow
+--------------------------------------------------------
+
+``make NUM_THREADS=6 ROUTE_THREADS=6 final-bank_partition`` on commit
+``b48667c``, in a build folder seeded with P6's stages. Synthesis and the
+floorplan were kept, and every later stage ran again, since the thread count
+is part of their keys. The tree and route stages ran with both modes loaded.
+
+==============================  =============  =============
+partition                       P6             E5
+==============================  =============  =============
+tree stage, setup SS            +13.4 ps       +13.4 ps
+tree stage, hold SS and FF      +33.2, +5.9    +33.2, +5.9
+tree stage, shift hold FF                      +5.9 ps
+insertion delay SS, spread      253.1, 32.1    253.1, 32.1
+global route repair, setup SS   +23.9 ps       +23.1 ps
+same, hold FF, both modes       +9.6 ps        +9.7 ps
+detailed route violations       0              0
+ECO, extracted setup SS         ,              +54.5 to +36.4
+ECO, hold FF, both modes        ,              +4.0 to +9.3
+ECO hold buffers                ,              37
+final stage, setup and hold     +53.1, +4.1    +36.4, +9.3
+==============================  =============  =============
+
+The tree itself did not change with the shift scenes loaded, and the shift
+hold that the tree stage now reports is the function mode's. Stage times on
+the shared machine were 2.6 min for the tree, 17.6 for routing and 12.7 for
+the ECO.
+
+The final stage first stopped on two KLayout warnings (``Joining path ...
+because of short-edged begin or end segments`` on M2). The final stage was
+run again with those warnings let through (commit ``8f0d8ca``), and ``signoff
+run signoff/bank_partition.toml --only timing,layout,decks,equiv,structure``
+on its database and GDS showed them to be real: two M2 wires at (26.80, 22.19) and (61.00, 128.03) um were missing from
+the GDS (lvs and drc, ``gds/wires``). The same run failed routing and drc on
+7,868 M2 minimum-area markers, 9,131 V1 enclosures and corner spacing on M2 to
+M4, and noted that no wire had a patch. The ECO had written its database after
+its own extraction, which drops the router's patches. It now writes the
+database before the extraction, and the stream check is strict again. Timing,
+equivalence, structure, grid, placement, power and IR passed in that run
+(setup +20.3 ps, hold +11.5 ps at sign-off).
+
+E6: partition ECO with the database written before extraction
+--------------------------------------------------------------
+
+``make NUM_THREADS=6 ROUTE_THREADS=6 final-bank_partition`` on commit
+``005c678`` reran the ECO and final stages on E5's routed partition. The ECO
+now removes every signal wire before a fresh global route, and writes its
+database before its extraction.
+
+==============================  =============  =============
+E5 routed, extracted            before ECO     after ECO
+==============================  =============  =============
+function setup, SS              +54.5 ps       +38.0 ps
+hold FF, function and shift     +4.8, +4.0     +6.4, +6.4
+hold SS, both modes             +26.2 ps       +35.3 ps
+pins over the slew limit        0              0
+hold buffers                                   37
+global route overflow                          0
+detailed route violations                      0
+run time, 6 threads                            12.6 min
+==============================  =============  =============
+
+The final stage repeated the ECO's figures (+38.0 ps setup, +6.4 ps hold at
+FF) and streamed the GDS with no warning beyond the DEF units. ``signoff run
+signoff/bank_partition.toml -j 4 --only timing,layout,decks --out
+build/signoff_e6_partition`` passed all 16 checks that it ran, routing, drc
+and lvs among them, with setup +22.0 ps and hold +7.9 ps::
+
+    PASS  routing      6 of 6 items passed, 152 s
+    PASS  drc          3 of 3 items passed, 569 s
+    figures: ... setup_slack_ns=0.022026 hold_slack_ns=0.0079 ...
+    SIGNOFF PARTIAL bank_partition (not signed off): 16 passed
+
+The sign-off setup is 16 ps under the flow's own extraction, as it was for P6
+(+53.1 against +36.4 ps). Bench, coverage, mutants, gatesim, equivalence and
+the other logic checks were not run on this database, and its views were not
+written.
+
+E7: top ECO on T6 with estimated new nets
+-----------------------------------------
+
+The script of commit ``005c678`` on a copy of T6's ``6_routed.odb``, against
+P6's views, with 20 ps of slew margin, 10 ps of setup margin, 5 ps of hold
+margin and no wire cap. Repair found 126 pins within the slew margin and put
+140 buffers on 116 nets, took setup from -30.5 to +10.3 ps on the placement
+estimates of the new nets with 11 resized cells, and took hold from -167.9 ps
+(``scan_in[16]`` into ``u_ingress.ingress_data_q[130]``) to +5.0 ps with 39
+hold buffers. The fresh global route needed 13 extra passes and ended with no
+overflow. Detailed routing was still running when this record was written.
 
 RTL freeze
 ----------
