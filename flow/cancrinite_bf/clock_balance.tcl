@@ -60,11 +60,17 @@ proc clock_instances {pattern} {
     }]
 }
 
+# On the global route, the changes of a round are routed incrementally.
+proc begin_changes {source} {
+    if {$source eq "-global_routing"} {
+        global_route -start_incremental
+    }
+}
+
 proc refresh_parasitics {source} {
     if {$source eq "-placement"} {
         estimate_parasitics -placement
-    } else {
-        global_route -start_incremental
+    } elseif {$source eq "-global_routing"} {
         detailed_placement
         global_route -end_incremental
         estimate_parasitics -global_routing
@@ -88,7 +94,7 @@ proc delay_in_front {buffer cell tag} {
 proc balance_clock {source} {
     global design
     set block [ord::get_db_block]
-    set tag [expr {$source eq "-placement" ? "p" : "g"}]
+    set tag [dict get {-placement p -global_routing g -extracted e} $source]
     set taps [lmap tap [clock_instances {^clock_(\w+_tap_\d|store_tap)$}] {
         expr {[string match clock_partition_* $tap] ? [continue] : $tap}
     }]
@@ -110,6 +116,7 @@ proc balance_clock {source} {
             }
         }
         set changed 0
+        begin_changes $source
         foreach tap $taps time $arrivals {
             set delays [clock_instances "^${tap}_delay_\\w+$"]
             if {$time > $target + 12 && [llength $delays]} {
@@ -122,8 +129,8 @@ proc balance_clock {source} {
         }
         puts [format "balance %s round %d: taps %.1f to %.1f ps at SS against %.1f ps, %d delay buffers changed" $tag \
             $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $changed]
-        if {!$changed} break
         refresh_parasitics $source
+        if {!$changed} break
     }
 
     # PARTITIONS
@@ -139,6 +146,7 @@ proc balance_clock {source} {
         puts [format "balance %s partitions round %d: registers %.1f ps, partition pins %.1f ps plus %.1f ps inside" \
             $tag $round $registers $pins $insertion]
         if {abs($gap) < 15} break
+        begin_changes $source
         set late_side [expr {$gap < 0 ? "band_root" : "partition_head"}]
         set early_side [expr {$gap < 0 ? "partition_head" : "band_root"}]
         set undo [clock_instances "^clock_${early_side}_delay_\\w+$"]

@@ -218,6 +218,13 @@ proc lock_unchanged {record status} {
 set record [placement_record]
 est::set_parasitics_src placement
 
+# CLOCK BALANCE
+# Once more on the extraction, with the delay buffers that it adds estimated from placement
+if {[file exists flow/$::env(BLOCK)/clock_balance.tcl]} {
+    source flow/$::env(BLOCK)/clock_balance.tcl
+    balance_clock -extracted
+}
+
 set wire_limit [expr {[info exists eco(max_wire_length)] ? [list -max_wire_length $eco(max_wire_length)] : {}}]
 release_scan_enable
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) {*}$wire_limit

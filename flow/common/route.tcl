@@ -45,6 +45,14 @@ global_route -congestion_report_file $out/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 stage_summary 6_global_route
 
+# CLOCK BALANCE
+# A clock plan that balances its taps by measurement does so again on the global route, whose leaf wires are slower
+# than the placement estimate.
+if {[file exists flow/$::env(BLOCK)/clock_balance.tcl]} {
+    source flow/$::env(BLOCK)/clock_balance.tcl
+    balance_clock -global_routing
+}
+
 # REPAIR ON THE GLOBAL ROUTE
 # A level can ask for a slew margin here, for the step from the global route's
 # parasitics to the extracted ones, and cap the wire length as in placement.
