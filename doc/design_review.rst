@@ -199,3 +199,49 @@ after the RTL was written.
        at the head registers' compare.
      - every bench run (985 per 1000 cycles, latency 11, unchanged);
        mutants; runs T4
+   * - I5
+     - The overflow check of ``rtl/bank_queue.sv`` and the lane count check
+       of ``rtl/bank.sv`` were evaluated before any reset. A gate-level run
+       from all ones stopped at time 0 on the first and then on the second
+       (runs T5, T6, P7).
+     - minor
+     - Each check is armed by the first reset. The flag has no load and
+       synthesis drops it. This is an RTL change after the freeze.
+     - sign-off gatesim; bench, mutants and coverage unchanged
+   * - I6
+     - The stock tree builder, given the whole top, put one ingress leaf
+       branch 190 ps after the mean and drove 10 to 16 leaf loads from single
+       trunk nets, with 162 ps of clock slew at SS (runs T5, T6).
+     - serious
+     - A tree drawn from the floorplan, with gates at the band root, matched
+       taps under the partition pins and the builder for the leaf level
+       only. Taps are balanced by measurement at the tree stage, on the
+       global route and on the ECO's extraction, since the leaf wires came
+       out up to 80 ps slower on the global route than the placement
+       estimate.
+     - runs T7; sign-off clocks; ``make own-clock-tree-cancrinite_bf``
+   * - I7
+     - Hold was repaired with the function constraints alone, which
+       false-path the scan ports, so shift-mode paths from ``scan_in`` were
+       never repaired (-155 ps at SS, runs T6).
+     - serious
+     - Both modes stand in one session as scenes, each with its own SDC, at
+       the tree stage, the global route and the ECO.
+     - runs E4, T7; sign-off slack in shift mode
+   * - I8
+     - The top's grid stacked vias from M5 to M8 and from M6 to M9, which
+       left M6 and M7 pads as wide as the M8 and M9 straps and V8 cuts at
+       V6's pitch, and its core edges lay 40 um beyond the last M9 strap:
+       3.70% drop on VDD (runs T6).
+     - serious
+     - Every connection joins two neighbouring layers, M6 and M7 straps in
+       the band and columns, M9 straps from edge to edge with bumps on each.
+     - runs G1 to G6, T7; sign-off drc and ir
+   * - I9
+     - The partition's Liberty views carry no long-life grade. The derates
+       are set by the SDC, and a cell derate does not reach a timing model's
+       setup and hold arcs.
+     - moderate
+     - The integration note says that the integrator applies the grade, and
+       the top's flat timing across the partition pins covers it here.
+     - ``make handoff-check`` and its fault; flat timing

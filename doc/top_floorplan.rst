@@ -188,6 +188,62 @@ Every placement session gives M8 and M9 the extraction rules' resistance
 Signals route on M2 to M7. The partitions' obstructions cover M1 to M6, so
 only M7 crosses them.
 
+Clock tree
+----------
+
+The tree of ``clk`` is drawn by ``flow/cancrinite_bf/clock.tcl`` from the
+floorplan, and finds its sinks by walking from the clock port. Its taps stand
+under the four partition clock pins (x = 67, 165, 263 and 361 um), which
+divide the band into four regions of about 98 um. Every branch of one level
+has the same wire, so the taps differ only in the leaf trees below them.
+
+======================  ============  ===============================================
+level                   cell          place and load
+======================  ============  ===============================================
+root                    BUFx24        at the ``clk`` pin, drives both branches
+partition head          BUFx24        band centre, 4 um under the partitions
+partition branches      BUFx16f       midway between two partition pins
+partition taps          BUFx16f       top row of the band, under each M5 clock pin
+band root               BUFx16f       band centre, drives the gates and the free buffer
+gates                   ICGx1         band centre, one per gated group
+group heads             BUFx24        band centre, at the group's trunk height
+group branches          BUFx16f       midway between two partition pins
+group taps              BUFx16f       under a partition pin, in each region with registers
+store tap               BUFx16f       among the store SRAMs, on the free group's east branch
+SRAM buffers            BUFx12f       beside each SRAM's clock pins
+leaf                    tree builder  below each tap, BUFx4 to BUFx12f
+======================  ============  ===============================================
+
+The four clock gates (collector, crossbar, ingress, egress) stand at the band
+root, so that the whole tree of a group stops with it. The registers that no
+gate serves form a fifth group with a plain buffer in the gate's place. Each
+group's trunk runs along the band at the mean height of its registers, at
+least 3 um from the others, on M6, with M7 for the rises. The partitions'
+branch leaves the root first, because the partitions' own trees add their
+insertion delay (206 ps at SS by their view's shortest and longest tree
+paths). The tree builder makes only the leaf level below each tap
+(``clock_tree_synthesis -clk_nets``), and the trunk buffers are fixed while
+it runs, since it moves the driver of every net that it is given to the
+middle of its sinks.
+
+Taps are balanced by measurement. An early tap gets a BUFx2 or BUFx4 in front
+of it, until every tap lies within 12 ps of the latest tap without such a
+buffer. The band is then delayed against the partitions, or the partitions
+against the band, until the registers' mean arrival lies within 15 ps of the
+partitions' pins plus their insertion delay. Both steps run after the leaf
+level, again on the global route and again on the ECO's extraction, since the
+leaf wires route below the trunk layers and came out up to 80 ps slower than
+the placement estimate on the global route (trial on the T6 placement).
+
+Trunk nets, those whose loads are all buffers or gates, take double spacing
+on M6 and M7 and are routed there by the global router's clock layers. The
+nets into the partition pins are a final level, 0.3 um long, and have the
+default rule. With double spacing there, the global router could not clear
+its overflow at the pins.
+
+The APB clock has a root buffer at its pin and a tree from the builder
+below it.
+
 Placed result
 -------------
 

@@ -15,7 +15,8 @@ cancrinite_bf_RTL ?= rtl/cancrinite_pkg.sv $(cancrinite_bf_STUB) \
                      inflight_store.sv fp_ingress.sv bank_crossbar.sv collector.sv result_egress.sv \
                      event_counters.sv clear_control.sv apb_registers.sv cancrinite_bf.sv)
 cancrinite_bf_FILES := $(wildcard flow/cancrinite_bf/*.tcl flow/cancrinite_bf/*.sdc)
-cancrinite_bf_PLACED := $(filter-out flow/cancrinite_bf/clock.tcl flow/cancrinite_bf/run_late.tcl flow/cancrinite_bf/eco.tcl,\
+cancrinite_bf_PLACED := $(filter-out flow/cancrinite_bf/clock.tcl flow/cancrinite_bf/clock_balance.tcl flow/cancrinite_bf/run_late.tcl \
+                        flow/cancrinite_bf/eco.tcl,\
                         $(cancrinite_bf_FILES))
 cancrinite_bf_SETTINGS := VT_FLAVOURS=$(VT_FLAVOURS)
 
@@ -88,3 +89,10 @@ endef
 $(eval $(call top_late_stage,5_cts,cts,clock tree and repair))
 $(eval $(call top_late_stage,6_routed,route,routing))
 $(eval $(call top_late_stage,6_final,final,final database and GDS))
+
+# CLOCK TREE PICTURE
+$(cancrinite_bf_DIR)/clock_tree.png: $(cancrinite_bf_DIR)/6_final.odb flow/own/clock_picture.tcl
+	@OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/own/clock_picture.tcl > $(@D)/clock_picture.log 2>&1 \
+	    || { tail -n 20 $(@D)/clock_picture.log; exit 1; }
+
+picture-clock-cancrinite_bf: $(cancrinite_bf_DIR)/clock_tree.png ;
