@@ -34,6 +34,7 @@ E5   bank_partition final, extracted +36.4      0         +9.3      FF          
 E5   bank_partition signoff, partial +20.3      ,         +11.5     ,             0        fail  2497
 E6   bank_partition final, extracted +38.0      0         +6.4      FF            0        0     2497
 E6   bank_partition signoff, partial +22.0      ,         +7.9      ,             0        pass  2497
+E7   cancrinite_bf  ECO on T6        -99.1      -5,543.2  -17.3     FF            0        0     ,
 ==== ============== ================ ========== ========= ========= ============= ======== ===== ================
 
 P4's DRC column is the router's count; KLayout's deck ran in the sign-off run
@@ -667,7 +668,26 @@ margin and no wire cap. Repair found 126 pins within the slew margin and put
 estimates of the new nets with 11 resized cells, and took hold from -167.9 ps
 (``scan_in[16]`` into ``u_ingress.ingress_data_q[130]``) to +5.0 ps with 39
 hold buffers. The fresh global route needed 13 extra passes and ended with no
-overflow. Detailed routing was still running when this record was written.
+overflow, and detailed routing ended clean. From ``6_eco.rpt``:
+
+==============================  ==================  ==================
+T6 routed, extracted            before              after ECO (E7)
+==============================  ==================  ==================
+function setup, SS              +6.4 ps             -99.1 ps
+function hold, SS and FF        +26.1, -5.2 ps      +4.7, -17.3 ps
+shift hold, SS and FF           -167.9, -127.7 ps   +4.7, -17.3 ps
+pins over the slew limit, SS    58                  96
+worst slew, SS                  356.4 ps            253.4 ps
+detailed route violations       0                   0
+run time, 6 threads                                 53.6 min
+==============================  ==================  ==================
+
+The route drawn again from a fresh global route differs from T6's on every
+net, and the repairs made on T6's extraction do not hold on it. E4 and E7
+show that on the top the ECO must keep the wires of the nets that it does not
+touch. Until detailed routing can be made to keep them (E2), the ECO closes
+the partition (E6) and not the top. The final stage and sign-off were not run
+on this database.
 
 RTL freeze
 ----------
