@@ -98,6 +98,10 @@ proc balance_clock {source} {
     set taps [lmap tap [clock_instances {^clock_(\w+_tap_\d|store_tap)$}] {
         expr {[string match clock_partition_* $tap] ? [continue] : $tap}
     }]
+    if {![llength $taps]} {
+        puts "WARNING: no clock taps of the clock plan, nothing balanced"
+        return
+    }
     sta::delays_invalid
     sta::worst_slack_cmd max
 

@@ -43,3 +43,7 @@ set design(synchronizer_first_stage) {*.meta_q*}
 # After repair on the global route, extraction found 78 pins over the 150 ps slew limit at SS, up to 276 ps on a
 # 116 um net in the band.
 set design(route_slew_margin) 20
+
+# Every pin over the slew limit at SS in T6 lay on a net of 67 to 158 um, whose extracted slew was 1.2 to 2.2 times the
+# placement estimate, and no net under 60 um broke the limit. Repair splits longer nets from placement on.
+set design(max_wire_length) 60

@@ -253,33 +253,61 @@ foreach inst [changed_insts $record] {
 # The routed database keeps no global route, so an incremental one ended with fresh guides for every net. With the
 # old wires of untouched nets kept beside them, detailed routing drew the guides over those wires as well and ended
 # with over 500,000 violations on the partition, and on the top the incremental router stopped inside setup repair
-# (GRT-0703). Every signal wire is therefore removed, and the block is routed again from a new global route.
-set rerouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
+# (GRT-0703). Every signal wire is therefore removed, and the block is routed again from a new global route. A block
+# that needs no change keeps its wires.
 set changed [llength [changed_insts $record]]
+set rerouted 0
+set violations 0
+if {$changed} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    pin_access
+    global_route -congestion_report_file $out/6_eco_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+
+    # REPAIR ON THE NEW GLOBAL ROUTE
+    # The new route differs from the old one on every net, and without this repair the top's setup fell from +6.4 to
+    # -99 ps once routed (runs E7). The repair is the route stage's, with the ECO's margins.
+    if {[file exists flow/$::env(BLOCK)/clock_balance.tcl]} {
+        source flow/$::env(BLOCK)/clock_balance.tcl
+        balance_clock -global_routing
+    }
+    release_scan_enable
+    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) {*}$wire_limit
+    hold_scan_enable
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+    repair_timing -hold -hold_margin $eco(hold_margin)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+    set changed [llength [changed_insts $record]]
+}
 
 # FILL
 lassign [restore_fill $fill $record [changed_insts $record]] restored added
 global_connect
 check_placement -verbose
 
-pin_access
-global_route -congestion_report_file $out/6_eco_congestion.rpt -verbose
-
 # DETAILED ROUTE
-file delete $out/6_eco_drc.rpt
-detailed_route -output_drc $out/6_eco_drc.rpt -output_maze $out/6_eco_maze.log -drc_report_iter_step 5 -verbose 1
-set handle [open $out/6_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-if {$violations} {
-    save_stage 6_eco_failed
-    error "detailed routing left $violations violations"
+if {$rerouted} {
+    file delete $out/6_eco_drc.rpt
+    detailed_route -output_drc $out/6_eco_drc.rpt -output_maze $out/6_eco_maze.log -drc_report_iter_step 5 -verbose 1
+    set handle [open $out/6_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    if {$violations} {
+        save_stage 6_eco_failed
+        error "detailed routing left $violations violations"
+    }
 }
 
 # Extraction drops the router's patches, so the database is written ahead of it, and named only once the reports
