@@ -80,15 +80,36 @@ proc refresh_parasitics {source} {
 }
 
 # A buffer placed on top of the one that it feeds, named by the stage and round
+# The trunk's buffers are don't-touch after the tree stage, which insert_buffer and remove_buffers refuse, so the
+# mark is lifted around each change.
 proc delay_in_front {buffer cell tag} {
     set block [ord::get_db_block]
     set inst [$block findInst $buffer]
     lassign [$inst getLocation] x y
     set name ${buffer}_delay_$tag
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set delay [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $buffer/A] -buffer_cell $cell \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]]
+    $inst setDoNotTouch $kept
     $delay rename $name
-    $delay setDoNotTouch 1
+}
+
+proc remove_delay {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set neighbours {}
+    foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
+        if {[[$iterm getInst] isDoNotTouch]} {
+            lappend neighbours [$iterm getInst]
+            [$iterm getInst] setDoNotTouch 0
+        }
+    }
+    remove_buffers $name
+    foreach neighbour $neighbours {
+        if {[$neighbour getName] ne $name} {
+            $neighbour setDoNotTouch 1
+        }
+    }
 }
 
 proc balance_clock {source} {
@@ -100,6 +121,7 @@ proc balance_clock {source} {
     }]
     if {![llength $taps]} {
         puts "WARNING: no clock taps of the clock plan, nothing balanced"
+        clock_supplies
         return
     }
     sta::delays_invalid
@@ -124,7 +146,7 @@ proc balance_clock {source} {
         foreach tap $taps time $arrivals {
             set delays [clock_instances "^${tap}_delay_\\w+$"]
             if {$time > $target + 12 && [llength $delays]} {
-                remove_buffers [lindex $delays end]
+                remove_delay [lindex $delays end]
                 incr changed
             } elseif {$time < $target - 12} {
                 delay_in_front $tap [expr {$target - $time > 35 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}] $tag$round
@@ -155,7 +177,7 @@ proc balance_clock {source} {
         set early_side [expr {$gap < 0 ? "partition_head" : "band_root"}]
         set undo [clock_instances "^clock_${early_side}_delay_\\w+$"]
         if {[llength $undo]} {
-            remove_buffers [lindex $undo end]
+            remove_delay [lindex $undo end]
         } else {
             delay_in_front clock_$late_side BUFx4_ASAP7_75t_L $tag$round
         }
@@ -163,5 +185,20 @@ proc balance_clock {source} {
     }
     puts [format "balance %s at FF: registers %.1f ps, partition pins %.1f ps plus %.1f ps inside" $tag \
         [mean_clock_arrival clk ff] [clock_arrival_at $partition_pin ff] [partition_insertion ff]]
+    clock_supplies
+}
+
+# global_connect leaves don't-touch cells alone, so the mark is lifted while the tree's cells are joined to the
+# supplies, and set on every one of them afterwards.
+proc clock_supplies {} {
+    set cells [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match clock_* [$inst getName]] ? $inst : [continue]}
+    }]
+    foreach inst $cells {
+        $inst setDoNotTouch 0
+    }
     global_connect
+    foreach inst $cells {
+        $inst setDoNotTouch 1
+    }
 }

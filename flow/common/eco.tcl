@@ -219,7 +219,11 @@ set record [placement_record]
 est::set_parasitics_src placement
 
 # CLOCK BALANCE
-# Once more on the extraction, with the delay buffers that it adds estimated from placement
+# Once more on the extraction, with the delay buffers that it adds estimated from placement. A level's ECO script can
+# mend its clock nets first.
+if {[info procs repair_clock_slew] ne ""} {
+    repair_clock_slew
+}
 if {[file exists flow/$::env(BLOCK)/clock_balance.tcl]} {
     source flow/$::env(BLOCK)/clock_balance.tcl
     balance_clock -extracted
