@@ -2,11 +2,12 @@ source flow/cancrinite_bf/stages.tcl
 
 # MARGINS
 # A net that repair splits is estimated from placement, and T6's long nets read up to twice the estimate's slew once
-# extracted, so slew keeps 20 ps. The route is drawn again, so setup keeps a margin for the change of every wire.
+# extracted, so slew keeps 20 ps. The route is drawn again, so setup keeps a margin for the change of every wire, and
+# hold 10 ps, since repair on the new global route to 5 ps read -2.5 ps at FF once extracted (runs E8).
 set eco(slew_margin) 20
 set eco(cap_margin) 10
 set eco(setup_margin) 10
-set eco(hold_margin) 5
+set eco(hold_margin) 10
 
 # CLOCK SLEW
 # The tree stage of T7 left three kinds of clock net over 80 ps at SS: the root's 240 um of wire to the band root and
