@@ -121,7 +121,6 @@ proc balance_clock {source} {
     }]
     if {![llength $taps]} {
         puts "WARNING: no clock taps of the clock plan, nothing balanced"
-        clock_supplies
         return
     }
     sta::delays_invalid
@@ -185,11 +184,18 @@ proc balance_clock {source} {
     }
     puts [format "balance %s at FF: registers %.1f ps, partition pins %.1f ps plus %.1f ps inside" $tag \
         [mean_clock_arrival clk ff] [clock_arrival_at $partition_pin ff] [partition_insertion ff]]
-    clock_supplies
+
+    # On the global route, repair_design stopped with EST-0104 after the supplies were joined here, so the route
+    # stage's own global_connect joins the new delay buffers, and the ECO joins the rest before it writes.
+    if {$source eq "-placement"} {
+        clock_supplies
+    } elseif {$source eq "-global_routing"} {
+        estimate_parasitics -global_routing
+    }
 }
 
 # global_connect leaves don't-touch cells alone, so the mark is lifted while the tree's cells are joined to the
-# supplies, and set on every one of them afterwards.
+# supplies, and set on every one of them afterwards. The ECO calls this before it writes its database.
 proc clock_supplies {} {
     set cells [lmap inst [[ord::get_db_block] getInsts] {
         expr {[string match clock_* [$inst getName]] ? $inst : [continue]}

@@ -316,6 +316,9 @@ if {$rerouted} {
 
 # Extraction drops the router's patches, so the database is written ahead of it, and named only once the reports
 # stand.
+if {[info procs clock_supplies] ne ""} {
+    clock_supplies
+}
 write_db $out/6_eco.odb.tmp
 
 # EXTRACTED TIMING
