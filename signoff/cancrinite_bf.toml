@@ -84,51 +84,51 @@ reason = "scan_in is quiet in function mode; in shift mode it is timed against t
 # bumps: written by signoff/bumps.py
 [power]
 sources.VDD = [
-    ["M9", 27.840, 7.560], ["M9", 27.840, 11.560], ["M9", 27.840, 15.560], ["M9", 27.840, 19.560], ["M9", 27.840, 23.560],
-    ["M9", 27.840, 57.560], ["M9", 27.840, 61.560], ["M9", 27.840, 65.560], ["M9", 27.840, 69.560], ["M9", 27.840, 73.560],
-    ["M9", 27.840, 107.560], ["M9", 27.840, 111.560], ["M9", 27.840, 115.560], ["M9", 27.840, 119.560], ["M9", 27.840, 123.560],
-    ["M9", 27.840, 157.560], ["M9", 27.840, 161.560], ["M9", 27.840, 165.560], ["M9", 27.840, 169.560], ["M9", 27.840, 173.560],
-    ["M9", 27.840, 207.560], ["M9", 27.840, 211.560], ["M9", 27.840, 215.560], ["M9", 27.840, 219.560], ["M9", 27.840, 223.560],
-    ["M9", 77.600, 7.560], ["M9", 77.600, 11.560], ["M9", 77.600, 15.560], ["M9", 77.600, 19.560], ["M9", 77.600, 23.560],
-    ["M9", 77.600, 57.560], ["M9", 77.600, 61.560], ["M9", 77.600, 65.560], ["M9", 77.600, 69.560], ["M9", 77.600, 73.560],
-    ["M9", 77.600, 107.560], ["M9", 77.600, 111.560], ["M9", 77.600, 115.560], ["M9", 77.600, 119.560], ["M9", 77.600, 123.560],
-    ["M9", 77.600, 157.560], ["M9", 77.600, 161.560], ["M9", 77.600, 165.560], ["M9", 77.600, 169.560], ["M9", 77.600, 173.560],
-    ["M9", 77.600, 207.560], ["M9", 77.600, 211.560], ["M9", 77.600, 215.560], ["M9", 77.600, 219.560], ["M9", 77.600, 223.560],
-    ["M9", 127.360, 7.560], ["M9", 127.360, 11.560], ["M9", 127.360, 15.560], ["M9", 127.360, 19.560], ["M9", 127.360, 23.560],
-    ["M9", 127.360, 57.560], ["M9", 127.360, 61.560], ["M9", 127.360, 65.560], ["M9", 127.360, 69.560], ["M9", 127.360, 73.560],
-    ["M9", 127.360, 107.560], ["M9", 127.360, 111.560], ["M9", 127.360, 115.560], ["M9", 127.360, 119.560], ["M9", 127.360, 123.560],
-    ["M9", 127.360, 157.560], ["M9", 127.360, 161.560], ["M9", 127.360, 165.560], ["M9", 127.360, 169.560], ["M9", 127.360, 173.560],
-    ["M9", 127.360, 207.560], ["M9", 127.360, 211.560], ["M9", 127.360, 215.560], ["M9", 127.360, 219.560], ["M9", 127.360, 223.560],
-    ["M9", 177.120, 7.560], ["M9", 177.120, 11.560], ["M9", 177.120, 15.560], ["M9", 177.120, 19.560], ["M9", 177.120, 23.560],
-    ["M9", 177.120, 57.560], ["M9", 177.120, 61.560], ["M9", 177.120, 65.560], ["M9", 177.120, 69.560], ["M9", 177.120, 73.560],
-    ["M9", 177.120, 107.560], ["M9", 177.120, 111.560], ["M9", 177.120, 115.560], ["M9", 177.120, 119.560], ["M9", 177.120, 123.560],
-    ["M9", 177.120, 157.560], ["M9", 177.120, 161.560], ["M9", 177.120, 165.560], ["M9", 177.120, 169.560], ["M9", 177.120, 173.560],
-    ["M9", 177.120, 207.560], ["M9", 177.120, 211.560], ["M9", 177.120, 215.560], ["M9", 177.120, 219.560], ["M9", 177.120, 223.560],
-    ["M9", 226.880, 7.560], ["M9", 226.880, 11.560], ["M9", 226.880, 15.560], ["M9", 226.880, 19.560], ["M9", 226.880, 23.560],
-    ["M9", 226.880, 57.560], ["M9", 226.880, 61.560], ["M9", 226.880, 65.560], ["M9", 226.880, 69.560], ["M9", 226.880, 73.560],
-    ["M9", 226.880, 107.560], ["M9", 226.880, 111.560], ["M9", 226.880, 115.560], ["M9", 226.880, 119.560], ["M9", 226.880, 123.560],
-    ["M9", 226.880, 157.560], ["M9", 226.880, 161.560], ["M9", 226.880, 165.560], ["M9", 226.880, 169.560], ["M9", 226.880, 173.560],
-    ["M9", 226.880, 207.560], ["M9", 226.880, 211.560], ["M9", 226.880, 215.560], ["M9", 226.880, 219.560], ["M9", 226.880, 223.560],
-    ["M9", 276.640, 7.560], ["M9", 276.640, 11.560], ["M9", 276.640, 15.560], ["M9", 276.640, 19.560], ["M9", 276.640, 23.560],
-    ["M9", 276.640, 57.560], ["M9", 276.640, 61.560], ["M9", 276.640, 65.560], ["M9", 276.640, 69.560], ["M9", 276.640, 73.560],
-    ["M9", 276.640, 107.560], ["M9", 276.640, 111.560], ["M9", 276.640, 115.560], ["M9", 276.640, 119.560], ["M9", 276.640, 123.560],
-    ["M9", 276.640, 157.560], ["M9", 276.640, 161.560], ["M9", 276.640, 165.560], ["M9", 276.640, 169.560], ["M9", 276.640, 173.560],
-    ["M9", 276.640, 207.560], ["M9", 276.640, 211.560], ["M9", 276.640, 215.560], ["M9", 276.640, 219.560], ["M9", 276.640, 223.560],
-    ["M9", 326.400, 7.560], ["M9", 326.400, 11.560], ["M9", 326.400, 15.560], ["M9", 326.400, 19.560], ["M9", 326.400, 23.560],
-    ["M9", 326.400, 57.560], ["M9", 326.400, 61.560], ["M9", 326.400, 65.560], ["M9", 326.400, 69.560], ["M9", 326.400, 73.560],
-    ["M9", 326.400, 107.560], ["M9", 326.400, 111.560], ["M9", 326.400, 115.560], ["M9", 326.400, 119.560], ["M9", 326.400, 123.560],
-    ["M9", 326.400, 157.560], ["M9", 326.400, 161.560], ["M9", 326.400, 165.560], ["M9", 326.400, 169.560], ["M9", 326.400, 173.560],
-    ["M9", 326.400, 207.560], ["M9", 326.400, 211.560], ["M9", 326.400, 215.560], ["M9", 326.400, 219.560], ["M9", 326.400, 223.560],
-    ["M9", 376.160, 7.560], ["M9", 376.160, 11.560], ["M9", 376.160, 15.560], ["M9", 376.160, 19.560], ["M9", 376.160, 23.560],
-    ["M9", 376.160, 57.560], ["M9", 376.160, 61.560], ["M9", 376.160, 65.560], ["M9", 376.160, 69.560], ["M9", 376.160, 73.560],
-    ["M9", 376.160, 107.560], ["M9", 376.160, 111.560], ["M9", 376.160, 115.560], ["M9", 376.160, 119.560], ["M9", 376.160, 123.560],
-    ["M9", 376.160, 157.560], ["M9", 376.160, 161.560], ["M9", 376.160, 165.560], ["M9", 376.160, 169.560], ["M9", 376.160, 173.560],
-    ["M9", 376.160, 207.560], ["M9", 376.160, 211.560], ["M9", 376.160, 215.560], ["M9", 376.160, 219.560], ["M9", 376.160, 223.560],
-    ["M9", 425.920, 7.560], ["M9", 425.920, 11.560], ["M9", 425.920, 15.560], ["M9", 425.920, 19.560], ["M9", 425.920, 23.560],
-    ["M9", 425.920, 57.560], ["M9", 425.920, 61.560], ["M9", 425.920, 65.560], ["M9", 425.920, 69.560], ["M9", 425.920, 73.560],
-    ["M9", 425.920, 107.560], ["M9", 425.920, 111.560], ["M9", 425.920, 115.560], ["M9", 425.920, 119.560], ["M9", 425.920, 123.560],
-    ["M9", 425.920, 157.560], ["M9", 425.920, 161.560], ["M9", 425.920, 165.560], ["M9", 425.920, 169.560], ["M9", 425.920, 173.560],
-    ["M9", 425.920, 207.560], ["M9", 425.920, 211.560], ["M9", 425.920, 215.560], ["M9", 425.920, 219.560], ["M9", 425.920, 223.560],
+    ["M9", 27.660, 7.560], ["M9", 27.660, 11.560], ["M9", 27.660, 15.560], ["M9", 27.660, 19.560], ["M9", 27.660, 23.560],
+    ["M9", 27.660, 57.560], ["M9", 27.660, 61.560], ["M9", 27.660, 65.560], ["M9", 27.660, 69.560], ["M9", 27.660, 73.560],
+    ["M9", 27.660, 107.560], ["M9", 27.660, 111.560], ["M9", 27.660, 115.560], ["M9", 27.660, 119.560], ["M9", 27.660, 123.560],
+    ["M9", 27.660, 157.560], ["M9", 27.660, 161.560], ["M9", 27.660, 165.560], ["M9", 27.660, 169.560], ["M9", 27.660, 173.560],
+    ["M9", 27.660, 207.560], ["M9", 27.660, 211.560], ["M9", 27.660, 215.560], ["M9", 27.660, 219.560], ["M9", 27.660, 223.560],
+    ["M9", 77.060, 7.560], ["M9", 77.060, 11.560], ["M9", 77.060, 15.560], ["M9", 77.060, 19.560], ["M9", 77.060, 23.560],
+    ["M9", 77.060, 57.560], ["M9", 77.060, 61.560], ["M9", 77.060, 65.560], ["M9", 77.060, 69.560], ["M9", 77.060, 73.560],
+    ["M9", 77.060, 107.560], ["M9", 77.060, 111.560], ["M9", 77.060, 115.560], ["M9", 77.060, 119.560], ["M9", 77.060, 123.560],
+    ["M9", 77.060, 157.560], ["M9", 77.060, 161.560], ["M9", 77.060, 165.560], ["M9", 77.060, 169.560], ["M9", 77.060, 173.560],
+    ["M9", 77.060, 207.560], ["M9", 77.060, 211.560], ["M9", 77.060, 215.560], ["M9", 77.060, 219.560], ["M9", 77.060, 223.560],
+    ["M9", 126.460, 7.560], ["M9", 126.460, 11.560], ["M9", 126.460, 15.560], ["M9", 126.460, 19.560], ["M9", 126.460, 23.560],
+    ["M9", 126.460, 57.560], ["M9", 126.460, 61.560], ["M9", 126.460, 65.560], ["M9", 126.460, 69.560], ["M9", 126.460, 73.560],
+    ["M9", 126.460, 107.560], ["M9", 126.460, 111.560], ["M9", 126.460, 115.560], ["M9", 126.460, 119.560], ["M9", 126.460, 123.560],
+    ["M9", 126.460, 157.560], ["M9", 126.460, 161.560], ["M9", 126.460, 165.560], ["M9", 126.460, 169.560], ["M9", 126.460, 173.560],
+    ["M9", 126.460, 207.560], ["M9", 126.460, 211.560], ["M9", 126.460, 215.560], ["M9", 126.460, 219.560], ["M9", 126.460, 223.560],
+    ["M9", 175.860, 7.560], ["M9", 175.860, 11.560], ["M9", 175.860, 15.560], ["M9", 175.860, 19.560], ["M9", 175.860, 23.560],
+    ["M9", 175.860, 57.560], ["M9", 175.860, 61.560], ["M9", 175.860, 65.560], ["M9", 175.860, 69.560], ["M9", 175.860, 73.560],
+    ["M9", 175.860, 107.560], ["M9", 175.860, 111.560], ["M9", 175.860, 115.560], ["M9", 175.860, 119.560], ["M9", 175.860, 123.560],
+    ["M9", 175.860, 157.560], ["M9", 175.860, 161.560], ["M9", 175.860, 165.560], ["M9", 175.860, 169.560], ["M9", 175.860, 173.560],
+    ["M9", 175.860, 207.560], ["M9", 175.860, 211.560], ["M9", 175.860, 215.560], ["M9", 175.860, 219.560], ["M9", 175.860, 223.560],
+    ["M9", 225.260, 7.560], ["M9", 225.260, 11.560], ["M9", 225.260, 15.560], ["M9", 225.260, 19.560], ["M9", 225.260, 23.560],
+    ["M9", 225.260, 57.560], ["M9", 225.260, 61.560], ["M9", 225.260, 65.560], ["M9", 225.260, 69.560], ["M9", 225.260, 73.560],
+    ["M9", 225.260, 107.560], ["M9", 225.260, 111.560], ["M9", 225.260, 115.560], ["M9", 225.260, 119.560], ["M9", 225.260, 123.560],
+    ["M9", 225.260, 157.560], ["M9", 225.260, 161.560], ["M9", 225.260, 165.560], ["M9", 225.260, 169.560], ["M9", 225.260, 173.560],
+    ["M9", 225.260, 207.560], ["M9", 225.260, 211.560], ["M9", 225.260, 215.560], ["M9", 225.260, 219.560], ["M9", 225.260, 223.560],
+    ["M9", 274.660, 7.560], ["M9", 274.660, 11.560], ["M9", 274.660, 15.560], ["M9", 274.660, 19.560], ["M9", 274.660, 23.560],
+    ["M9", 274.660, 57.560], ["M9", 274.660, 61.560], ["M9", 274.660, 65.560], ["M9", 274.660, 69.560], ["M9", 274.660, 73.560],
+    ["M9", 274.660, 107.560], ["M9", 274.660, 111.560], ["M9", 274.660, 115.560], ["M9", 274.660, 119.560], ["M9", 274.660, 123.560],
+    ["M9", 274.660, 157.560], ["M9", 274.660, 161.560], ["M9", 274.660, 165.560], ["M9", 274.660, 169.560], ["M9", 274.660, 173.560],
+    ["M9", 274.660, 207.560], ["M9", 274.660, 211.560], ["M9", 274.660, 215.560], ["M9", 274.660, 219.560], ["M9", 274.660, 223.560],
+    ["M9", 324.060, 7.560], ["M9", 324.060, 11.560], ["M9", 324.060, 15.560], ["M9", 324.060, 19.560], ["M9", 324.060, 23.560],
+    ["M9", 324.060, 57.560], ["M9", 324.060, 61.560], ["M9", 324.060, 65.560], ["M9", 324.060, 69.560], ["M9", 324.060, 73.560],
+    ["M9", 324.060, 107.560], ["M9", 324.060, 111.560], ["M9", 324.060, 115.560], ["M9", 324.060, 119.560], ["M9", 324.060, 123.560],
+    ["M9", 324.060, 157.560], ["M9", 324.060, 161.560], ["M9", 324.060, 165.560], ["M9", 324.060, 169.560], ["M9", 324.060, 173.560],
+    ["M9", 324.060, 207.560], ["M9", 324.060, 211.560], ["M9", 324.060, 215.560], ["M9", 324.060, 219.560], ["M9", 324.060, 223.560],
+    ["M9", 373.460, 7.560], ["M9", 373.460, 11.560], ["M9", 373.460, 15.560], ["M9", 373.460, 19.560], ["M9", 373.460, 23.560],
+    ["M9", 373.460, 57.560], ["M9", 373.460, 61.560], ["M9", 373.460, 65.560], ["M9", 373.460, 69.560], ["M9", 373.460, 73.560],
+    ["M9", 373.460, 107.560], ["M9", 373.460, 111.560], ["M9", 373.460, 115.560], ["M9", 373.460, 119.560], ["M9", 373.460, 123.560],
+    ["M9", 373.460, 157.560], ["M9", 373.460, 161.560], ["M9", 373.460, 165.560], ["M9", 373.460, 169.560], ["M9", 373.460, 173.560],
+    ["M9", 373.460, 207.560], ["M9", 373.460, 211.560], ["M9", 373.460, 215.560], ["M9", 373.460, 219.560], ["M9", 373.460, 223.560],
+    ["M9", 422.860, 7.560], ["M9", 422.860, 11.560], ["M9", 422.860, 15.560], ["M9", 422.860, 19.560], ["M9", 422.860, 23.560],
+    ["M9", 422.860, 57.560], ["M9", 422.860, 61.560], ["M9", 422.860, 65.560], ["M9", 422.860, 69.560], ["M9", 422.860, 73.560],
+    ["M9", 422.860, 107.560], ["M9", 422.860, 111.560], ["M9", 422.860, 115.560], ["M9", 422.860, 119.560], ["M9", 422.860, 123.560],
+    ["M9", 422.860, 157.560], ["M9", 422.860, 161.560], ["M9", 422.860, 165.560], ["M9", 422.860, 169.560], ["M9", 422.860, 173.560],
+    ["M9", 422.860, 207.560], ["M9", 422.860, 211.560], ["M9", 422.860, 215.560], ["M9", 422.860, 219.560], ["M9", 422.860, 223.560],
 ]
 sources.VSS = [
     ["M9", 2.960, 7.246], ["M9", 2.960, 11.246], ["M9", 2.960, 15.246], ["M9", 2.960, 19.246], ["M9", 2.960, 23.246],
@@ -136,45 +136,45 @@ sources.VSS = [
     ["M9", 2.960, 107.246], ["M9", 2.960, 111.246], ["M9", 2.960, 115.246], ["M9", 2.960, 119.246], ["M9", 2.960, 123.246],
     ["M9", 2.960, 157.246], ["M9", 2.960, 161.246], ["M9", 2.960, 165.246], ["M9", 2.960, 169.246], ["M9", 2.960, 173.246],
     ["M9", 2.960, 207.246], ["M9", 2.960, 211.246], ["M9", 2.960, 215.246], ["M9", 2.960, 219.246], ["M9", 2.960, 223.246],
-    ["M9", 52.720, 7.246], ["M9", 52.720, 11.246], ["M9", 52.720, 15.246], ["M9", 52.720, 19.246], ["M9", 52.720, 23.246],
-    ["M9", 52.720, 57.246], ["M9", 52.720, 61.246], ["M9", 52.720, 65.246], ["M9", 52.720, 69.246], ["M9", 52.720, 73.246],
-    ["M9", 52.720, 107.246], ["M9", 52.720, 111.246], ["M9", 52.720, 115.246], ["M9", 52.720, 119.246], ["M9", 52.720, 123.246],
-    ["M9", 52.720, 157.246], ["M9", 52.720, 161.246], ["M9", 52.720, 165.246], ["M9", 52.720, 169.246], ["M9", 52.720, 173.246],
-    ["M9", 52.720, 207.246], ["M9", 52.720, 211.246], ["M9", 52.720, 215.246], ["M9", 52.720, 219.246], ["M9", 52.720, 223.246],
-    ["M9", 102.480, 7.246], ["M9", 102.480, 11.246], ["M9", 102.480, 15.246], ["M9", 102.480, 19.246], ["M9", 102.480, 23.246],
-    ["M9", 102.480, 57.246], ["M9", 102.480, 61.246], ["M9", 102.480, 65.246], ["M9", 102.480, 69.246], ["M9", 102.480, 73.246],
-    ["M9", 102.480, 107.246], ["M9", 102.480, 111.246], ["M9", 102.480, 115.246], ["M9", 102.480, 119.246], ["M9", 102.480, 123.246],
-    ["M9", 102.480, 157.246], ["M9", 102.480, 161.246], ["M9", 102.480, 165.246], ["M9", 102.480, 169.246], ["M9", 102.480, 173.246],
-    ["M9", 102.480, 207.246], ["M9", 102.480, 211.246], ["M9", 102.480, 215.246], ["M9", 102.480, 219.246], ["M9", 102.480, 223.246],
-    ["M9", 152.240, 7.246], ["M9", 152.240, 11.246], ["M9", 152.240, 15.246], ["M9", 152.240, 19.246], ["M9", 152.240, 23.246],
-    ["M9", 152.240, 57.246], ["M9", 152.240, 61.246], ["M9", 152.240, 65.246], ["M9", 152.240, 69.246], ["M9", 152.240, 73.246],
-    ["M9", 152.240, 107.246], ["M9", 152.240, 111.246], ["M9", 152.240, 115.246], ["M9", 152.240, 119.246], ["M9", 152.240, 123.246],
-    ["M9", 152.240, 157.246], ["M9", 152.240, 161.246], ["M9", 152.240, 165.246], ["M9", 152.240, 169.246], ["M9", 152.240, 173.246],
-    ["M9", 152.240, 207.246], ["M9", 152.240, 211.246], ["M9", 152.240, 215.246], ["M9", 152.240, 219.246], ["M9", 152.240, 223.246],
-    ["M9", 202.000, 7.246], ["M9", 202.000, 11.246], ["M9", 202.000, 15.246], ["M9", 202.000, 19.246], ["M9", 202.000, 23.246],
-    ["M9", 202.000, 57.246], ["M9", 202.000, 61.246], ["M9", 202.000, 65.246], ["M9", 202.000, 69.246], ["M9", 202.000, 73.246],
-    ["M9", 202.000, 107.246], ["M9", 202.000, 111.246], ["M9", 202.000, 115.246], ["M9", 202.000, 119.246], ["M9", 202.000, 123.246],
-    ["M9", 202.000, 157.246], ["M9", 202.000, 161.246], ["M9", 202.000, 165.246], ["M9", 202.000, 169.246], ["M9", 202.000, 173.246],
-    ["M9", 202.000, 207.246], ["M9", 202.000, 211.246], ["M9", 202.000, 215.246], ["M9", 202.000, 219.246], ["M9", 202.000, 223.246],
-    ["M9", 251.760, 7.246], ["M9", 251.760, 11.246], ["M9", 251.760, 15.246], ["M9", 251.760, 19.246], ["M9", 251.760, 23.246],
-    ["M9", 251.760, 57.246], ["M9", 251.760, 61.246], ["M9", 251.760, 65.246], ["M9", 251.760, 69.246], ["M9", 251.760, 73.246],
-    ["M9", 251.760, 107.246], ["M9", 251.760, 111.246], ["M9", 251.760, 115.246], ["M9", 251.760, 119.246], ["M9", 251.760, 123.246],
-    ["M9", 251.760, 157.246], ["M9", 251.760, 161.246], ["M9", 251.760, 165.246], ["M9", 251.760, 169.246], ["M9", 251.760, 173.246],
-    ["M9", 251.760, 207.246], ["M9", 251.760, 211.246], ["M9", 251.760, 215.246], ["M9", 251.760, 219.246], ["M9", 251.760, 223.246],
-    ["M9", 301.520, 7.246], ["M9", 301.520, 11.246], ["M9", 301.520, 15.246], ["M9", 301.520, 19.246], ["M9", 301.520, 23.246],
-    ["M9", 301.520, 57.246], ["M9", 301.520, 61.246], ["M9", 301.520, 65.246], ["M9", 301.520, 69.246], ["M9", 301.520, 73.246],
-    ["M9", 301.520, 107.246], ["M9", 301.520, 111.246], ["M9", 301.520, 115.246], ["M9", 301.520, 119.246], ["M9", 301.520, 123.246],
-    ["M9", 301.520, 157.246], ["M9", 301.520, 161.246], ["M9", 301.520, 165.246], ["M9", 301.520, 169.246], ["M9", 301.520, 173.246],
-    ["M9", 301.520, 207.246], ["M9", 301.520, 211.246], ["M9", 301.520, 215.246], ["M9", 301.520, 219.246], ["M9", 301.520, 223.246],
-    ["M9", 351.280, 7.246], ["M9", 351.280, 11.246], ["M9", 351.280, 15.246], ["M9", 351.280, 19.246], ["M9", 351.280, 23.246],
-    ["M9", 351.280, 57.246], ["M9", 351.280, 61.246], ["M9", 351.280, 65.246], ["M9", 351.280, 69.246], ["M9", 351.280, 73.246],
-    ["M9", 351.280, 107.246], ["M9", 351.280, 111.246], ["M9", 351.280, 115.246], ["M9", 351.280, 119.246], ["M9", 351.280, 123.246],
-    ["M9", 351.280, 157.246], ["M9", 351.280, 161.246], ["M9", 351.280, 165.246], ["M9", 351.280, 169.246], ["M9", 351.280, 173.246],
-    ["M9", 351.280, 207.246], ["M9", 351.280, 211.246], ["M9", 351.280, 215.246], ["M9", 351.280, 219.246], ["M9", 351.280, 223.246],
-    ["M9", 401.040, 7.246], ["M9", 401.040, 11.246], ["M9", 401.040, 15.246], ["M9", 401.040, 19.246], ["M9", 401.040, 23.246],
-    ["M9", 401.040, 57.246], ["M9", 401.040, 61.246], ["M9", 401.040, 65.246], ["M9", 401.040, 69.246], ["M9", 401.040, 73.246],
-    ["M9", 401.040, 107.246], ["M9", 401.040, 111.246], ["M9", 401.040, 115.246], ["M9", 401.040, 119.246], ["M9", 401.040, 123.246],
-    ["M9", 401.040, 157.246], ["M9", 401.040, 161.246], ["M9", 401.040, 165.246], ["M9", 401.040, 169.246], ["M9", 401.040, 173.246],
-    ["M9", 401.040, 207.246], ["M9", 401.040, 211.246], ["M9", 401.040, 215.246], ["M9", 401.040, 219.246], ["M9", 401.040, 223.246],
+    ["M9", 52.360, 7.246], ["M9", 52.360, 11.246], ["M9", 52.360, 15.246], ["M9", 52.360, 19.246], ["M9", 52.360, 23.246],
+    ["M9", 52.360, 57.246], ["M9", 52.360, 61.246], ["M9", 52.360, 65.246], ["M9", 52.360, 69.246], ["M9", 52.360, 73.246],
+    ["M9", 52.360, 107.246], ["M9", 52.360, 111.246], ["M9", 52.360, 115.246], ["M9", 52.360, 119.246], ["M9", 52.360, 123.246],
+    ["M9", 52.360, 157.246], ["M9", 52.360, 161.246], ["M9", 52.360, 165.246], ["M9", 52.360, 169.246], ["M9", 52.360, 173.246],
+    ["M9", 52.360, 207.246], ["M9", 52.360, 211.246], ["M9", 52.360, 215.246], ["M9", 52.360, 219.246], ["M9", 52.360, 223.246],
+    ["M9", 101.760, 7.246], ["M9", 101.760, 11.246], ["M9", 101.760, 15.246], ["M9", 101.760, 19.246], ["M9", 101.760, 23.246],
+    ["M9", 101.760, 57.246], ["M9", 101.760, 61.246], ["M9", 101.760, 65.246], ["M9", 101.760, 69.246], ["M9", 101.760, 73.246],
+    ["M9", 101.760, 107.246], ["M9", 101.760, 111.246], ["M9", 101.760, 115.246], ["M9", 101.760, 119.246], ["M9", 101.760, 123.246],
+    ["M9", 101.760, 157.246], ["M9", 101.760, 161.246], ["M9", 101.760, 165.246], ["M9", 101.760, 169.246], ["M9", 101.760, 173.246],
+    ["M9", 101.760, 207.246], ["M9", 101.760, 211.246], ["M9", 101.760, 215.246], ["M9", 101.760, 219.246], ["M9", 101.760, 223.246],
+    ["M9", 151.160, 7.246], ["M9", 151.160, 11.246], ["M9", 151.160, 15.246], ["M9", 151.160, 19.246], ["M9", 151.160, 23.246],
+    ["M9", 151.160, 57.246], ["M9", 151.160, 61.246], ["M9", 151.160, 65.246], ["M9", 151.160, 69.246], ["M9", 151.160, 73.246],
+    ["M9", 151.160, 107.246], ["M9", 151.160, 111.246], ["M9", 151.160, 115.246], ["M9", 151.160, 119.246], ["M9", 151.160, 123.246],
+    ["M9", 151.160, 157.246], ["M9", 151.160, 161.246], ["M9", 151.160, 165.246], ["M9", 151.160, 169.246], ["M9", 151.160, 173.246],
+    ["M9", 151.160, 207.246], ["M9", 151.160, 211.246], ["M9", 151.160, 215.246], ["M9", 151.160, 219.246], ["M9", 151.160, 223.246],
+    ["M9", 200.560, 7.246], ["M9", 200.560, 11.246], ["M9", 200.560, 15.246], ["M9", 200.560, 19.246], ["M9", 200.560, 23.246],
+    ["M9", 200.560, 57.246], ["M9", 200.560, 61.246], ["M9", 200.560, 65.246], ["M9", 200.560, 69.246], ["M9", 200.560, 73.246],
+    ["M9", 200.560, 107.246], ["M9", 200.560, 111.246], ["M9", 200.560, 115.246], ["M9", 200.560, 119.246], ["M9", 200.560, 123.246],
+    ["M9", 200.560, 157.246], ["M9", 200.560, 161.246], ["M9", 200.560, 165.246], ["M9", 200.560, 169.246], ["M9", 200.560, 173.246],
+    ["M9", 200.560, 207.246], ["M9", 200.560, 211.246], ["M9", 200.560, 215.246], ["M9", 200.560, 219.246], ["M9", 200.560, 223.246],
+    ["M9", 249.960, 7.246], ["M9", 249.960, 11.246], ["M9", 249.960, 15.246], ["M9", 249.960, 19.246], ["M9", 249.960, 23.246],
+    ["M9", 249.960, 57.246], ["M9", 249.960, 61.246], ["M9", 249.960, 65.246], ["M9", 249.960, 69.246], ["M9", 249.960, 73.246],
+    ["M9", 249.960, 107.246], ["M9", 249.960, 111.246], ["M9", 249.960, 115.246], ["M9", 249.960, 119.246], ["M9", 249.960, 123.246],
+    ["M9", 249.960, 157.246], ["M9", 249.960, 161.246], ["M9", 249.960, 165.246], ["M9", 249.960, 169.246], ["M9", 249.960, 173.246],
+    ["M9", 249.960, 207.246], ["M9", 249.960, 211.246], ["M9", 249.960, 215.246], ["M9", 249.960, 219.246], ["M9", 249.960, 223.246],
+    ["M9", 299.360, 7.246], ["M9", 299.360, 11.246], ["M9", 299.360, 15.246], ["M9", 299.360, 19.246], ["M9", 299.360, 23.246],
+    ["M9", 299.360, 57.246], ["M9", 299.360, 61.246], ["M9", 299.360, 65.246], ["M9", 299.360, 69.246], ["M9", 299.360, 73.246],
+    ["M9", 299.360, 107.246], ["M9", 299.360, 111.246], ["M9", 299.360, 115.246], ["M9", 299.360, 119.246], ["M9", 299.360, 123.246],
+    ["M9", 299.360, 157.246], ["M9", 299.360, 161.246], ["M9", 299.360, 165.246], ["M9", 299.360, 169.246], ["M9", 299.360, 173.246],
+    ["M9", 299.360, 207.246], ["M9", 299.360, 211.246], ["M9", 299.360, 215.246], ["M9", 299.360, 219.246], ["M9", 299.360, 223.246],
+    ["M9", 348.760, 7.246], ["M9", 348.760, 11.246], ["M9", 348.760, 15.246], ["M9", 348.760, 19.246], ["M9", 348.760, 23.246],
+    ["M9", 348.760, 57.246], ["M9", 348.760, 61.246], ["M9", 348.760, 65.246], ["M9", 348.760, 69.246], ["M9", 348.760, 73.246],
+    ["M9", 348.760, 107.246], ["M9", 348.760, 111.246], ["M9", 348.760, 115.246], ["M9", 348.760, 119.246], ["M9", 348.760, 123.246],
+    ["M9", 348.760, 157.246], ["M9", 348.760, 161.246], ["M9", 348.760, 165.246], ["M9", 348.760, 169.246], ["M9", 348.760, 173.246],
+    ["M9", 348.760, 207.246], ["M9", 348.760, 211.246], ["M9", 348.760, 215.246], ["M9", 348.760, 219.246], ["M9", 348.760, 223.246],
+    ["M9", 398.160, 7.246], ["M9", 398.160, 11.246], ["M9", 398.160, 15.246], ["M9", 398.160, 19.246], ["M9", 398.160, 23.246],
+    ["M9", 398.160, 57.246], ["M9", 398.160, 61.246], ["M9", 398.160, 65.246], ["M9", 398.160, 69.246], ["M9", 398.160, 73.246],
+    ["M9", 398.160, 107.246], ["M9", 398.160, 111.246], ["M9", 398.160, 115.246], ["M9", 398.160, 119.246], ["M9", 398.160, 123.246],
+    ["M9", 398.160, 157.246], ["M9", 398.160, 161.246], ["M9", 398.160, 165.246], ["M9", 398.160, 169.246], ["M9", 398.160, 173.246],
+    ["M9", 398.160, 207.246], ["M9", 398.160, 211.246], ["M9", 398.160, 215.246], ["M9", 398.160, 219.246], ["M9", 398.160, 223.246],
 ]
 # end of bumps
