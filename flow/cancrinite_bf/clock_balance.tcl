@@ -95,20 +95,22 @@ proc delay_in_front {buffer cell tag} {
     $delay rename $name
 }
 
+# The neighbours are kept by name, since the removed buffer's own handle is freed.
 proc remove_delay {name} {
-    set inst [[ord::get_db_block] findInst $name]
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
     set neighbours {}
     foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
-        if {[[$iterm getInst] isDoNotTouch]} {
-            lappend neighbours [$iterm getInst]
-            [$iterm getInst] setDoNotTouch 0
+        set neighbour [$iterm getInst]
+        if {[$neighbour getName] ne $name && [$neighbour isDoNotTouch]} {
+            lappend neighbours [$neighbour getName]
+            $neighbour setDoNotTouch 0
         }
     }
     remove_buffers $name
     foreach neighbour $neighbours {
-        if {[$neighbour getName] ne $name} {
-            $neighbour setDoNotTouch 1
-        }
+        [$block findInst $neighbour] setDoNotTouch 1
     }
 }
 
