@@ -16,37 +16,37 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 ## Status
 
-Both levels are routed to GDS. The partition is signed off (SIGNOFF PASS, runs
-P6). The top has had two full sign-offs (runs T5 and T6) and misses, so the
-design as a whole is not signed off. The RTL is frozen at commit `7b76c1d`.
-The bench, coverage and mutant figures come from the sign-off runs of T5 on
-commit `737dbde`, the partition's from runs P6 and the top's from runs T6,
-made with the flow of commit `311a64e` (the runs table in `runs/`). `make ci` passed on a clean clone of commit
-`311a64e` with HOME unset (12 checks passed, 0 failed). Figures of the SRAMs
-rest on their typical-only views and are estimates.
+The partition is signed off: SIGNOFF PASS with 29 checks (runs P9, flow of
+commit `a4b46e6`). The top is not signed off. Its clock tree, power grid,
+two-mode hold repair and ECO stage were rebuilt in this round (runs K1, K2,
+G1 to G6, E1 to E8), and its full run on the rebuilt flow (runs T7) is
+recorded in `runs/`. The last full sign-off of the top is T6, made with the
+flow of commit `311a64e`. The RTL was frozen at commit `7b76c1d`, and two
+assertions were armed with reset afterwards for gate-level simulation (runs,
+RTL freeze). `make ci` passed on a clean clone of commit `d415b88` with HOME
+unset (12 checks passed, 0 failed). Figures of the SRAMs rest on their
+typical-only views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | bench `+test=workload` |
-| uncontended latency | at most 14 cycles | 11 | bench `+test=latency` |
+| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | bench `+test=workload`, commit `c3977b8` |
+| uncontended latency | at most 14 cycles | 11 | bench `+test=latency`, commit `c3977b8` |
 | throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8` |
-| partition sign-off | SIGNOFF PASS | PASS, 29 checks | runs P6 |
-| partition setup, hold, clock slew (sign-off) | 0 ps, 0 ps, 60 ps at TT | +36.4 ps SS, +7.9 ps FF, 28.5 ps | runs P6 |
-| top sign-off | SIGNOFF PASS | 22 checks pass; gatesim, ir, drc, slack, clocks, electrical miss | runs T6 |
-| top setup, function mode, SS (sign-off) | 0 ps | +2.9 ps | runs T6 |
-| top hold, function and shift mode (sign-off) | 0 ps | +5.4 ps FF function, -155.0 ps SS shift | runs T6 |
-| top clock slew at TT, port skew (sign-off) | 60 ps, 58.8 ps | 144.3 ps, 106 ps | runs T6 |
-| flat timing across the hierarchy | 0 ps | -8.6 ps setup, -207.4 ps shift hold; +3.5 and +6.6 ps across the partition pins | runs T5 |
-| static IR drop | 1.0% partition, 1.5% top | 0.13% partition; 3.70% VDD and 2.90% VSS at the top | runs P6, T6 |
-| idle power over full load, standard cells | at most 15% | 0.14% partition, 2.46% top (1.07 of 43.6 mW) | `make own-idle-power-LEVEL`, runs P6, T5 |
-| SLVT share | at most 25% | 0% at both levels | runs P6, T5 |
-| partition utilization | 54% | 53.3% | runs P6 |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 21 of 21 top (23,158 bits) | runs T5 |
-| partition cells (synthesis) | about 26,000 (estimate) | 16,951 | runs P1 |
-| top cells of its own | about 18,000 (estimate) | 45,821 at synthesis, 55,334 placed | runs T5 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | runs T5 |
-| coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | runs T5 |
-| power on the workload | | 15.03 mW partition, 104.3 mW top with the partitions | runs P6, T6 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | commit `c3977b8` |
+| coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | commit `c3977b8` |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks | runs P9 |
+| partition setup, hold, clock slew at TT (sign-off) | 0 ps, 0 ps, 60 ps | +6.0 ps SS, +9.8 ps FF, 40.5 ps | runs P9 |
+| partition IR drop, port skew | 0.5%, 58.8 ps | 0.15%, 29.0 ps | runs P9 |
+| partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 54.0% | runs P9 |
+| partition cells | 17,000 | 17,084 at synthesis, 18,003 placed | runs P9 |
+| partition idle over full-load cell power, SLVT share | 15%, 25% | 0.14%, 0% | `make own-physical-bank_partition`, runs P9 |
+| partition scan shift | all chains | 4 of 4 chains of 665 | `make own-scan-bank_partition`, runs P9 |
+| partition trunks off M5-M6 | none | 68.05 um on 34 of 39 nets (FAIL) | `make own-trunks-bank_partition`, runs P9 |
+| top sign-off | SIGNOFF PASS | not passed (last full run T6: 22 checks passed) | runs T6 |
+| top die area | at most 100,000 um2 | 98,447 um2 | runs T7 floorplan |
+| top cells of its own | 46,500 | 45,821 at synthesis | runs T7 |
+| top static IR drop on the new grid | 2.0% | 1.56% VDD, 1.49% VSS on the T6 database | runs G5 |
+| power on the workload | | 15.08 mW partition; 104.3 mW top with the partitions | runs P9, T6 |
 
 ## Using it
 
@@ -91,30 +91,17 @@ closes with a count of the sign-off checks that it ran. Build results go to
 
 ## Open
 
-Every item below is also a row of `signoff/pending`.
+Every item below is also a row of `signoff/pending` or of the closure note.
 
-- Top gatesim: runs from all ones stop at time 0 on the overflow assertion
-  in `bank_queue`, which is evaluated before the partition's reset. Arming it
-  with the first reset changes the partition's synthesized netlist, so it
-  waits for the next partition build.
-- Top IR drop: 3.70% on VDD and 2.90% on VSS against 1.5%. The core's edges
-  lie beyond the last M9 strap of their rail, and the band is fed through M5
-  straps alone.
-- Top DRC: the power grid's via stacks (M6 and M7 pads wider than 640 nm,
-  V8 cuts too close, V7 enclosure). The routing itself is clean.
-- Top clock tree: one leaf branch of the ingress tree is about 110 ps late,
-  which breaks port skew, clock slew and shift hold from `scan_in[16]`
-  (-155.0 ps), and the register spread is 129 ps at SS. Trunk wire runs below
-  M6-M7 for 1,745 um (runs T5).
-- 58 data pins exceed the 150 ps slew limit at SS, worst 356.4 ps.
-- The own physical scripts ran on T5, not yet on T6.
-- The partition's utilization is 53.3% against 54%, and 16 um of its trunk
-  wire lies on M4.
-- The top's own cell count is far above the 18,000 estimate, and the
-  partition's below 26,000 (runs P1). The locked `cells` limits (52,000 and
-  36,000) are twice the requirements' estimates; this is listed in
-  `signoff/pending`.
-- `make signoff` has not been run end to end; its steps were run one by one
-  for runs P6 and T5.
+- The top has no full sign-off on the rebuilt flow. Runs T7 records how far
+  it got.
+- Trunks leave their layer pair at cell pins by short jogs, in the partition
+  (68.05 um) and at the top, which the trunk report counts.
+- `make signoff` has not been run from a clean checkout. Release 1.0 waits
+  for it.
+- The partition's setup margin fell to +6.0 ps (runs P9), because two hold
+  buffers on `req_valid[1]` stand ahead of its fork to the root clock gate.
+- The tree's balance between the band and the partitions stops within 15.5
+  ps, since its delay step is 28 ps (runs T7, tree stage).
 - Mutant 102 survives: it corrupts queue slot 20, which the credit loop
   never fills (design review I3).
