@@ -19,13 +19,19 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 The partition is signed off: SIGNOFF PASS with 29 checks (runs P9, flow of
 commit `a4b46e6`). The top is not signed off. Its clock tree, power grid,
 two-mode hold repair and ECO stage were rebuilt in this round (runs K1, K2,
-G1 to G6, E1 to E8), and its full run on the rebuilt flow (runs T7) is
-recorded in `runs/`. The last full sign-off of the top is T6, made with the
-flow of commit `311a64e`. The RTL was frozen at commit `7b76c1d`, and two
-assertions were armed with reset afterwards for gate-level simulation (runs,
-RTL freeze). `make ci` passed on a clean clone of commit `d415b88` with HOME
-unset (12 checks passed, 0 failed). Figures of the SRAMs rest on their
-typical-only views and are estimates.
+G1 to G6, E1 to E8). Its run on that flow, T7, was routed with no violation
+and no global-route overflow, but its ECO stage stopped on a router error
+(`DRT-1231`), so the routed database went through the final stage without
+it (T7r) and was judged by `signoff run`: setup, hold in both modes, port
+skew and DRC now pass, and one clock pin and 62 data pins over their slew
+limits remain. The figures of T7 come from stages run by hand on the
+committed scripts after commit `f80ed20`; the tree stage of T7 ran on an
+earlier balance script, so `make` would run it again. The RTL was frozen at
+commit `7b76c1d`, and two assertions were armed with reset afterwards for
+gate-level simulation (runs, RTL freeze). `make ci` passed on a clean clone
+of commit `d415b88` with HOME unset (12 checks passed, 0 failed). Figures of
+the SRAMs rest on their typical-only views and are estimates. The closure
+note (`doc/closure.rst`) gives every figure by level.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,18 +41,25 @@ typical-only views and are estimates.
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | commit `c3977b8` |
 | coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | commit `c3977b8` |
 | partition sign-off | SIGNOFF PASS | PASS, 29 checks | runs P9 |
-| partition setup, hold, clock slew at TT (sign-off) | 0 ps, 0 ps, 60 ps | +6.0 ps SS, +9.8 ps FF, 40.5 ps | runs P9 |
+| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +6.0 ps SS, +9.8 ps FF, 40.5 ps | runs P9 |
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.15%, 29.0 ps | runs P9 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 54.0% | runs P9 |
 | partition cells | 17,000 | 17,084 at synthesis, 18,003 placed | runs P9 |
-| partition idle over full-load cell power, SLVT share | 15%, 25% | 0.14%, 0% | `make own-physical-bank_partition`, runs P9 |
-| partition scan shift | all chains | 4 of 4 chains of 665 | `make own-scan-bank_partition`, runs P9 |
-| partition trunks off M5-M6 | none | 68.05 um on 34 of 39 nets (FAIL) | `make own-trunks-bank_partition`, runs P9 |
-| top sign-off | SIGNOFF PASS | not passed (last full run T6: 22 checks passed) | runs T6 |
-| top die area | at most 100,000 um2 | 98,447 um2 | runs T7 floorplan |
-| top cells of its own | 46,500 | 45,821 at synthesis | runs T7 |
-| top static IR drop on the new grid | 2.0% | 1.56% VDD, 1.49% VSS on the T6 database | runs G5 |
-| power on the workload | | 15.08 mW partition; 104.3 mW top with the partitions | runs P9, T6 |
+| top sign-off | SIGNOFF PASS | FAIL (runs T7r) | runs T7r |
+| top setup and hold, both modes | 0 ps | +4.2 ps SS, +7.3 ps FF | runs T7r |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 14.7 ps; 104.6 ps on 1 of 7,779 pins | runs T7r |
+| top data slew at SS | 150 ps | 62 pins over, worst 217.6 ps | runs T7r |
+| top DRC | no class beyond a stock block's | none beyond stock | runs T7r |
+| top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | runs T7s |
+| top die area | at most 100,000 um2 | 98,446 um2 | runs T7r |
+| top cells of its own | 46,500 | 45,821 at synthesis, 57,992 placed | runs T7 |
+| power on the workload | | 15.08 mW partition; 106.0 mW top with the partitions | runs P9, T7s |
+| idle over full-load cell power | 15% | 0.14% partition; top not measured on T7 (2.46% on T5) | runs P9, T5 |
+| SLVT share | 25% | 0% at both levels | runs P9, T7r |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | runs P9, T7r |
+| clock slew at SS, own script | 80 ps | 62.5 ps partition; 114.6 ps top | runs P9, T7r |
+| trunks off their layer pair | none | 68.05 um partition; 1,633 um top (both FAIL) | runs P9, T7r |
+| flat timing across the hierarchy | 0 ps | -18.5 ps setup, +7.3 ps hold; +67.7 and +19.2 ps across the partition pins | runs T7r |
 
 ## Using it
 
@@ -91,17 +104,25 @@ closes with a count of the sign-off checks that it ran. Build results go to
 
 ## Open
 
-Every item below is also a row of `signoff/pending` or of the closure note.
+Every item below is also a row of `signoff/pending`.
 
-- The top has no full sign-off on the rebuilt flow. Runs T7 records how far
-  it got.
-- Trunks leave their layer pair at cell pins by short jogs, in the partition
-  (68.05 um) and at the top, which the trunk report counts.
-- `make signoff` has not been run from a clean checkout. Release 1.0 waits
-  for it.
-- The partition's setup margin fell to +6.0 ps (runs P9), because two hold
-  buffers on `req_valid[1]` stand ahead of its fork to the root clock gate.
-- The tree's balance between the band and the partitions stops within 15.5
-  ps, since its delay step is 28 ps (runs T7, tree stage).
+- The top's ECO stage stopped on `DRT-1231` at a delay buffer that the clock
+  balance had put in front of a tap on the global route (runs T7). Without it,
+  one clock pin (104.6 ps at TT) and 62 data pins (worst 217.6 ps at SS) are
+  over their limits, the tree stage's 32 delay buffers have no supply net
+  (grid), and `ir` cannot count them; with them joined, the drop is 1.58%.
+- Trunks leave their layer pair: 68.05 um in the partition, mostly pin
+  jogs, and 1,633 um at the top, where the builder's upper nets and one
+  branch of the crossbar trunk route below M6 although their guides lie on
+  M6 and M7.
+- Flat timing reads -18.5 ps of setup from `res_ready`, where the
+  hierarchical sign-off passes.
+- The balance between the band and the partitions stops within 15.5 ps,
+  since its delay step is 28 ps.
+- The top's idle power was not measured on T7 (about an hour of simulation).
+- `make signoff` has not been run from a clean checkout, and release 1.0
+  waits for it.
+- The partition's setup margin fell to +6.0 ps, because two hold buffers on
+  `req_valid[1]` stand ahead of its fork to the root clock gate (runs P9).
 - Mutant 102 survives: it corrupts queue slot 20, which the credit loop
   never fills (design review I3).
