@@ -29,7 +29,8 @@ committed scripts after commit `f80ed20`; the tree stage of T7 ran on an
 earlier balance script, so `make` would run it again. The RTL was frozen at
 commit `7b76c1d`, and two assertions were armed with reset afterwards for
 gate-level simulation (runs, RTL freeze). `make ci` passed on a clean clone
-of commit `d415b88` with HOME unset (12 checks passed, 0 failed). Figures of
+of commit `8e7c73b` with HOME unset (12 checks passed, 0 failed); later
+commits change only the README. Figures of
 the SRAMs rest on their typical-only views and are estimates. The closure
 note (`doc/closure.rst`) gives every figure by level.
 
