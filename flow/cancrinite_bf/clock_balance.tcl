@@ -87,6 +87,11 @@ proc delay_in_front {buffer cell tag} {
     set inst [$block findInst $buffer]
     lassign [$inst getLocation] x y
     set name ${buffer}_delay_$tag
+    # A name taken in an earlier stage gets a letter, since insert_buffer would number it and the rename would fail.
+    foreach letter {{} a b c d e f g h} {
+        if {[$block findInst $name$letter] eq "NULL"} break
+    }
+    set name $name$letter
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set delay [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $buffer/A] -buffer_cell $cell \
@@ -114,10 +119,12 @@ proc remove_delay {name} {
     }
 }
 
-proc balance_clock {source} {
+proc balance_clock {source {tag ""}} {
     global design
     set block [ord::get_db_block]
-    set tag [dict get {-placement p -global_routing g -extracted e} $source]
+    if {$tag eq ""} {
+        set tag [dict get {-placement p -global_routing g -extracted e} $source]
+    }
     set taps [lmap tap [clock_instances {^clock_(\w+_tap_\d|store_tap)$}] {
         expr {[string match clock_partition_* $tap] ? [continue] : $tap}
     }]
@@ -165,22 +172,28 @@ proc balance_clock {source} {
     set partition_pin [lindex [lmap iterm [[$partition_pin getNet] getITerms] {
         expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }] 0]
+    # A BUFx4 moves the gap by about 28 ps, so a gap of 15 to 30 ps swung between signs with it (T7, +-15.5 ps). Such a
+    # gap gets a BUFx2 on the late side, and a large one first loses a delay buffer of the early side. The loop stops
+    # when a round leaves the gap no smaller.
     set insertion [partition_insertion ss]
+    set last_gap ""
     for {set round 0} {$round < 8} {incr round} {
         set pins [clock_arrival_at $partition_pin ss]
         set registers [mean_clock_arrival clk ss]
         set gap [expr {$registers - $pins - $insertion}]
         puts [format "balance %s partitions round %d: registers %.1f ps, partition pins %.1f ps plus %.1f ps inside" \
             $tag $round $registers $pins $insertion]
-        if {abs($gap) < 15} break
+        if {abs($gap) < 12 || ($last_gap ne "" && abs($gap) >= abs($last_gap))} break
+        set last_gap $gap
         begin_changes $source
         set late_side [expr {$gap < 0 ? "band_root" : "partition_head"}]
         set early_side [expr {$gap < 0 ? "partition_head" : "band_root"}]
         set undo [clock_instances "^clock_${early_side}_delay_\\w+$"]
-        if {[llength $undo]} {
+        if {abs($gap) > 30 && [llength $undo]} {
             remove_delay [lindex $undo end]
         } else {
-            delay_in_front clock_$late_side BUFx4_ASAP7_75t_L $tag$round
+            delay_in_front clock_$late_side [expr {abs($gap) > 30 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}] \
+                $tag$round
         }
         refresh_parasitics $source
     }

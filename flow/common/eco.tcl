@@ -278,7 +278,7 @@ if {$changed} {
     # -99 ps once routed (runs E7). The repair is the route stage's, with the ECO's margins.
     if {[file exists flow/$::env(BLOCK)/clock_balance.tcl]} {
         source flow/$::env(BLOCK)/clock_balance.tcl
-        balance_clock -global_routing
+        balance_clock -global_routing eg
     }
     release_scan_enable
     repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) {*}$wire_limit
@@ -302,9 +302,45 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
+# Every cell is joined to the supplies before routing, the tree's don't-touch cells too (global_connect skips them).
+# T7's ECO stopped in the router's second pass with DRT-1231 on the output of a delay buffer that pin access had
+# given access points. The router's output is kept, and a cell so named is mirrored on its site, which gives its pins
+# other access points without moving it, and routed again, at most twice.
+if {[info procs clock_supplies] ne ""} {
+    clock_supplies
+}
+proc route_eco {} {
+    global out
+    for {set attempt 0} {1} {incr attempt} {
+        file delete $out/6_eco_drc.rpt
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $out/6_eco_drc.rpt -output_maze $out/6_eco_maze.log -drc_report_iter_step 5 \
+                -verbose 1
+        } message]
+        set text [utl::teeStringEnd]
+        if {!$failed} return
+        set names [lmap {match name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $text] {set name}]
+        if {$attempt == 2 || ![llength $names]} {
+            error "detailed routing stopped: $message"
+        }
+        foreach name [lsort -unique $names] {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL"} {
+                error "detailed routing stopped: $message on $name, which names no cell"
+            }
+            set orient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+            puts "WARNING: $name has a pin without access point (DRT-1231), mirrored to $orient and routed again"
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setOrient $orient
+            $inst setPlacementStatus $status
+        }
+        check_placement -verbose
+    }
+}
 if {$rerouted} {
-    file delete $out/6_eco_drc.rpt
-    detailed_route -output_drc $out/6_eco_drc.rpt -output_maze $out/6_eco_maze.log -drc_report_iter_step 5 -verbose 1
+    route_eco
     set handle [open $out/6_eco_drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
