@@ -9,6 +9,7 @@ cancrinite_bf_DIR := $(BUILD)/cancrinite_bf
 cancrinite_bf_STUB := $(cancrinite_bf_DIR)/bank_partition_stub.v
 cancrinite_bf_LEF := $(PARTITION_VIEWS)/bank_partition.lef
 cancrinite_bf_LIBERTY := $(PARTITION_VIEWS)/bank_partition_ss.lib $(PARTITION_VIEWS)/bank_partition_ff.lib
+cancrinite_bf_INSERTION := $(PARTITION_VIEWS)/bank_partition_ss.insertion $(PARTITION_VIEWS)/bank_partition_ff.insertion
 
 cancrinite_bf_RTL ?= rtl/cancrinite_pkg.sv $(cancrinite_bf_STUB) \
                      $(addprefix rtl/,clock_gate.sv reset_synchronizer.sv bit_synchronizer.sv sram_128x64.sv \
@@ -38,12 +39,15 @@ $(cancrinite_bf_DIR)/synth.key: $(cancrinite_bf_STUB)
 # Both are part of the stage keys, so a new view reruns the stages that read it.
 ifeq ($(PARTITION_VIEWS),$(BUILD)/bank_partition/views)
 cancrinite_bf_TIMING := $(cancrinite_bf_LIBERTY)
-$(cancrinite_bf_LEF) $(cancrinite_bf_LIBERTY): $(BUILD)/bank_partition/views.done ;
+cancrinite_bf_LATENCY := $(cancrinite_bf_INSERTION)
+$(cancrinite_bf_LEF) $(cancrinite_bf_LIBERTY) $(cancrinite_bf_INSERTION): $(BUILD)/bank_partition/views.done ;
 else ifeq ($(PARTITION_VIEWS),$(BUILD)/bank_partition/early_views)
 cancrinite_bf_TIMING := $(cancrinite_bf_LIBERTY)
-$(cancrinite_bf_LEF) $(cancrinite_bf_LIBERTY): $(BUILD)/bank_partition/early_views.done ;
+cancrinite_bf_LATENCY := $(cancrinite_bf_INSERTION)
+$(cancrinite_bf_LEF) $(cancrinite_bf_LIBERTY) $(cancrinite_bf_INSERTION): $(BUILD)/bank_partition/early_views.done ;
 else
 cancrinite_bf_TIMING := $(wildcard $(cancrinite_bf_LIBERTY))
+cancrinite_bf_LATENCY := $(wildcard $(cancrinite_bf_INSERTION))
 endif
 
 # STAGES
@@ -80,6 +84,12 @@ $(cancrinite_bf_DIR)/4_placed.odb: $(cancrinite_bf_DIR)/4_placed.key
 # TREE, ROUTING AND GDS
 # The common stage scripts, run through the top's wrapper. The keys are the common ones. The ECO stage runs the top's
 # own script, which opens the top as its stages do.
+# The tree stage balances against the partitions' register latency, so its key holds that file too.
+$(cancrinite_bf_DIR)/5_cts.key: $(cancrinite_bf_DIR)/4_placed.odb $(cancrinite_bf_LATENCY) FORCE
+	$(call update_key,$< $(cancrinite_bf_LATENCY) $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl \
+	    flow/common/cts.tcl $(filter-out flow/cancrinite_bf/eco.tcl,$(cancrinite_bf_FILES)),$(cancrinite_bf_SETTINGS) \
+	    ROUTE_THREADS=$(ROUTE_THREADS))
+
 define top_late_stage
 $(cancrinite_bf_DIR)/$(1).odb: $(cancrinite_bf_DIR)/$(1).key
 	@echo "$(3) cancrinite_bf"

@@ -3,7 +3,8 @@
 # route, whose leaf wires came out up to 80 ps slower than the placement estimate. Arrivals are taken as the sign-off's
 # port budgets take them, midway between early and late, at SS. An early tap gets a delay buffer in front of it, and
 # a late one that has such buffers loses one. The band's repeaters then bring the registers' mean to the partitions'
-# pins plus the partitions' own insertion delay, which their view gives as the shortest and longest tree paths.
+# pins plus the partitions' own insertion delay, the mean latency of their registers, which the views' session writes
+# beside them. The flat analysis then takes its reference near the top's registers as the sign-off of the top does.
 proc clock_pin {iterm} {
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
@@ -40,18 +41,17 @@ proc tap_arrival {buffer corner} {
 
 proc partition_insertion {corner} {
     global design
-    set handle [open $design(partition_views)/$design(partition)_$corner.lib]
-    set text [read $handle]
-    close $handle
-    set paths {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
-        if {![regexp $pattern $text -> value]} {
-            error "no $type in the partition's $corner view"
-        }
-        lappend paths $value
+    set file $design(partition_views)/$design(partition)_$corner.insertion
+    if {![file exists $file]} {
+        error "no mean register latency of the partition at $corner ($file)"
     }
-    expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
+    set handle [open $file]
+    set value [string trim [read $handle]]
+    close $handle
+    if {![string is double -strict $value]} {
+        error "$file holds no number"
+    }
+    return $value
 }
 
 proc clock_instances {pattern} {
@@ -172,9 +172,10 @@ proc balance_clock {source {tag ""}} {
     set partition_pin [lindex [lmap iterm [[$partition_pin getNet] getITerms] {
         expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }] 0]
-    # A BUFx4 moves the gap by about 28 ps, so a gap of 15 to 30 ps swung between signs with it (T7, +-15.5 ps). Such a
-    # gap gets a BUFx2 on the late side, and a large one first loses a delay buffer of the early side. The loop stops
-    # when a round leaves the gap no smaller.
+    # A BUFx4 moves the gap by about 28 ps and a BUFx2 by about 24 ps, so a gap of 15 to 30 ps swung between signs
+    # with the first (T7, +-15.5 ps), and one under 15 ps is left as it is. A gap of 15 to 30 ps gets a BUFx2 on the
+    # late side, and a larger one first loses a delay buffer of the early side. The loop stops when a round leaves
+    # the gap no smaller.
     set insertion [partition_insertion ss]
     set last_gap ""
     for {set round 0} {$round < 8} {incr round} {
@@ -183,7 +184,7 @@ proc balance_clock {source {tag ""}} {
         set gap [expr {$registers - $pins - $insertion}]
         puts [format "balance %s partitions round %d: registers %.1f ps, partition pins %.1f ps plus %.1f ps inside" \
             $tag $round $registers $pins $insertion]
-        if {abs($gap) < 12 || ($last_gap ne "" && abs($gap) >= abs($last_gap))} break
+        if {abs($gap) < 15 || ($last_gap ne "" && abs($gap) >= abs($last_gap))} break
         set last_gap $gap
         begin_changes $source
         set late_side [expr {$gap < 0 ? "band_root" : "partition_head"}]

@@ -28,6 +28,12 @@ if {$early} {
 
 write_timing_model -library_name $design(top)_$corner -cell_name $design(top) \
     $folder/$design(top)_$corner.lib
+# The view gives only the shortest and longest clock tree paths, and the top balances its own registers against the
+# partition's registers, so their mean latency from the clock pin is written beside it. Halfway between the two paths
+# read 206.7 ps at SS on P9 where flat timing found the registers near the mean about 240 ps inside (runs T7r).
+set handle [open $folder/$design(top)_$corner.insertion w]
+puts $handle [format %.2f [mean_clock_arrival clk]]
+close $handle
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $folder/$design(top).lef
 }
