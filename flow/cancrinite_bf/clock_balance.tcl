@@ -81,8 +81,10 @@ proc refresh_parasitics {source} {
 
 # A buffer placed on top of the one that it feeds, named by the stage and round
 # The trunk's buffers are don't-touch after the tree stage, which insert_buffer and remove_buffers refuse, so the
-# mark is lifted around each change.
-proc delay_in_front {buffer cell tag} {
+# mark is lifted around each change. insert_buffer numbers the name, and the buffer is renamed, except on the global
+# route: there the router already holds the design from pin access, keeps the old name, and stopped in detailed
+# routing with DRT-1231 on a renamed buffer that, by that name, no longer existed (T7 and its ECO rerun T7e).
+proc delay_in_front {buffer cell tag {rename 1}} {
     set block [ord::get_db_block]
     set inst [$block findInst $buffer]
     lassign [$inst getLocation] x y
@@ -97,7 +99,9 @@ proc delay_in_front {buffer cell tag} {
     set delay [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $buffer/A] -buffer_cell $cell \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]]
     $inst setDoNotTouch $kept
-    $delay rename $name
+    if {$rename} {
+        $delay rename $name
+    }
 }
 
 # The neighbours are kept by name, since the removed buffer's own handle is freed.
@@ -125,6 +129,7 @@ proc balance_clock {source {tag ""}} {
     if {$tag eq ""} {
         set tag [dict get {-placement p -global_routing g -extracted e} $source]
     }
+    set rename [expr {$source ne "-global_routing"}]
     set taps [lmap tap [clock_instances {^clock_(\w+_tap_\d|store_tap)$}] {
         expr {[string match clock_partition_* $tap] ? [continue] : $tap}
     }]
@@ -157,7 +162,8 @@ proc balance_clock {source {tag ""}} {
                 remove_delay [lindex $delays end]
                 incr changed
             } elseif {$time < $target - 12} {
-                delay_in_front $tap [expr {$target - $time > 35 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}] $tag$round
+                delay_in_front $tap [expr {$target - $time > 35 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}] \
+                    $tag$round $rename
                 incr changed
             }
         }
@@ -194,7 +200,7 @@ proc balance_clock {source {tag ""}} {
             remove_delay [lindex $undo end]
         } else {
             delay_in_front clock_$late_side [expr {abs($gap) > 30 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}] \
-                $tag$round
+                $tag$round $rename
         }
         refresh_parasitics $source
     }
