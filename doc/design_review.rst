@@ -245,3 +245,29 @@ after the RTL was written.
      - The integration note says that the integrator applies the grade, and
        the top's flat timing across the partition pins covers it here.
      - ``make handoff-check`` and its fault; flat timing
+   * - I10
+     - The top balanced its registers against the partitions' pins plus
+       halfway between the shortest and longest tree paths of the
+       partition's view (206.7 ps at SS), while the partition's registers
+       sit about 230 ps inside. Sign-off of the top takes its port
+       reference among the top's registers, and flat timing among all
+       registers, so the two differed by about 23 ps: the top passed setup
+       at +4.2 ps and flat timing missed it by 18.5 ps at ``res_ready``
+       (runs T7r).
+     - serious
+     - The views' session writes the partition's mean register latency at
+       each corner beside the views, and the balance reads it (230.2 ps at
+       SS on P9).
+     - runs T8; ``make own-flat-timing-cancrinite_bf``
+   * - I11
+     - The ECO stopped twice in detailed routing with ``DRT-1231`` on a
+       delay buffer that the clock balance had put in on the global route
+       and then renamed. The router is loaded at pin access, before that
+       route, and kept the buffer's first name, under which no cell was
+       left (runs T7, T7e).
+     - serious
+     - Buffers added on the global route keep the name that
+       ``insert_buffer`` gives them. A cell that the router names in
+       ``DRT-1231`` is mirrored on its site and routed again, at most
+       twice, and a name that matches no cell stops the stage.
+     - runs T7e, T8

@@ -2,12 +2,13 @@ source flow/cancrinite_bf/stages.tcl
 
 # MARGINS
 # A net that repair splits is estimated from placement, and T6's long nets read up to twice the estimate's slew once
-# extracted, so slew keeps 20 ps. The route is drawn again, so setup keeps a margin for the change of every wire, and
-# hold 10 ps, since repair on the new global route to 5 ps read -2.5 ps at FF once extracted (runs E8).
+# extracted, so slew keeps 20 ps. The route is drawn again, so setup and hold keep a margin for the change of every
+# wire: repair on the new global route to 5 ps of hold read -2.5 ps at FF once extracted (runs E8), and to 10 ps read
+# -12.6 ps (runs T7e, with a balance on that route that is now left out), so both keep 15 ps.
 set eco(slew_margin) 20
 set eco(cap_margin) 10
-set eco(setup_margin) 10
-set eco(hold_margin) 10
+set eco(setup_margin) 15
+set eco(hold_margin) 15
 
 # CLOCK SLEW
 # The tree stage of T7 left three kinds of clock net over 80 ps at SS: the root's 240 um of wire to the band root and

@@ -275,11 +275,10 @@ if {$changed} {
 
     # REPAIR ON THE NEW GLOBAL ROUTE
     # The new route differs from the old one on every net, and without this repair the top's setup fell from +6.4 to
-    # -99 ps once routed (runs E7). The repair is the route stage's, with the ECO's margins.
-    if {[file exists flow/$::env(BLOCK)/clock_balance.tcl]} {
-        source flow/$::env(BLOCK)/clock_balance.tcl
-        balance_clock -global_routing eg
-    }
+    # -99 ps once routed (runs E7). The repair is the route stage's, with the ECO's margins. The clock is not balanced
+    # again here: on T7's ECO the new global route read the taps at 423.9 to 477.6 ps where the extraction just before
+    # had them at 397.4 to 418.7, and the seven delay buffers that a balance on it added left setup at -29.1 ps (a port
+    # into a clock gate at the band root, which those buffers don't delay) and hold at -12.6 ps once routed (runs T7e).
     release_scan_enable
     repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) {*}$wire_limit
     hold_scan_enable
