@@ -79,6 +79,9 @@ proc fill_record {} {
 
 proc place_filler {name master x y orient} {
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    if {$inst eq "NULL"} {
+        error "filler $name could not be made: the name is taken"
+    }
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -129,7 +132,18 @@ proc restore_fill {fill cells changed} {
         }
     }
 
-    # Plain fillers in what the changed cells leave of each span
+    # Plain fillers in what the changed cells leave of each span. A database that an ECO already made holds fillers
+    # of that ECO, so the names take the first prefix that is free (an ECO on T7e's ECO stopped on a taken name).
+    set used [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(ECO\d*_FILLER)_\d+$} [$inst getName] -> taken]} {
+            dict set used $taken 1
+        }
+    }
+    set prefix ECO_FILLER
+    for {set round 2} {[dict exists $used $prefix]} {incr round} {
+        set prefix ECO${round}_FILLER
+    }
     set wide [$db findMaster FILLER_ASAP7_75t_$kit(tag)]
     set narrow [$db findMaster FILLERxp5_ASAP7_75t_$kit(tag)]
     set added 0
@@ -159,11 +173,11 @@ proc restore_fill {fill cells changed} {
         foreach piece $pieces {
             lassign $piece x to
             while {$x + [$wide getWidth] <= $to} {
-                place_filler ECO_FILLER_[incr added] $wide $x $y $orient
+                place_filler ${prefix}_[incr added] $wide $x $y $orient
                 incr x [$wide getWidth]
             }
             while {$x + [$narrow getWidth] <= $to} {
-                place_filler ECO_FILLER_[incr added] $narrow $x $y $orient
+                place_filler ${prefix}_[incr added] $narrow $x $y $orient
                 incr x [$narrow getWidth]
             }
         }
