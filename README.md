@@ -17,21 +17,20 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 ## Status
 
 The partition is signed off: SIGNOFF PASS with 29 checks (runs P9, flow of
-commit `a4b46e6`). The top is not signed off. Its clock tree, power grid,
-two-mode hold repair and ECO stage were rebuilt in this round (runs K1, K2,
-G1 to G6, E1 to E8). Its run on that flow, T7, was routed with no violation
-and no global-route overflow, but its ECO stage stopped on a router error
-(`DRT-1231`), so the routed database went through the final stage without
-it (T7r) and was judged by `signoff run`: setup, hold in both modes, port
-skew and DRC now pass, and one clock pin and 62 data pins over their slew
-limits remain. The figures of T7 come from stages run by hand on the
-committed scripts after commit `f80ed20`; the tree stage of T7 ran on an
-earlier balance script, so `make` would run it again. The RTL was frozen at
-commit `7b76c1d`, and two assertions were armed with reset afterwards for
+commit `a4b46e6`). The top is not signed off. Its latest run, T7e, is the
+ECO and final stages of the committed scripts (commit `71f5641`) run by hand
+on T7's routed database. Sign-off of T7e with `--only timing,layout` passed
+clocks, data and clock slew, grid, IR drop, power, routing and placement,
+and failed only on slack: setup -16.4 ps at SS and hold -6.4 ps at FF, both
+between groups of the band, after the ECO's full reroute moved them from
+-1.5 and +2.2 ps (runs T7e). Flat timing now agrees with the top's own run.
+`make final-cancrinite_bf` on the same flow stopped at the route stage's
+timing gate (setup -36.4 ps on the global route, runs T8). The RTL was frozen
+at commit `7b76c1d`, and two assertions were armed with reset afterwards for
 gate-level simulation (runs, RTL freeze). `make ci` passed on a clean clone
-of commit `8e7c73b` with HOME unset (12 checks passed, 0 failed); later
-commits change only the README. Figures of
-the SRAMs rest on their typical-only views and are estimates. The closure
+of commit `8e7c73b` with HOME unset (12 checks passed, 0 failed); the
+commits since change the flow scripts, the records and the documents. Figures
+of the SRAMs rest on their typical-only views and are estimates. The closure
 note (`doc/closure.rst`) gives every figure by level.
 
 | target | limit | measured | run |
@@ -46,21 +45,21 @@ note (`doc/closure.rst`) gives every figure by level.
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.15%, 29.0 ps | runs P9 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 54.0% | runs P9 |
 | partition cells | 17,000 | 17,084 at synthesis, 18,003 placed | runs P9 |
-| top sign-off | SIGNOFF PASS | FAIL (runs T7r) | runs T7r |
-| top setup and hold, both modes | 0 ps | +4.2 ps SS, +7.3 ps FF | runs T7r |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 14.7 ps; 104.6 ps on 1 of 7,779 pins | runs T7r |
-| top data slew at SS | 150 ps | 62 pins over, worst 217.6 ps | runs T7r |
-| top DRC | no class beyond a stock block's | none beyond stock | runs T7r |
-| top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | runs T7s |
+| top sign-off | SIGNOFF PASS | FAIL: slack (`--only timing,layout`) | runs T7e |
+| top setup and hold, both modes | 0 ps | -16.4 ps SS, -6.4 ps FF | runs T7e |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 37.5 ps; 42.3 ps | runs T7e |
+| top data slew at SS | 150 ps | 0 pins over, worst 132.8 ps | runs T7e |
+| top DRC | no class beyond a stock block's | none beyond stock on T7r; not run on T7e | runs T7r |
+| top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | runs T7e |
 | top die area | at most 100,000 um2 | 98,446 um2 | runs T7r |
-| top cells of its own | 46,500 | 45,821 at synthesis, 57,992 placed | runs T7 |
-| power on the workload | | 15.08 mW partition; 106.0 mW top with the partitions | runs P9, T7s |
+| top cells of its own | 46,500 | 45,821 at synthesis, 58,353 final | runs T7e |
+| power on the workload | | 15.08 mW partition; 106.1 mW top with the partitions | runs P9, T7e |
 | idle over full-load cell power | 15% | 0.14% partition; top not measured on T7 (2.46% on T5) | runs P9, T5 |
-| SLVT share | 25% | 0% at both levels | runs P9, T7r |
+| SLVT share | 25% | 0% at both levels | runs P9, T7e |
 | scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | runs P9, T7r |
-| clock slew at SS, own script | 80 ps | 62.5 ps partition; 114.6 ps top | runs P9, T7r |
-| trunks off their layer pair | none | 68.05 um partition; 1,633 um top (both FAIL) | runs P9, T7r |
-| flat timing across the hierarchy | 0 ps | -18.5 ps setup, +7.3 ps hold; +67.7 and +19.2 ps across the partition pins | runs T7r |
+| clock slew at SS, own script | 80 ps | 62.5 ps partition; 96.0 ps top (FAIL) | runs P9, T7e |
+| trunks off their layer pair | none | 68.05 um partition; 624.24 um top (both FAIL) | runs P9, T7e |
+| flat timing across the hierarchy | 0 ps | -16.4 ps setup, -6.4 ps hold, as the top's own run; +29.2 and +25.5 ps across the partition pins | runs T7e |
 
 ## Using it
 
@@ -105,22 +104,24 @@ closes with a count of the sign-off checks that it ran. Build results go to
 
 ## Open
 
-Every item below is also a row of `signoff/pending`.
+Every item below is a row of `signoff/pending` or a failing check.
 
-- The top's ECO stage stopped on `DRT-1231` at a delay buffer that the clock
-  balance had put in front of a tap on the global route (runs T7). Without it,
-  one clock pin (104.6 ps at TT) and 62 data pins (worst 217.6 ps at SS) are
-  over their limits, the tree stage's 32 delay buffers have no supply net
-  (grid), and `ir` cannot count them; with them joined, the drop is 1.58%.
+- The top misses setup by 16.4 ps at SS and hold by 6.4 ps at FF (runs
+  T7e). The ECO reroutes every net from a fresh global route, and the
+  repair on that route did not hold once routed: hold lost 22.7 ps. The
+  ECO no longer balances the clock on that route and keeps 15 ps margins
+  (commit `ef00375`); its run on T7e's database (T7f) was not judged when
+  this was written.
+- `make final-cancrinite_bf` stops at the route stage's gate (setup -36.4 ps
+  on the global route, runs T8); `make signoff` routes on with
+  `ROUTE_OPEN_TIMING=1`.
+- The own clock-tree script reads 96.0 ps at SS on two head nets, each
+  driving its two branch buffers over long wires, which the ECO's slew
+  repair cannot split. Sign-off's TT bar passes (42.3 ps).
 - Trunks leave their layer pair: 68.05 um in the partition, mostly pin
-  jogs, and 1,633 um at the top, where the builder's upper nets and one
-  branch of the crossbar trunk route below M6 although their guides lie on
-  M6 and M7.
-- Flat timing reads -18.5 ps of setup from `res_ready`, where the
-  hierarchical sign-off passes.
-- The balance between the band and the partitions stops within 15.5 ps,
-  since its delay step is 28 ps.
-- The top's idle power was not measured on T7 (about an hour of simulation).
+  jogs, and 624.24 um at the top, on the builder's nets above the leaf
+  level.
+- The top's idle power was not measured on T7e (2.46% on T5).
 - `make signoff` has not been run from a clean checkout, and release 1.0
   waits for it.
 - The partition's setup margin fell to +6.0 ps, because two hold buffers on
