@@ -271,3 +271,13 @@ after the RTL was written.
        ``DRT-1231`` is mirrored on its site and routed again, at most
        twice, and a name that matches no cell stops the stage.
      - runs T7e, T8
+   * - I12
+     - Each run of the ECO routes every net again from a fresh global route,
+       so each run moves the top's slack and clock slew by 10 to 20 ps:
+       T7e went from -1.5 to -16.4 ps of setup, and T7f, from T7e, took
+       clock slew at TT from 42.3 to 72.5 ps on the net into a slew buffer
+       that T7e had added (runs T7e, T7f).
+     - serious
+     - Open. Repairs keep 15 ps margins on the new global route; an ECO
+       that keeps the wires of untouched nets is the cure.
+     - runs T7e, T7f; sign-off clocks

@@ -17,21 +17,22 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 ## Status
 
 The partition is signed off: SIGNOFF PASS with 29 checks (runs P9, flow of
-commit `a4b46e6`). The top is not signed off. Its latest run, T7e, is the
-ECO and final stages of the committed scripts (commit `71f5641`) run by hand
-on T7's routed database. Sign-off of T7e with `--only timing,layout` passed
-clocks, data and clock slew, grid, IR drop, power, routing and placement,
-and failed only on slack: setup -16.4 ps at SS and hold -6.4 ps at FF, both
-between groups of the band, after the ECO's full reroute moved them from
--1.5 and +2.2 ps (runs T7e). Flat timing now agrees with the top's own run.
+commit `a4b46e6`). The top is not signed off. Its latest run, T7f, is the
+ECO stage of commit `7112dc9` run by hand twice on T7's routed database (T7e,
+then T7f on T7e's result) and the final stage. Its full `signoff run` gave
+SIGNOFF FAIL with 28 checks passed: setup +8.0 ps, hold +4.3 ps, DRC, LVS,
+IR drop, data slew, gatesim and equivalence pass, and clocks failed on 5 of
+7,779 clock pins at 72.5 ps at TT (bar 60 ps), now a pending row; the record
+stays open until the top passes (runs T7f). Flat timing passes on T7f.
 `make final-cancrinite_bf` on the same flow stopped at the route stage's
-timing gate (setup -36.4 ps on the global route, runs T8). The RTL was frozen
-at commit `7b76c1d`, and two assertions were armed with reset afterwards for
-gate-level simulation (runs, RTL freeze). `make ci` passed on a clean clone
-of commit `8e7c73b` with HOME unset (12 checks passed, 0 failed); the
-commits since change the flow scripts, the records and the documents. Figures
-of the SRAMs rest on their typical-only views and are estimates. The closure
-note (`doc/closure.rst`) gives every figure by level.
+timing gate (setup -36.4 ps on the global route, runs T8), so these figures
+come from stages run by hand on committed scripts, not from `make`. The RTL
+was frozen at commit `7b76c1d`, and two assertions were armed with reset
+afterwards for gate-level simulation (runs, RTL freeze). `make ci` passed on
+a clean clone of commit `ec5343a` with HOME unset (12 checks passed, 0
+failed); later commits change only records and documents. Figures of the
+SRAMs rest on their typical-only views and are estimates. The closure note
+(`doc/closure.rst`) gives every figure by level.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,21 +46,21 @@ note (`doc/closure.rst`) gives every figure by level.
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.15%, 29.0 ps | runs P9 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 54.0% | runs P9 |
 | partition cells | 17,000 | 17,084 at synthesis, 18,003 placed | runs P9 |
-| top sign-off | SIGNOFF PASS | FAIL: slack (`--only timing,layout`) | runs T7e |
-| top setup and hold, both modes | 0 ps | -16.4 ps SS, -6.4 ps FF | runs T7e |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 37.5 ps; 42.3 ps | runs T7e |
-| top data slew at SS | 150 ps | 0 pins over, worst 132.8 ps | runs T7e |
-| top DRC | no class beyond a stock block's | none beyond stock on T7r; not run on T7e | runs T7r |
-| top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | runs T7e |
+| top sign-off | SIGNOFF PASS | FAIL: 28 passed, clocks failed, record open | runs T7f |
+| top setup and hold, both modes | 0 ps | +8.0 ps, +4.3 ps TT | runs T7f |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 28.7 ps; 72.5 ps on 5 of 7,779 pins (42.3 ps on T7e) | runs T7f, T7e |
+| top data slew at SS | 150 ps | 0 pins over | runs T7f |
+| top DRC, LVS | no class beyond a stock block's | none beyond stock; LVS pass | runs T7f |
+| top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | runs T7f |
 | top die area | at most 100,000 um2 | 98,446 um2 | runs T7r |
-| top cells of its own | 46,500 | 45,821 at synthesis, 58,353 final | runs T7e |
-| power on the workload | | 15.08 mW partition; 106.1 mW top with the partitions | runs P9, T7e |
-| idle over full-load cell power | 15% | 0.14% partition; top not measured on T7 (2.46% on T5) | runs P9, T5 |
-| SLVT share | 25% | 0% at both levels | runs P9, T7e |
+| top cells of its own | 46,500 | 45,821 at synthesis, 58,807 final | runs T7f |
+| power on the workload | | 15.08 mW partition; 106.1 mW top with the partitions | runs P9, T7f |
+| idle over full-load cell power | 15% | 0.14% partition; 2.49% top | runs P9, T7e |
+| SLVT share | 25% | 0% at both levels | runs P9, T7f |
 | scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | runs P9, T7r |
-| clock slew at SS, own script | 80 ps | 62.5 ps partition; 96.0 ps top (FAIL) | runs P9, T7e |
-| trunks off their layer pair | none | 68.05 um partition; 624.24 um top (both FAIL) | runs P9, T7e |
-| flat timing across the hierarchy | 0 ps | -16.4 ps setup, -6.4 ps hold, as the top's own run; +29.2 and +25.5 ps across the partition pins | runs T7e |
+| clock slew at SS, own script | 80 ps | 62.5 ps partition; 84.4 ps top (FAIL) | runs P9, T7f |
+| trunks off their layer pair | none | 68.05 um partition; 690.41 um top (both FAIL) | runs P9, T7f |
+| flat timing across the hierarchy | 0 ps | +14.4 ps setup, +8.1 ps hold; +35.7 and +26.6 ps across the partition pins | runs T7f |
 
 ## Using it
 
@@ -106,22 +107,20 @@ closes with a count of the sign-off checks that it ran. Build results go to
 
 Every item below is a row of `signoff/pending` or a failing check.
 
-- The top misses setup by 16.4 ps at SS and hold by 6.4 ps at FF (runs
-  T7e). The ECO reroutes every net from a fresh global route, and the
-  repair on that route did not hold once routed: hold lost 22.7 ps. The
-  ECO no longer balances the clock on that route and keeps 15 ps margins
-  (commit `ef00375`); its run on T7e's database (T7f) was not judged when
-  this was written.
+- Top clock slew at TT: 5 of 7,779 clock pins at up to 72.5 ps against
+  60 ps on T7f, after the second ECO's full reroute slowed the builder's net
+  that feeds a slew buffer of the first (42.3 ps on T7e). The own script
+  reads 84.4 ps at SS against 80 ps there, and 96.0 ps on two head nets on
+  T7e, which the ECO cannot split.
+- The top's ECO reroutes every net from a fresh global route, so each ECO
+  moves slack and slew by 10 to 20 ps (runs T7e, T7f).
 - `make final-cancrinite_bf` stops at the route stage's gate (setup -36.4 ps
   on the global route, runs T8); `make signoff` routes on with
-  `ROUTE_OPEN_TIMING=1`.
-- The own clock-tree script reads 96.0 ps at SS on two head nets, each
-  driving its two branch buffers over long wires, which the ECO's slew
-  repair cannot split. Sign-off's TT bar passes (42.3 ps).
+  `ROUTE_OPEN_TIMING=1`, and runs one ECO where T7f needed two.
 - Trunks leave their layer pair: 68.05 um in the partition, mostly pin
-  jogs, and 624.24 um at the top, on the builder's nets above the leaf
+  jogs, and 690.41 um at the top, on the builder's nets above the leaf
   level.
-- The top's idle power was not measured on T7e (2.46% on T5).
+- The top's record in `runs/signoff.csv` waits for a passing run.
 - `make signoff` has not been run from a clean checkout, and release 1.0
   waits for it.
 - The partition's setup margin fell to +6.0 ps, because two hold buffers on
