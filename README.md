@@ -29,8 +29,8 @@ timing gate (setup -36.4 ps on the global route, runs T8), so these figures
 come from stages run by hand on committed scripts, not from `make`. The RTL
 was frozen at commit `7b76c1d`, and two assertions were armed with reset
 afterwards for gate-level simulation (runs, RTL freeze). `make ci` passed on
-a clean clone of commit `ec5343a` with HOME unset (12 checks passed, 0
-failed); later commits change only records and documents. Figures of the
+a clean clone of commit `8a81394` with HOME unset (12 checks passed, 0
+failed); the later commits add the layout picture and this line. Figures of the
 SRAMs rest on their typical-only views and are estimates. The closure note
 (`doc/closure.rst`) gives every figure by level.
 
