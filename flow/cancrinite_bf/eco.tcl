@@ -9,47 +9,79 @@ set eco(slew_margin) 20
 set eco(cap_margin) 10
 set eco(setup_margin) 15
 set eco(hold_margin) 15
+set eco(incremental) 1
 
 # CLOCK SLEW
 # The tree stage of T7 left three kinds of clock net over 80 ps at SS: the root's 240 um of wire to the band root and
 # the partitions' head (96 ps), builder nets that drive registers beside their buffers (121 ps), and builder nets with
 # 16 buffer loads (78 ps). A buffer at the band centre takes both branches off the root, registers on a builder net
-# get a buffer of their own, and a net with many buffer loads is split in two by position. The taps are balanced
-# afterwards.
-proc clock_slew_buffer {name loads cell} {
-    set x 0
-    set y 0
-    foreach iterm $loads {
-        set box [$iterm getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+# get a buffer of their own, and a net with many buffer loads is split in two by position.
+# T7f, after the second ECO, still had two kinds: a leaf net whose five registers 55 um from its buffer read 72.5 ps
+# at TT against sign-off's 60 ps, beside six near ones at 25 ps, and a net with one buffer load 104 um away (84.4 ps
+# at SS). The registers beyond the largest gap in distance from the driver now get a buffer of their own, and a
+# buffer load more than 60 um away gets a repeater halfway. The two heads' nets, 97 um to each side, are of that kind.
+# Sign-off judges 60 ps at TT, which T7f's nets read at about 0.9 of their SS slew, so a net is mended from 60 ps at
+# SS. The taps are balanced afterwards.
+set eco(clock_slew) 60
+set eco(repeater_distance) 60
+
+proc clock_slew_buffer {name loads cell {location ""}} {
+    if {$location eq ""} {
+        set x 0
+        set y 0
+        foreach iterm $loads {
+            set box [$iterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+        }
+        set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
     }
     set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set kept [lmap iterm $loads {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}}]
     foreach inst $kept {
         $inst setDoNotTouch 0
     }
-    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell $cell \
-        -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell $cell -location $location \
         -buffer_name $name -net_name ${name}_net]]
     foreach inst $kept {
         $inst setDoNotTouch 1
     }
     $buffer rename $name
     [[$buffer findITerm Y] getNet] setSigType CLOCK
+    puts [format "clock slew buffer %s (%s) at %s for %d loads" $name $cell $location [llength $loads]]
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# A free name for the next slew buffer: an ECO on an ECO's database finds the first one's names taken.
+proc next_slew_name {} {
+    global slew_index
+    set block [ord::get_db_block]
+    while {[$block findInst clock_slew_$slew_index] ne "NULL"} {
+        incr slew_index
+    }
+    set name clock_slew_$slew_index
+    incr slew_index
+    return $name
 }
 
 proc repair_clock_slew {} {
+    global eco slew_index
     set block [ord::get_db_block]
     set root_net [$block findNet clock_root_net]
     if {$root_net ne "NULL" && [$block findInst clock_centre] eq "NULL"} {
         set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         clock_slew_buffer clock_centre $loads BUFx24_ASAP7_75t_L
     }
-    set index 0
+    set slew_index 0
+    set added 0
+    set far [expr {[ord::microns_to_dbu $eco(repeater_distance)]}]
     for {set pass 0} {$pass < 3} {incr pass} {
         sta::delays_invalid
-        set before $index
+        set before $added
         foreach net [sta::find_all_clk_nets] {
             set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
             set slew 0
@@ -57,7 +89,10 @@ proc repair_clock_slew {} {
                 set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
                 set slew [expr {max($slew, [get_property $pin slew_max])}]
             }
-            if {$slew <= 75} continue
+            if {$slew <= $eco(clock_slew)} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [iterm_centre $driver] driver_x driver_y
             set registers {}
             set buffers {}
             foreach iterm $loads {
@@ -68,22 +103,55 @@ proc repair_clock_slew {} {
                 }
             }
             if {[llength $registers] && [llength $buffers]} {
-                clock_slew_buffer clock_slew_$index $registers BUFx8_ASAP7_75t_L
-                incr index
+                clock_slew_buffer [next_slew_name] $registers BUFx8_ASAP7_75t_L
+                incr added
             } elseif {[llength $buffers] > 8} {
                 set sorted [lsort -integer -index 1 [lmap iterm $buffers {list $iterm [[$iterm getBBox] xMin]}]]
                 set half [expr {[llength $sorted] / 2}]
                 foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-                    clock_slew_buffer clock_slew_$index [lmap entry $group {lindex $entry 0}] BUFx12f_ASAP7_75t_L
-                    incr index
+                    clock_slew_buffer [next_slew_name] [lmap entry $group {lindex $entry 0}] BUFx12f_ASAP7_75t_L
+                    incr added
                 }
+            } elseif {[llength $buffers]} {
+                set mended 0
+                foreach iterm $buffers {
+                    lassign [iterm_centre $iterm] x y
+                    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far} continue
+                    set location [list [ord::dbu_to_microns [expr {round(($x + $driver_x) / 2)}]] \
+                        [ord::dbu_to_microns [expr {round(($y + $driver_y) / 2)}]]]
+                    clock_slew_buffer [next_slew_name] [list $iterm] BUFx12f_ASAP7_75t_L $location
+                    incr added
+                    incr mended
+                }
+                if {!$mended} {
+                    puts [format "WARNING: clock net %s has %.1f ps of slew at SS and no buffer load beyond %d um" \
+                        [$net getName] $slew $eco(repeater_distance)]
+                }
+            } elseif {[llength $registers] > 1} {
+                set sorted [lsort -real -index 1 [lmap iterm $registers {
+                    lassign [iterm_centre $iterm] x y
+                    list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                }]]
+                set split 1
+                set widest 0
+                for {set index 1} {$index < [llength $sorted]} {incr index} {
+                    set gap [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+                    if {$gap > $widest} {
+                        set widest $gap
+                        set split $index
+                    }
+                }
+                clock_slew_buffer [next_slew_name] [lmap entry [lrange $sorted $split end] {lindex $entry 0}] \
+                    BUFx8_ASAP7_75t_L
+                incr added
             } else {
-                puts [format "WARNING: clock net %s has %.1f ps of slew at SS and no load to split" [$net getName] $slew]
+                puts [format "WARNING: clock net %s has %.1f ps of slew at SS and no load to split" [$net getName] \
+                    $slew]
             }
         }
-        if {$index == $before} break
+        if {$added == $before} break
     }
-    puts "clock slew repair: $index buffers besides the centre"
+    puts "clock slew repair: $added buffers besides the centre"
 }
 
 source flow/common/eco.tcl

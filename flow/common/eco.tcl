@@ -225,12 +225,43 @@ proc lock_unchanged {record status} {
     }
 }
 
+# CONNECTION RECORD
+# The pins of every signal and clock net, so that a net that repair joins, splits or empties is routed again even
+# where none of its remaining cells changed.
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    lsort $pins
+}
+
+proc connection_record {} {
+    set record [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            dict set record [$net getName] [net_pins $net]
+        }
+    }
+    return $record
+}
+
 # REPAIR
 # Fill is gone, so that buffers find room. The extracted parasitics stay on every net that repair leaves alone, and a
 # net that repair makes or changes is estimated from placement. With no source named, those nets had no wire at all,
 # and on T6 the buffers sized so left setup at -117 ps after the route.
 set record [placement_record]
 est::set_parasitics_src placement
+
+# INCREMENTAL ROUTE
+# The routed database holds its global route as guides. With eco(incremental) set, an incremental global route is
+# started here: it reads the guides and follows every change of repair, so that only the nets that repair touches get
+# new guides, and every other net is routed again on its old ones. Without it, every net gets a fresh global route
+# after repair, as in the partition's closing ECO (runs P9). At the top, that fresh route moved slack and clock slew
+# by 10 to 20 ps on nets that repair never touched (design review I12).
+set incremental [expr {[info exists eco(incremental)] && $eco(incremental)}]
+if {$incremental} {
+    set connections [connection_record]
+    global_route -start_incremental
+}
 
 # CLOCK BALANCE
 # Once more on the extraction, with the delay buffers that it adds estimated from placement. A level's ECO script can
@@ -268,15 +299,38 @@ foreach inst [changed_insts $record] {
         }
     }
 }
-# The routed database keeps no global route, so an incremental one ended with fresh guides for every net. With the
-# old wires of untouched nets kept beside them, detailed routing drew the guides over those wires as well and ended
-# with over 500,000 violations on the partition, and on the top the incremental router stopped inside setup repair
-# (GRT-0703). Every signal wire is therefore removed, and the block is routed again from a new global route. A block
-# that needs no change keeps its wires.
+# Incremental: a net gets new guides when one of its cells was added, moved or resized, or when its pins changed. On
+# T7f's ECO database, a fresh session read the guides, and the incremental route of a probe buffer rerouted only the
+# 2 nets that it changed, with every other net's guides unchanged. The detailed router, though, routes every net that
+# has guides: with the untouched nets' wires kept, it drew them a second time (628,077 violations 20% into its first
+# pass, runs T7g), and with their guides cleared, it stopped with DRT-1231 on a pin of an untouched net. Every signal
+# wire is therefore removed, and the untouched nets are routed again on their old guides.
+# Full: an earlier incremental attempt ended with fresh guides for every net; with the old wires of untouched nets
+# kept beside them, detailed routing ended with over 500,000 violations on the partition, and on the top the
+# incremental router stopped inside setup repair (GRT-0703). Every signal wire is then removed, and the block is
+# routed again from a new global route. A block that needs no change keeps its wires.
 set changed [llength [changed_insts $record]]
 set rerouted 0
 set violations 0
-if {$changed} {
+if {$incremental} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set name [$net getName]
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt -verbose
+    global_connect
+    if {$changed || [dict size $touched]} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+    }
+} elseif {$changed} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
