@@ -234,6 +234,33 @@ proc net_pins {net} {
     lsort $pins
 }
 
+proc guide_record {} {
+    set record [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set guides [$net getGuides]
+        if {[llength $guides]} {
+            dict set record [$net getName] [lmap guide $guides {
+                set box [$guide getBox]
+                list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+            }]
+        }
+    }
+    return $record
+}
+
+proc restore_guides {net guides} {
+    $net clearGuides
+    foreach entry $guides {
+        lassign $entry layer via_layer x_min y_min x_max y_max congested jumper term
+        set box [odb::Rect]
+        $box init $x_min $y_min $x_max $y_max
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+    }
+}
+
 proc connection_record {} {
     set record [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -251,16 +278,16 @@ proc connection_record {} {
 set record [placement_record]
 est::set_parasitics_src placement
 
-# INCREMENTAL ROUTE
-# The routed database holds its global route as guides. With eco(incremental) set, an incremental global route is
-# started here: it reads the guides and follows every change of repair, so that only the nets that repair touches get
-# new guides, and every other net is routed again on its old ones. Without it, every net gets a fresh global route
-# after repair, as in the partition's closing ECO (runs P9). At the top, that fresh route moved slack and clock slew
-# by 10 to 20 ps on nets that repair never touched (design review I12).
+# KEPT GUIDES
+# The routed database holds its global route as guides. With eco(incremental) set, the guides of every net are
+# recorded here, and after repair every net that repair left alone gets its old guides back over the new global
+# route, so that the detailed router draws it again as before. Without it, every net takes the new global route, as
+# in the partition's closing ECO (runs P9). At the top, that moved slack and clock slew by 10 to 20 ps on nets that
+# repair never touched (design review I12).
 set incremental [expr {[info exists eco(incremental)] && $eco(incremental)}]
 if {$incremental} {
     set connections [connection_record]
-    global_route -start_incremental
+    set guides [guide_record]
 }
 
 # CLOCK BALANCE
@@ -299,20 +326,19 @@ foreach inst [changed_insts $record] {
         }
     }
 }
-# Incremental: a net gets new guides when one of its cells was added, moved or resized, or when its pins changed. On
-# T7f's ECO database, a fresh session read the guides, and the incremental route of a probe buffer rerouted only the
-# 2 nets that it changed, with every other net's guides unchanged. The detailed router, though, routes every net that
-# has guides: with the untouched nets' wires kept, it drew them a second time (628,077 violations 20% into its first
-# pass, runs T7g), and with their guides cleared, it stopped with DRT-1231 on a pin of an untouched net. Every signal
-# wire is therefore removed, and the untouched nets are routed again on their old guides.
-# Full: an earlier incremental attempt ended with fresh guides for every net; with the old wires of untouched nets
-# kept beside them, detailed routing ended with over 500,000 violations on the partition, and on the top the
-# incremental router stopped inside setup repair (GRT-0703). Every signal wire is then removed, and the block is
-# routed again from a new global route. A block that needs no change keeps its wires.
+# Kept guides: a net keeps its old guides unless one of its cells was added, moved or resized, or its pins changed.
+# Two ways that keep the old wires failed on T7f's ECO database (runs T7g). An incremental global route started
+# before repair reads the guides and reroutes only the changed nets, but the detailed router routes every net that
+# has guides, so with the untouched nets' wires kept it drew them twice (628,077 violations 20% into its first
+# pass); with their guides cleared, it stopped with DRT-1231 on a pin of an untouched net. That incremental route
+# also stopped with GRT-0703 where the clock balance removed a delay buffer (runs T9). Every signal wire is therefore
+# removed, a new global route gives the changed nets their guides, and the others get their old ones back.
+# Full: every signal wire is removed, and the block is routed again from a new global route. A block that needs no
+# change keeps its wires.
 set changed [llength [changed_insts $record]]
 set rerouted 0
 set violations 0
-if {$incremental} {
+if {$incremental && $changed} {
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL CLOCK}} continue
         set name [$net getName]
@@ -320,16 +346,24 @@ if {$incremental} {
             dict set touched $name $net
         }
     }
-    global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt -verbose
-    global_connect
-    if {$changed || [dict size $touched]} {
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr rerouted
-            }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
         }
     }
+    pin_access
+    global_route -congestion_report_file $out/6_eco_congestion.rpt -verbose
+    set kept 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $touched $name] && [dict exists $guides $name]} {
+            restore_guides $net [dict get $guides $name]
+            incr kept
+        }
+    }
+    puts "old guides restored on $kept nets, new guides on [dict size $touched] changed nets"
+    global_connect
 } elseif {$changed} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
