@@ -272,12 +272,58 @@ after the RTL was written.
        twice, and a name that matches no cell stops the stage.
      - runs T7e, T8
    * - I12
-     - Each run of the ECO routes every net again from a fresh global route,
-       so each run moves the top's slack and clock slew by 10 to 20 ps:
+     - Each run of the ECO routed every net again from a fresh global route,
+       so each run moved the top's slack and clock slew by 10 to 20 ps:
        T7e went from -1.5 to -16.4 ps of setup, and T7f, from T7e, took
-       clock slew at TT from 42.3 to 72.5 ps on the net into a slew buffer
-       that T7e had added (runs T7e, T7f).
+       clock slew at TT from 42.3 to 72.5 ps on a leaf net of
+       ``store_write_data`` whose five far registers stand 55 um from their
+       buffer (runs T7e, T7f).
      - serious
-     - Open. Repairs keep 15 ps margins on the new global route; an ECO
-       that keeps the wires of untouched nets is the cure.
-     - runs T7e, T7f; sign-off clocks
+     - The top's ECO keeps the global route of every net that repair leaves
+       alone: its guides are recorded before repair and given back after
+       the new global route (``eco(incremental)``). On T7g, which kept them
+       by an incremental global route, hold moved by 7.6 ps from repair to
+       the routed extraction, where T7e's moved by 22.7 ps; setup still
+       moved by 13.8 ps. The partition keeps the full reroute of its
+       closing ECO (P9), which a rerun reproduces byte for byte.
+     - runs T7g, T9
+   * - I13
+     - Three ways of keeping the old wires in the top's ECO failed. An
+       incremental global route started before repair reads the database's
+       guides and reroutes only the changed nets, but the detailed router
+       then draws every net that has guides, beside the kept wires (628,077
+       violations 20% into its first pass, T7g's first run). With the
+       untouched nets' guides cleared, it stopped with ``DRT-1231`` on a pin
+       of an untouched net. The incremental global route itself stopped
+       with ``GRT-0703`` where the clock balance removed a delay buffer
+       (T9's first ECO).
+     - moderate
+     - Every signal wire is removed. A new global route gives the changed
+       nets their guides, and every other net gets its recorded guides
+       back, so the detailed router draws it along its old route.
+     - runs T7g, T9
+   * - I14
+     - The ECO's clock slew repair acted from 75 ps at SS, while sign-off
+       judges 60 ps at TT, which these nets reach at about 67 ps at SS. A
+       leaf net of ``store_write_data`` stayed under 75 ps in T7f's ECO and
+       read 72.5 ps at TT once routed, and nets with one or two buffer loads
+       up to 104 um away had no load that the repair could split (84.4 ps
+       and 96.0 ps at SS, runs T7e, T7f).
+     - serious
+     - Nets are mended from 60 ps at SS: a buffer load beyond 60 um gets a
+       repeater halfway, and registers alone on a net get a buffer for those
+       beyond the widest gap in distance from the driver. On T7g the
+       sign-off's clock slew at TT and the own clock tree check pass.
+     - runs T7g; sign-off clocks; ``make own-clock-tree-cancrinite_bf``
+   * - I15
+     - The final stage reads the SDC before the extraction, so its port
+       budgets take their reference register from arrivals without the
+       routed wires. On T7g its report read -17.7 ps of setup at SS on
+       ``res_ready`` into ``res_digest[13]``, against a reference register
+       at 507.3 ps, where sign-off took one at 486.3 ps and read +3.3 ps on
+       the same path (runs T7g).
+     - minor
+     - Open. The final stage's report is not a sign-off figure. Reading the
+       SDC again after the extraction, as the own scripts do, is the cure;
+       it reruns both levels' final stages.
+     - runs T7g
