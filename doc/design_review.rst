@@ -313,8 +313,14 @@ after the RTL was written.
      - Nets are mended from 60 ps at SS: a buffer load beyond 60 um gets a
        repeater halfway, and registers alone on a net get a buffer for those
        beyond the widest gap in distance from the driver. On T7g the
-       sign-off's clock slew at TT and the own clock tree check pass.
-     - runs T7g; sign-off clocks; ``make own-clock-tree-cancrinite_bf``
+       sign-off's clock slew at TT and the own clock tree check pass. On
+       T9b, two ECOs after T9's route, 3 clock pins of ``store_write_data``
+       read 76.0 ps at TT: T9's ECO had put one buffer at the centre of two
+       groups of registers 76 um apart, and T9b's split them by distance
+       from that buffer, which mixed both groups again. Registers are now
+       split by position, each group with a buffer at its centre; that
+       rule has not yet been through a routed run.
+     - runs T7g, T9b; sign-off clocks; ``make own-clock-tree-cancrinite_bf``
    * - I15
      - The final stage reads the SDC before the extraction, so its port
        budgets take their reference register from arrivals without the

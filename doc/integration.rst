@@ -9,10 +9,11 @@ its west, south and east edges. This note gives what the chip needs to place,
 route, time and power it. The behaviour at the ports is in the Cancrinite-BF
 interface note, and the derivation of the floorplan in Top-level floorplan.
 
-This is a draft. The design has not passed sign-off at the top (see Known
-limitations), so every figure below is taken from the last full runs, P6 for
-the partition and T6 for the top, and is named with its run. They will be
-replaced by the final closure runs.
+Both levels have passed sign-off: the partition in runs P9 and the top in
+runs T7g. Every figure below is taken from those runs or from the views that
+``make handoff`` wrote from their final databases, and is named with its run.
+The top's database comes from ECO stages run by hand on committed scripts,
+not from one ``make`` (see Known limitations).
 
 Views
 -----
@@ -57,14 +58,14 @@ reference pin, which the sign-off command's ``/opt/signoff/sdc.tcl`` finds.
 the final database with propagated clocks, so there is one SDC for each mode
 and corner. An input budget adds the reference pin's arrival (late for
 ``-max``, early for ``-min``), and an output budget subtracts it. The arrivals
-used in runs T6 and P6 are:
+used in runs T7g and P9 are:
 
 ==================  ==========  ==========  ==========
 reference (ps)      SS          TT          FF
 ==================  ==========  ==========  ==========
-top ``clk``         370 / 464   283 / 352   235 / 283
-top ``apb_clk``     116 / 146   88 / 111    74 / 89
-partition ``clk``   206 / 269   153 / 196   123 / 152
+top ``clk``         388 / 486   294 / 364   240 / 286
+top ``apb_clk``     100 / 127   75 / 95     62 / 74
+partition ``clk``   207 / 271   154 / 197   124 / 153
 ==================  ==========  ==========  ==========
 
 Each pair is early / late. ``write_sdc`` keeps one early derate of the grade
@@ -118,27 +119,27 @@ Timing seen through the views
 
 ``make handoff-check`` times every level, mode and corner from the views
 alone, in a fresh ``sta`` session, and requires the flow's own figures
-within 0.05 ps. From the T6 and P6 databases:
+within 0.05 ps. From the T7g and P9 databases:
 
 =================  ========  ========  ========  ========  ========  ========
 worst slack (ps)   SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
 =================  ========  ========  ========  ========  ========  ========
-top, func          +2.91     +26.14    +149.68   +17.16    +247.96   +5.40
-top, shift         +343.45   -154.99   +577.31   -128.08   +722.42   -104.14
-partition, func    +36.39    +25.86    +215.34   +13.15    +330.89   +7.92
-partition, shift   +7351.56  +25.86    +7533.18  +13.15    +7650.17  +7.92
+top, func          +2.68     +33.64    +147.77   +19.06    +246.94   +13.61
+top, shift         +375.08   +33.06    +631.25   +18.83    +794.25   +13.61
+partition, func    +6.02     +30.90    +191.29   +16.49    +310.84   +9.82
+partition, shift   +7328.13  +30.90    +7514.15  +16.49    +7633.94  +9.82
 =================  ========  ========  ========  ========  ========  ========
 
-The top's function figures match its sign-off in runs T6 (+2.9 ps setup at
-SS, +5.4 ps hold at FF), and so does the shift hold at SS (-155.0 ps from
-``scan_in[16]``, an open item).
+The top's figures match its sign-off in runs T7g (+2.7 ps setup at SS,
++13.6 ps hold at FF), and the partition's its sign-off in runs P9 (+6.0 ps
+and +9.8 ps).
 
 Pins
 ----
 
 The tables below are written by ``flow/handoff/pins.tcl`` from the final
 database (``build/handoff/LEVEL/LEVEL_pins.rst``) and are copied here from
-runs T6 and P6. Positions are pin centres, in um from the die's south-west
+runs T7g and P9. Positions are pin centres, in um from the die's south-west
 corner, along the edge. Every signal pin is a single rectangle on the die
 edge. Bits of a bus are interleaved with other buses along an edge, so the
 pitch is given as the smallest and largest step between neighbouring bits.
@@ -149,39 +150,36 @@ Top
 ========================  =========  =====  =====  =============  ====  ==================  ================
 port                      direction  edge   layer  size (um)      pins  position (um)       pitch (um)
 ========================  =========  =====  =====  =============  ====  ==================  ================
-``fp_descriptor[0-63]``   input      west   M4     0.024 x 0.084  64    4.044 to 102.012    0.624 to 6.240
-``fp_digest[0-255]``      input      west   M4     0.024 x 0.084  256   5.292 to 204.348    0.624 to 12.480
-``fp_ready``              output     west   M4     0.024 x 0.084  1     29.004
-``fp_valid``              input      west   M4     0.024 x 0.084  1     30.876
-``scan_in[0-20]``         input      south  M5     0.024 x 0.084  21    4.044 to 340.380    0.624 to 96.096
-``apb_paddr[0-11]``       input      south  M5     0.024 x 0.084  12    22.764 to 209.964   0.624 to 177.840
-``apb_pwdata[0-31]``      input      south  M5     0.024 x 0.084  32    24.012 to 175.644   0.624 to 132.912
-``scan_out[0-20]``        output     south  M5     0.024 x 0.084  21    87.036 to 383.436   0.624 to 96.720
+``fp_descriptor[0-63]``   input      west   M4     0.024 x 0.084  64    4.044 to 101.388    0.624 to 11.856
+``fp_digest[0-255]``      input      west   M4     0.024 x 0.084  256   5.916 to 204.348    0.624 to 13.104
+``fp_ready``              output     west   M4     0.024 x 0.084  1     28.380
+``fp_valid``              input      west   M4     0.024 x 0.084  1     30.252
+``scan_in[0-20]``         input      south  M5     0.024 x 0.084  21    4.044 to 337.884    0.624 to 95.472
+``apb_paddr[0-11]``       input      south  M5     0.024 x 0.084  12    22.764 to 208.716   0.624 to 179.088
+``apb_pwdata[0-31]``      input      south  M5     0.024 x 0.084  32    24.012 to 177.516   0.624 to 134.784
+``scan_out[0-20]``        output     south  M5     0.024 x 0.084  21    87.036 to 380.316   0.624 to 95.472
 ``clk``                   input      south  M5     0.024 x 0.084  1     128.844
-``scan_en``               input      south  M5     0.024 x 0.084  1     162.540
-``apb_clk``               input      south  M5     0.024 x 0.084  1     173.148
-``apb_reset_n``           input      south  M5     0.024 x 0.084  1     173.772
-``apb_pwrite``            input      south  M5     0.024 x 0.084  1     174.396
-``apb_pslverr``           output     south  M5     0.024 x 0.084  1     176.268
-``apb_psel``              input      south  M5     0.024 x 0.084  1     176.892
-``apb_pready``            output     south  M5     0.024 x 0.084  1     177.516
-``apb_prdata[0-31]``      output     south  M5     0.024 x 0.084  32    178.140 to 199.980  0.624 to 3.120
-``apb_penable``           input      south  M5     0.024 x 0.084  1     200.604
-``rst_n``                 input      south  M5     0.024 x 0.084  1     321.660
-``res_digest[0-255]``     output     east   M4     0.024 x 0.084  256   4.044 to 204.972    0.624 to 3.744
-``res_descriptor[0-63]``  output     east   M4     0.024 x 0.084  64    10.908 to 124.476   0.624 to 7.488
-``res_duplicate``         output     east   M4     0.024 x 0.084  1     27.756
-``res_valid``             output     east   M4     0.024 x 0.084  1     28.380
-``res_ready``             input      east   M4     0.024 x 0.084  1     29.004
+``scan_en``               input      south  M5     0.024 x 0.084  1     160.668
+``apb_clk``               input      south  M5     0.024 x 0.084  1     175.020
+``apb_reset_n``           input      south  M5     0.024 x 0.084  1     175.644
+``apb_pwrite``            input      south  M5     0.024 x 0.084  1     176.268
+``apb_pslverr``           output     south  M5     0.024 x 0.084  1     178.140
+``apb_psel``              input      south  M5     0.024 x 0.084  1     178.764
+``apb_pready``            output     south  M5     0.024 x 0.084  1     179.388
+``apb_prdata[0-31]``      output     south  M5     0.024 x 0.084  32    180.012 to 206.844  0.624 to 5.616
+``apb_penable``           input      south  M5     0.024 x 0.084  1     201.852
+``rst_n``                 input      south  M5     0.024 x 0.084  1     317.292
+``res_digest[0-255]``     output     east   M4     0.024 x 0.084  256   4.044 to 204.972    0.624 to 3.120
+``res_descriptor[0-63]``  output     east   M4     0.024 x 0.084  64    19.020 to 125.724   0.624 to 8.112
+``res_valid``             output     east   M4     0.024 x 0.084  1     27.756
+``res_ready``             input      east   M4     0.024 x 0.084  1     28.380
+``res_duplicate``         output     east   M4     0.024 x 0.084  1     29.004
 ========================  =========  =====  =====  =============  ====  ==================  ================
 
-- VSS on M9, 0.800 um wide, y = 39.50 to 228.97 um, at x = 117.00 um
-- VSS on M9, 1.600 um wide, y = 1.70 to 228.97 um, at x = 12.16, 62.16, 112.16, 162.16, 212.16, 262.16, 312.16, 362.16, 412.16 um
-- VDD on M9, 1.600 um wide, y = 39.50 to 228.97 um, at x = 7.00, 215.80, 417.08 um
-- VDD on M9, 0.800 um wide, y = 39.50 to 228.97 um, at x = 115.64, 315.24 um
-- VDD on M9, 1.600 um wide, y = 2.15 to 228.97 um, at x = 37.16, 87.16, 137.16, 187.16, 237.16, 287.16, 337.16, 387.16 um
+- VSS on M9, 1.600 um wide, y = 1.52 to 228.97 um, at x = 2.96, 52.36, 101.76, 151.16, 200.56, 249.96, 299.36, 348.76, 398.16 um
+- VDD on M9, 1.600 um wide, y = 2.15 to 228.97 um, at x = 27.66, 77.06, 126.46, 175.86, 225.26, 274.66, 324.06, 373.46, 422.86 um
 
-The die is 428.976 x 231.120 um.
+The die is 425.952 x 231.120 um.
 
 Partition
 ~~~~~~~~~
@@ -192,25 +190,25 @@ are listed for a chip that reuses the partition alone.
 ==================  =========  =====  =====  =============  ====  ================  ===============
 port                direction  edge   layer  size (um)      pins  position (um)     pitch (um)
 ==================  =========  =====  =====  =============  ====  ================  ===============
-``scan_in[0-3]``    input      south  M5     0.024 x 0.240  4     22.236 to 23.676  0.480
-``scan_en``         input      south  M5     0.024 x 0.240  1     24.156
-``ans_valid[0-3]``  output     south  M5     0.024 x 0.240  4     24.636 to 63.996  0.960 to 37.440
-``ans_hit[0-3]``    output     south  M5     0.024 x 0.240  4     25.116 to 64.476  0.960 to 37.440
-``req_valid[0-3]``  input      south  M5     0.024 x 0.240  4     26.556 to 54.396  8.640 to 10.560
-``req_bank[0-7]``   input      south  M5     0.024 x 0.240  8     27.036 to 55.356  0.480 to 10.080
-``req_word[0-31]``  input      south  M5     0.024 x 0.240  32    27.996 to 59.196  0.480 to 7.200
-``req_bit[0-27]``   input      south  M5     0.024 x 0.240  28    31.836 to 62.556  0.480 to 7.680
-``rst_n``           input      south  M5     0.024 x 0.240  1     43.836
-``clear_start``     input      south  M5     0.024 x 0.240  1     44.316
-``clk``             input      south  M5     0.024 x 0.240  1     44.796
-``clear_busy``      output     south  M5     0.024 x 0.240  1     45.276
-``scan_out[0-3]``   output     south  M5     0.024 x 0.240  4     64.956 to 66.396  0.480
+``scan_in[0-3]``    input      south  M5     0.024 x 0.240  4     21.948 to 23.388  0.480
+``scan_en``         input      south  M5     0.024 x 0.240  1     23.868
+``ans_valid[0-3]``  output     south  M5     0.024 x 0.240  4     24.348 to 63.708  0.960 to 37.440
+``ans_hit[0-3]``    output     south  M5     0.024 x 0.240  4     24.828 to 64.188  0.960 to 37.440
+``req_valid[0-3]``  input      south  M5     0.024 x 0.240  4     26.268 to 54.108  8.640 to 10.560
+``req_bank[0-7]``   input      south  M5     0.024 x 0.240  8     26.748 to 55.068  0.480 to 10.080
+``req_word[0-31]``  input      south  M5     0.024 x 0.240  32    27.708 to 58.908  0.480 to 7.200
+``req_bit[0-27]``   input      south  M5     0.024 x 0.240  28    31.548 to 62.268  0.480 to 7.680
+``rst_n``           input      south  M5     0.024 x 0.240  1     43.548
+``clear_start``     input      south  M5     0.024 x 0.240  1     44.028
+``clk``             input      south  M5     0.024 x 0.240  1     44.508
+``clear_busy``      output     south  M5     0.024 x 0.240  1     44.988
+``scan_out[0-3]``   output     south  M5     0.024 x 0.240  4     64.668 to 66.108  0.480
 ==================  =========  =====  =====  =============  ====  ================  ===============
 
-- VSS on M6, 0.288 um wide, x = 1.08 to 88.56 um, at y = 1.59, 6.99, 12.39, 17.79, 23.19, 28.59, 33.99, 39.39, 44.79, 50.19, 55.59, 60.99, 66.39, 71.79, 77.19, 82.59, 87.99, 93.39, 98.79, 104.19, 109.59, 114.99, 120.39, 125.79, 131.19, 136.59, 141.99, 147.39, 152.79, 158.19, 163.59, 168.99, 174.39 um
-- VDD on M6, 0.288 um wide, x = 1.08 to 88.56 um, at y = 1.98, 7.38, 12.78, 18.18, 23.58, 28.98, 34.38, 39.78, 45.18, 50.58, 55.98, 61.38, 66.78, 72.18, 77.58, 82.98, 88.38, 93.78, 99.18, 104.58, 109.98, 115.38, 120.78, 126.18, 131.58, 136.98, 142.38, 147.78, 153.18, 158.58, 163.98, 169.38, 174.78 um
+- VSS on M6, 0.288 um wide, x = 1.08 to 88.02 um, at y = 1.59, 6.99, 12.39, 17.79, 23.19, 28.59, 33.99, 39.39, 44.79, 50.19, 55.59, 60.99, 66.39, 71.79, 77.19, 82.59, 87.99, 93.39, 98.79, 104.19, 109.59, 114.99, 120.39, 125.79, 131.19, 136.59, 141.99, 147.39, 152.79, 158.19, 163.59, 168.99, 174.39 um
+- VDD on M6, 0.288 um wide, x = 1.08 to 88.03 um, at y = 1.98, 7.38, 12.78, 18.18, 23.58, 28.98, 34.38, 39.78, 45.18, 50.58, 55.98, 61.38, 66.78, 72.18, 77.58, 82.98, 88.38, 93.78, 99.18, 104.58, 109.98, 115.38, 120.78, 126.18, 131.58, 136.98, 142.38, 147.78, 153.18, 158.58, 163.98, 169.38, 174.78 um
 
-The die is 89.640 x 177.120 um.
+The die is 89.100 x 176.040 um.
 
 Clocks
 ------
@@ -295,13 +293,14 @@ chains        flops                            length       inversions  shift cl
 ============  ===============================  ===========  ==========  ===========
 0 to 15       partition ``p``, chains 4p to    665 each     665         ``clk``
               4p+3
-16            top core                         1,900        1,904       ``clk``
-17, 18, 19    top core                         1,901 each   1,901       ``clk``
+16            top core                         1,901        1,902       ``clk``
+17            top core                         1,900        1,903       ``clk``
+18, 19        top core                         1,901 each   1,901       ``clk``
 20            APB domain                       172          175         ``apb_clk``
 ============  ===============================  ===========  ==========  ===========
 
-That is 18,415 flops in all (partition figures from runs P6, top from runs
-T6). The reset synchronizers are not on any chain, and no chain ends on a
+That is 18,415 flops in all (partition figures from runs P9, top from runs
+T7g). The reset synchronizers are not on any chain, and no chain ends on a
 synchronizer's first stage.
 
 Supply
@@ -310,9 +309,9 @@ Supply
 The block has one supply, VDD, and its return, VSS. Both are fed only
 through the top's M9 straps, which are the supply pins of
 ``cancrinite_bf.lef``. The straps of the bump array run the
-full height of the die, 50 um apart on each rail, with VSS first at
-x = 12.16 um and VDD 25 um further. Six shorter straps (five on VDD, one on
-VSS) start at y = 39.5 um, as listed under the pin table.
+full height of the die, 49.4 um apart on each rail, nine on each, with VSS
+first at x = 2.96 um and VDD 24.7 um further, as listed under the pin table
+(runs T7g).
 
 The sign-off's IR analysis assumes a 16 um bump on every bump-array strap
 every 50 um in y, at y = 15, 65, 115, 165 and 215 um, each feeding its strap
@@ -329,16 +328,15 @@ the chip's share of the supply tolerance.
 =======================  ======  ===================  ======
 figure                   limit   measured             run
 =======================  ======  ===================  ======
-static drop, partition   0.5%    0.13%                P6
-static drop, top         2.0%    3.70% VDD,           T6
-                                 2.90% VSS
-power on the workload    ,       15.03 mW partition   P6
-power on the workload    ,       104.3 mW top,        T5
+static drop, partition   0.5%    0.15%                P9
+static drop, top         2.0%    1.58% VDD,           T7g
+                                 1.47% VSS
+power on the workload    ,       15.08 mW partition   P9
+power on the workload    ,       106.2 mW top,        T7g
                                  partitions included
 =======================  ======  ===================  ======
 
-The top's drop was judged against the earlier 1.5% in T6 and misses 2.0% as
-well (see Known limitations).
+Both levels are within their shares (runs P9, T7g).
 
 Layers and keep-outs
 --------------------
@@ -355,15 +353,15 @@ M8, M9     the top's supply mesh; M9 holds the bump straps and the supply pins
 =========  =================================================================
 
 The top's LEF obstructs M1 to M9 over the whole width of the die and up to
-y = 228.98 um of its 231.12 um, so the chip must route nothing across the
+y = 228.983 um of its 231.120 um, so the chip must route nothing across the
 block below the bump layer. Signal pins are 24 nm wide and reach 84 nm into
 the die, on M4 at the west and east edges and on M5 at the south edge,
 0.624 um apart at the closest, and the chip's wires must meet them at the
-edge. The north edge has no pins. The partition's LEF obstructs M1 to M6 from x = 1.08 to 88.56 um and
-y = 0 to 176.06 um.
+edge. The north edge has no pins. The partition's LEF obstructs M1 to M6 from x = 1.08 to 88.032 um and
+y = 0 to 174.983 um.
 
-The die is 428.976 x 231.120 um (runs T6), and the partition 89.64 x
-177.12 um (runs P6).
+The die is 425.952 x 231.120 um (runs T7g), and the partition 89.100 x
+176.040 um (runs P9).
 
 The views' own check
 --------------------
@@ -381,37 +379,39 @@ passes no rising edge through a gate held open by its test enable, and shift
 mode is not timed. A chip that times the block in OpenSTA needs the same
 change.
 
-Drivers without parasitics are kept apart only where there is no wire: the
-clock tree's dummy loads leave their outputs open (109 in the partition, 319
-in the top), and the 32 unread APB address and data bits drive no load.
+Drivers without parasitics are kept apart only where there is no wire:
+outputs left open, such as those of the clock tree's dummy loads (118 in the
+partition and 768 in the top on the P9 and T7g views), and the 32 unread APB
+address and data bits, which drive no load. On those views the check passed
+for both levels in both modes at all three corners, with 0 loaded nets
+without parasitics.
 
 ``make handoff-fault`` feeds the check four bad inputs on the partition's
 function SDC at SS, and each must fail it with its own message. The results
-on the P6 views:
+on the P9 views (``make handoff-fault``, this session's hand-off):
 
 =====================================  ==============================================
 bad input                              the check's message
 =====================================  ==============================================
 SDC naming a removed port              port 'clear_begin' not found
 (``clear_start`` renamed)
-SDC without the grade's derates        all setup 67.95 ps here, 36.39 ps in the flow
-SPEF with one net's section dropped    1 nets without parasitics (``_27058_/Y``)
+SDC without the grade's derates        all setup 39.67 ps here, 6.02 ps in the flow
+SPEF with one net's section dropped    1 nets without parasitics (``_27351_/Y``)
 netlist with a cell of no library      module BUFx2_ASAP7_75t_X not found
 =====================================  ==============================================
 
 Known limitations
 -----------------
 
-- The top has not passed sign-off. In runs T6 it fails gate-level simulation
-  (an assertion at time 0), static IR drop (3.70% VDD, 2.90% VSS), DRC of
-  the grid's via stacks, shift hold from ``scan_in[16]`` (-155.0 ps at SS),
-  port skew and clock slew on one late leaf branch of the ingress tree, and
-  data slew (58 pins over 150 ps at SS, worst 356.4 ps). Each is an open item
-  of the sign-off configuration.
+- The top's signed-off database (runs T7g) comes from three ECO stages run
+  by hand on committed scripts after the route of T7, not from one ``make``.
+  ``make final-cancrinite_bf`` on the same scripts ends its one ECO at
+  -13.2 ps of setup (runs T9), and ``make signoff`` has not been run from a
+  clean checkout, so there is no release 1.0 yet.
+- The trunks of the top's and the partition's clock trees leave their layer
+  pairs (M6-M7, M5-M6) for short pin-access jogs, at most 3.94 um a shape.
 - The SRAMs have typical views only, so every figure that rests on their
   timing is an estimate, and they have no layout in the GDS.
 - The Liberty models carry no grade (see Timing grade), and the graded model
   has not been compared with the graded netlist at the chip's boundary.
 - The bump plan is an assumption of the IR analysis and may change.
-- The views come from the T6 and P6 databases, and every figure here must be
-  taken again from the final closure runs.

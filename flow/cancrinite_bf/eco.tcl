@@ -18,12 +18,14 @@ set eco(incremental) 1
 # get a buffer of their own, and a net with many buffer loads is split in two by position.
 # T7f, after the second ECO, still had two kinds: a leaf net whose five registers 55 um from its buffer read 72.5 ps
 # at TT against sign-off's 60 ps, beside six near ones at 25 ps, and a net with one buffer load 104 um away (84.4 ps
-# at SS). The registers beyond the largest gap in distance from the driver now get a buffer of their own, and a
-# buffer load more than 60 um away gets a repeater halfway. The two heads' nets, 97 um to each side, are of that kind.
+# at SS). A buffer load more than 60 um away now gets a repeater halfway; the two heads' nets, 97 um to each side,
+# are of that kind. Registers alone on a net are split in two by position, and registers beside buffers in two groups
+# more than 20 um apart get a buffer each, each buffer at its group's centre.
 # Sign-off judges 60 ps at TT, which T7f's nets read at about 0.9 of their SS slew, so a net is mended from 60 ps at
 # SS. The taps are balanced afterwards.
 set eco(clock_slew) 60
 set eco(repeater_distance) 60
+set eco(cluster_gap) 20
 
 proc clock_slew_buffer {name loads cell {location ""}} {
     if {$location eq ""} {
@@ -56,6 +58,26 @@ proc iterm_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+# Loads split in two at the widest gap along the axis of their larger spread, with that gap in um.
+proc split_by_position {loads} {
+    set xs [lmap iterm $loads {lindex [iterm_centre $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [iterm_centre $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [iterm_centre $iterm] $axis]}]]
+    set split 1
+    set widest 0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set split $index
+        }
+    }
+    list [lmap entry [lrange $sorted 0 [expr {$split - 1}]] {lindex $entry 0}] \
+        [lmap entry [lrange $sorted $split end] {lindex $entry 0}] [ord::dbu_to_microns [expr {round($widest)}]]
+}
+
 # A free name for the next slew buffer: an ECO on an ECO's database finds the first one's names taken.
 proc next_slew_name {} {
     global slew_index
@@ -79,7 +101,10 @@ proc repair_clock_slew {} {
     set slew_index 0
     set added 0
     set far [expr {[ord::microns_to_dbu $eco(repeater_distance)]}]
-    for {set pass 0} {$pass < 3} {incr pass} {
+    # One pass: a net that a buffer of this pass splits keeps reading its old extraction, so a second pass split
+    # such a net again (a probe on T9b's database put two more buffers under a new one of 3 loads) or warned of a
+    # slew that was gone (T7g).
+    for {set pass 0} {$pass < 1} {incr pass} {
         sta::delays_invalid
         set before $added
         foreach net [sta::find_all_clk_nets] {
@@ -103,8 +128,18 @@ proc repair_clock_slew {} {
                 }
             }
             if {[llength $registers] && [llength $buffers]} {
-                clock_slew_buffer [next_slew_name] $registers BUFx8_ASAP7_75t_L
-                incr added
+                # Registers in two groups far apart get a buffer each, since one at their centre left both groups
+                # 35 um away (T9's ECO, on the store_write_data leaf net).
+                lassign [expr {[llength $registers] > 1 ? [split_by_position $registers] : [list $registers {} 0]}] \
+                    near far gap
+                if {$gap >= $eco(cluster_gap)} {
+                    clock_slew_buffer [next_slew_name] $near BUFx8_ASAP7_75t_L
+                    clock_slew_buffer [next_slew_name] $far BUFx8_ASAP7_75t_L
+                    incr added 2
+                } else {
+                    clock_slew_buffer [next_slew_name] $registers BUFx8_ASAP7_75t_L
+                    incr added
+                }
             } elseif {[llength $buffers] > 8} {
                 set sorted [lsort -integer -index 1 [lmap iterm $buffers {list $iterm [[$iterm getBBox] xMin]}]]
                 set half [expr {[llength $sorted] / 2}]
@@ -128,22 +163,13 @@ proc repair_clock_slew {} {
                         [$net getName] $slew $eco(repeater_distance)]
                 }
             } elseif {[llength $registers] > 1} {
-                set sorted [lsort -real -index 1 [lmap iterm $registers {
-                    lassign [iterm_centre $iterm] x y
-                    list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-                }]]
-                set split 1
-                set widest 0
-                for {set index 1} {$index < [llength $sorted]} {incr index} {
-                    set gap [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
-                    if {$gap > $widest} {
-                        set widest $gap
-                        set split $index
-                    }
-                }
-                clock_slew_buffer [next_slew_name] [lmap entry [lrange $sorted $split end] {lindex $entry 0}] \
-                    BUFx8_ASAP7_75t_L
-                incr added
+                # Registers alone are split in two by position, each half with a buffer at its centre. Split by
+                # distance from the driver, T9b's ECO gave one buffer three registers 50 um to its west and five
+                # 30 um to its east, with 76.0 ps at TT.
+                lassign [split_by_position $registers] near far gap
+                clock_slew_buffer [next_slew_name] $near BUFx8_ASAP7_75t_L
+                clock_slew_buffer [next_slew_name] $far BUFx8_ASAP7_75t_L
+                incr added 2
             } else {
                 puts [format "WARNING: clock net %s has %.1f ps of slew at SS and no load to split" [$net getName] \
                     $slew]

@@ -16,23 +16,26 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 ## Status
 
-The partition is signed off: SIGNOFF PASS with 29 checks (runs P9, flow of
-commit `a4b46e6`). The top is not signed off. Its latest run, T7f, is the
-ECO stage of commit `7112dc9` run by hand twice on T7's routed database (T7e,
-then T7f on T7e's result) and the final stage. Its full `signoff run` gave
-SIGNOFF FAIL with 28 checks passed: setup +8.0 ps, hold +4.3 ps, DRC, LVS,
-IR drop, data slew, gatesim and equivalence pass, and clocks failed on 5 of
-7,779 clock pins at 72.5 ps at TT (bar 60 ps), now a pending row; the record
-stays open until the top passes (runs T7f). Flat timing passes on T7f.
-`make final-cancrinite_bf` on the same flow stopped at the route stage's
-timing gate (setup -36.4 ps on the global route, runs T8), so these figures
-come from stages run by hand on committed scripts, not from `make`. The RTL
-was frozen at commit `7b76c1d`, and two assertions were armed with reset
-afterwards for gate-level simulation (runs, RTL freeze). `make ci` passed on
-a clean clone of commit `8a81394` with HOME unset (12 checks passed, 0
-failed); the later commits add the layout picture and this line. Figures of the
-SRAMs rest on their typical-only views and are estimates. The closure note
-(`doc/closure.rst`) gives every figure by level.
+Both levels pass sign-off. The partition: SIGNOFF PASS with 29 checks (runs
+P9, flow of commit `a4b46e6`; a rerun of its ECO on commit `4ac677f`
+reproduced its database byte for byte). The top: SIGNOFF PASS with 29 checks,
+recorded in `runs/signoff.csv` (runs T7g). T7g is the ECO of commit `71b6be5`
+run by hand on T7f's database, itself two ECOs by hand on T7's routed
+database, then the final stage; so the top's signed-off database comes from
+stages run by hand on committed scripts, not from one `make`. `make
+final-cancrinite_bf` on commit `4ac677f`, with `ROUTE_OPEN_TIMING=1` as `make
+signoff` sets it, ran through (T9), and its one ECO ended at -13.2 ps of setup
+at SS and -3.5 ps of hold at FF on its own extraction. A second ECO by hand
+on it, with make's environment and threads (T9b), passed slack (+7.9 ps of
+setup, +9.3 ps of hold) and failed clocks on 3 pins at 76.0 ps at TT; the
+ECO's clock slew repair has been changed for that since, and not yet run
+through a route. The RTL was frozen at commit `7b76c1d`, and two assertions were
+armed with reset afterwards for gate-level simulation (runs, RTL freeze).
+`make ci` passed on a clean clone of commit `2bdec1d` with HOME unset (12
+checks passed, 0 failed). Figures of the SRAMs rest on their typical-only
+views and are estimates. The closure note (`doc/closure.rst`) gives every
+figure by level. Release 1.0 is not made: it waits for `make signoff` from a
+clean checkout, which has not been run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,21 +49,21 @@ SRAMs rest on their typical-only views and are estimates. The closure note
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.15%, 29.0 ps | runs P9 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 54.0% | runs P9 |
 | partition cells | 17,000 | 17,084 at synthesis, 18,003 placed | runs P9 |
-| top sign-off | SIGNOFF PASS | FAIL: 28 passed, clocks failed, record open | runs T7f |
-| top setup and hold, both modes | 0 ps | +8.0 ps, +4.3 ps TT | runs T7f |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 28.7 ps; 72.5 ps on 5 of 7,779 pins (42.3 ps on T7e) | runs T7f, T7e |
-| top data slew at SS | 150 ps | 0 pins over | runs T7f |
-| top DRC, LVS | no class beyond a stock block's | none beyond stock; LVS pass | runs T7f |
-| top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | runs T7f |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks, recorded | runs T7g |
+| top setup and hold, both modes | 0 ps | +2.7 ps SS, +13.6 ps FF | runs T7g |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 26.4 ps; 40.0 ps | runs T7g |
+| top data slew at SS | 150 ps | 0 pins over; worst 121.1 ps | runs T7g |
+| top DRC, LVS | no class beyond a stock block's | none beyond stock; LVS pass | runs T7g |
+| top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | runs T7g |
 | top die area | at most 100,000 um2 | 98,446 um2 | runs T7r |
-| top cells of its own | 46,500 | 45,821 at synthesis, 58,807 final | runs T7f |
-| power on the workload | | 15.08 mW partition; 106.1 mW top with the partitions | runs P9, T7f |
+| top cells of its own | 46,500 | 45,821 at synthesis, 59,066 final | runs T7g |
+| power on the workload | | 15.08 mW partition; 106.2 mW top with the partitions | runs P9, T7g |
 | idle over full-load cell power | 15% | 0.14% partition; 2.49% top | runs P9, T7e |
-| SLVT share | 25% | 0% at both levels | runs P9, T7f |
+| SLVT share | 25% | 0% at both levels | runs P9, T7g |
 | scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | runs P9, T7r |
-| clock slew at SS, own script | 80 ps | 62.5 ps partition; 84.4 ps top (FAIL) | runs P9, T7f |
-| trunks off their layer pair | none | 68.05 um partition; 690.41 um top (both FAIL) | runs P9, T7f |
-| flat timing across the hierarchy | 0 ps | +14.4 ps setup, +8.1 ps hold; +35.7 and +26.6 ps across the partition pins | runs T7f |
+| clock slew at SS, own script | 80 ps | 62.5 ps partition; 63.3 ps top | runs P9, T7g |
+| trunks off their layer pair | none | 68.05 um partition; 575.41 um top (both FAIL) | runs P9, T7g |
+| flat timing across the hierarchy | 0 ps | +2.7 ps setup, +9.8 ps hold; +9.1 and +25.8 ps across the partition pins | runs T7g |
 
 ## Using it
 
@@ -105,25 +108,45 @@ closes with a count of the sign-off checks that it ran. Build results go to
 
 ## Open
 
-Every item below is a row of `signoff/pending` or a failing check.
+Every item below is a row of `signoff/pending`, a failing own check or a
+step not run.
 
-- Top clock slew at TT: 5 of 7,779 clock pins at up to 72.5 ps against
-  60 ps on T7f, after the second ECO's full reroute slowed the builder's net
-  that feeds a slew buffer of the first (42.3 ps on T7e). The own script
-  reads 84.4 ps at SS against 80 ps there, and 96.0 ps on two head nets on
-  T7e, which the ECO cannot split.
-- The top's ECO reroutes every net from a fresh global route, so each ECO
-  moves slack and slew by 10 to 20 ps (runs T7e, T7f).
-- `make final-cancrinite_bf` stops at the route stage's gate (setup -36.4 ps
-  on the global route, runs T8); `make signoff` routes on with
-  `ROUTE_OPEN_TIMING=1`, and runs one ECO where T7f needed two.
+- The top's signed-off database (T7g) comes from three ECOs run by hand
+  after T7's route, not from one `make`. `make final-cancrinite_bf` on the
+  same scripts ends its one ECO at -13.2 ps of setup (T9): repair reaches
+  +15 ps on the ECO's estimates, and setup still moves by 14 to 28 ps once
+  the changed nets are routed (design review I12). A second round (T9b)
+  passed slack and missed clock slew at TT on 3 pins (76.0 ps); make has no
+  second ECO round yet. The route stage's gate
+  stops `make final-cancrinite_bf` at -36.4 ps on the global route unless
+  `ROUTE_OPEN_TIMING=1`, which `make signoff` sets.
+- `make signoff` has not been run from a clean checkout, so there is no
+  release 1.0. `signoff run --release` passed on the partition (P9).
+- The top's idle power was last measured on T7e (2.49%), and its scan
+  shift simulation on T7r's netlist; neither has been run on T7g.
 - Trunks leave their layer pair: 68.05 um in the partition, mostly pin
-  jogs, and 690.41 um at the top, on the builder's nets above the leaf
-  level.
-- The top's record in `runs/signoff.csv` waits for a passing run.
-- `make signoff` has not been run from a clean checkout, and release 1.0
-  waits for it.
+  jogs, and 575.41 um at the top, at most 3.94 um a shape, on the builder's
+  nets above the leaf level.
+- The final stage's own timing report takes its port reference before the
+  extraction (-17.7 ps on T7g where sign-off reads +3.3 ps on that path;
+  design review I15).
 - The partition's setup margin fell to +6.0 ps, because two hold buffers on
   `req_valid[1]` stand ahead of its fork to the root clock gate (runs P9).
 - Mutant 102 survives: it corrupts queue slot 20, which the credit loop
   never fills (design review I3).
+
+## Release notes
+
+Release 1.0 is not made. It is to be the commit whose notes name it, after
+`make signoff` from a clean checkout has given the figures above, and that
+run has not been made. What stands on commit `2bdec1d`:
+
+- Both levels pass sign-off: the partition on P9, SIGNOFF PASS with 30
+  checks under `signoff run --release` (runs, hand-off views and release
+  bars); the top on T7g, SIGNOFF PASS with 29 checks, recorded in
+  `runs/signoff.csv` (runs T7g).
+- `make handoff` writes every view of both levels, and `make handoff-check`
+  passes on them with its four faults caught (runs, hand-off views and
+  release bars).
+- Open before 1.0: the top's database from one `make` (runs T9), the clean
+  checkout's `make signoff`, and the items under Open.
