@@ -119,7 +119,10 @@ Not run, and estimates
   database (runs T7e, T7f, T7g). ``make final-cancrinite_bf`` on commit
   ``4ac677f`` ran through with ``ROUTE_OPEN_TIMING=1`` (runs T9), and its one
   ECO ended at -13.2 ps of setup and -3.5 ps of hold on its own extraction.
-- ``signoff run --release`` has not been run on either level.
+- ``signoff run --release`` passed on both levels' signed-off databases, P9
+  and T7g, with 30 checks each (runs, hand-off views and release bars).
+- The top's idle power was last measured on T7e and its scan shift
+  simulation on T7r's netlist; neither was run again on T7g.
 - Power, IR drop and the SRAMs' timing rest on the typical-only SRAM views,
   derated by 10% in timing, and are estimates.
 - The deck ran on the windows that the sign-off command chooses (207 of the

@@ -31,8 +31,9 @@ setup, +9.3 ps of hold) and failed clocks on 3 pins at 76.0 ps at TT; the
 ECO's clock slew repair has been changed for that since, and not yet run
 through a route. The RTL was frozen at commit `7b76c1d`, and two assertions were
 armed with reset afterwards for gate-level simulation (runs, RTL freeze).
-`make ci` passed on a clean clone of commit `2bdec1d` with HOME unset (12
-checks passed, 0 failed). Figures of the SRAMs rest on their typical-only
+`make ci` passed on a clean clone of commit `c2ce6ae` with HOME unset (12
+checks passed, 0 failed); the later commit adds only the release runs'
+record and notes. Figures of the SRAMs rest on their typical-only
 views and are estimates. The closure note (`doc/closure.rst`) gives every
 figure by level. Release 1.0 is not made: it waits for `make signoff` from a
 clean checkout, which has not been run.
@@ -121,7 +122,8 @@ step not run.
   stops `make final-cancrinite_bf` at -36.4 ps on the global route unless
   `ROUTE_OPEN_TIMING=1`, which `make signoff` sets.
 - `make signoff` has not been run from a clean checkout, so there is no
-  release 1.0. `signoff run --release` passed on the partition (P9).
+  release 1.0. `signoff run --release` passed on both levels' signed-off
+  databases (P9, T7g).
 - The top's idle power was last measured on T7e (2.49%), and its scan
   shift simulation on T7r's netlist; neither has been run on T7g.
 - Trunks leave their layer pair: 68.05 um in the partition, mostly pin
@@ -139,12 +141,12 @@ step not run.
 
 Release 1.0 is not made. It is to be the commit whose notes name it, after
 `make signoff` from a clean checkout has given the figures above, and that
-run has not been made. What stands on commit `2bdec1d`:
+run has not been made. What stands on commit `dd2aa59`:
 
-- Both levels pass sign-off: the partition on P9, SIGNOFF PASS with 30
-  checks under `signoff run --release` (runs, hand-off views and release
-  bars); the top on T7g, SIGNOFF PASS with 29 checks, recorded in
-  `runs/signoff.csv` (runs T7g).
+- Both levels pass sign-off and its release bars: `signoff run --release`
+  gave SIGNOFF PASS with 30 checks on the partition (P9) and on the top
+  (T7g), whose figures are recorded in `runs/signoff.csv` (runs, hand-off
+  views and release bars).
 - `make handoff` writes every view of both levels, and `make handoff-check`
   passes on them with its four faults caught (runs, hand-off views and
   release bars).
