@@ -141,7 +141,8 @@ step not run.
 
 Release 1.0 is not made. It is to be the commit whose notes name it, after
 `make signoff` from a clean checkout has given the figures above, and that
-run has not been made. What stands on commit `dd2aa59`:
+run has not been made. What stands now, with the runs made on commits
+`2bdec1d` to `dd2aa59`:
 
 - Both levels pass sign-off and its release bars: `signoff run --release`
   gave SIGNOFF PASS with 30 checks on the partition (P9) and on the top
