@@ -121,8 +121,8 @@ Not run, and estimates
   ECO ended at -13.2 ps of setup and -3.5 ps of hold on its own extraction.
 - ``signoff run --release`` passed on both levels' signed-off databases, P9
   and T7g, with 30 checks each (runs, hand-off views and release bars).
-- The top's idle power was last measured on T7e and its scan shift
-  simulation on T7r's netlist; neither was run again on T7g.
+- The top's idle power was last measured on T7e, not on T7g. The scan shift
+  simulation passed on T7g's netlist: 21 chains, 23,158 bits.
 - Power, IR drop and the SRAMs' timing rest on the typical-only SRAM views,
   derated by 10% in timing, and are estimates.
 - The deck ran on the windows that the sign-off command chooses (207 of the

@@ -61,7 +61,7 @@ clean checkout, which has not been run.
 | power on the workload | | 15.08 mW partition; 106.2 mW top with the partitions | runs P9, T7g |
 | idle over full-load cell power | 15% | 0.14% partition; 2.49% top | runs P9, T7e |
 | SLVT share | 25% | 0% at both levels | runs P9, T7g |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | runs P9, T7r |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | runs P9, T7g |
 | clock slew at SS, own script | 80 ps | 62.5 ps partition; 63.3 ps top | runs P9, T7g |
 | trunks off their layer pair | none | 68.05 um partition; 575.41 um top (both FAIL) | runs P9, T7g |
 | flat timing across the hierarchy | 0 ps | +2.7 ps setup, +9.8 ps hold; +9.1 and +25.8 ps across the partition pins | runs T7g |
@@ -124,8 +124,7 @@ step not run.
 - `make signoff` has not been run from a clean checkout, so there is no
   release 1.0. `signoff run --release` passed on both levels' signed-off
   databases (P9, T7g).
-- The top's idle power was last measured on T7e (2.49%), and its scan
-  shift simulation on T7r's netlist; neither has been run on T7g.
+- The top's idle power was last measured on T7e (2.49%), not on T7g.
 - Trunks leave their layer pair: 68.05 um in the partition, mostly pin
   jogs, and 575.41 um at the top, at most 3.94 um a shape, on the builder's
   nets above the leaf level.
