@@ -45,26 +45,31 @@ ci-early: build/bank_partition/4_placed.odb build/bank_partition/early_views.don
 	    --early build/cancrinite_bf/synth.v --out build/signoff/early-cancrinite_bf
 
 # FULL SIGN-OFF
-# Every level to GDS, then the command on each level, the partition first because the top's levels check reads its
-# verdict, then the project's own scripts. A step that fails leaves its line in the summary and the rest go on; the
-# target fails at the end if any step failed.
+# Every level to GDS, then the command on each level and the project's own scripts. The partition's sign-off and own
+# scripts run beside the top's flow, on SIGNOFF_SIDE_JOBS threads, and end before the top's sign-off starts, because
+# the top's levels check reads the partition's verdict. The top's own scripts run beside its sign-off. A step that
+# fails leaves its line in the summary and the rest go on; the target fails at the end if any step failed.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
-OWN_SIMULATION := own-scan-bank_partition own-scan-cancrinite_bf own-four-state own-depth8
+SIGNOFF_SIDE_JOBS ?= 6
 
 signoff:
 	@mkdir -p build/signoff; : > $(SIGNOFF_SUMMARY)
-	@step() { name=$$1; shift; echo "== $$name"; \
+	@step() { name=$$1; shift; echo "== $$name started $$(date +%H:%M)"; \
 	    if "$$@" > build/signoff/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
-	    tail -n 3 build/signoff/$$name.log; echo "$$name: $$result" | tee -a $(SIGNOFF_SUMMARY); }; \
+	    tail -n 3 build/signoff/$$name.log; echo "$$name: $$result ($$(date +%H:%M))" | tee -a $(SIGNOFF_SUMMARY); }; \
 	step build-bank_partition $(MAKE) final-bank_partition views-bank_partition; \
+	{ step signoff-bank_partition signoff run signoff/bank_partition.toml -j $(SIGNOFF_SIDE_JOBS); \
+	  step own-simulation-bank_partition $(MAKE) -k own-scan-bank_partition own-four-state own-depth8; \
+	  step own-physical-bank_partition $(MAKE) own-physical-bank_partition; } & side=$$!; \
 	step build-cancrinite_bf env ROUTE_OPEN_TIMING=1 $(MAKE) final-cancrinite_bf; \
-	step signoff-bank_partition signoff run signoff/bank_partition.toml -j $(NUM_THREADS); \
+	wait $$side; \
+	{ step own-simulation-cancrinite_bf $(MAKE) own-scan-cancrinite_bf; \
+	  step own-physical-cancrinite_bf $(MAKE) own-physical-cancrinite_bf; } & side=$$!; \
 	step signoff-cancrinite_bf signoff run signoff/cancrinite_bf.toml -j $(NUM_THREADS); \
+	wait $$side; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    grep -h "^SIGNOFF" build/signoff/signoff-$$level.log | sed "s/^/$$level: /" >> $(SIGNOFF_SUMMARY); \
 	done; \
-	step own-simulation $(MAKE) -k $(OWN_SIMULATION); \
-	step own-physical $(MAKE) -k own-physical-bank_partition own-physical-cancrinite_bf; \
 	echo; cat $(SIGNOFF_SUMMARY); ! grep -q ": FAIL" $(SIGNOFF_SUMMARY)
 
 .PHONY: help bench place ci ci-function ci-flow ci-early signoff

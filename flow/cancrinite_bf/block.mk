@@ -100,6 +100,20 @@ $(eval $(call top_late_stage,5_cts,cts,clock tree and repair))
 $(eval $(call top_late_stage,6_routed,route,routing))
 $(eval $(call top_late_stage,6_final,final,final database and GDS))
 
+# ECO ROUNDS
+# The top's ECO runs in rounds, each on the database of the round before, until a round's extraction reads no
+# violation or ECO_ROUNDS have run (flow/cancrinite_bf/eco_rounds.sh says why). The rounds are part of the key.
+ECO_ROUNDS ?= 3
+
+$(cancrinite_bf_DIR)/6_eco.key: $(cancrinite_bf_DIR)/6_routed.odb FORCE
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/eco.tcl flow/cancrinite_bf/eco_rounds.sh \
+	    $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS))
+
+$(cancrinite_bf_DIR)/6_eco.odb: $(cancrinite_bf_DIR)/6_eco.key
+	@echo "ECO cancrinite_bf, at most $(ECO_ROUNDS) rounds"
+	@OPENROAD=$(OPENROAD) flow/cancrinite_bf/eco_rounds.sh $(@D) $(ECO_ROUNDS) $(ROUTE_THREADS)
+	@cat $(@D)/6_eco.summary
+
 # CLOCK TREE PICTURE
 $(cancrinite_bf_DIR)/clock_tree.png: $(cancrinite_bf_DIR)/6_final.odb flow/own/clock_picture.tcl
 	@OUT_DIR=$(@D) $(OPENROAD) -no_init -exit flow/own/clock_picture.tcl > $(@D)/clock_picture.log 2>&1 \

@@ -1,0 +1,69 @@
+#!/bin/bash
+# ECO ROUNDS OF THE TOP
+# The top's ECO draws again every net whose pins it changed, about 1,000 of them, and the new wires move setup and
+# hold by 10 to 30 ps: T9's one round read -13.2 ps of setup at SS once extracted, and a second round on its database
+# (T9b) read +7.9 ps (runs T9, T9b; design review I12). The stage therefore runs rounds, each the top's ECO script on
+# the database of the round before, in a folder of its own, until a round's extraction reads no setup, hold, slew or
+# capacitance violation in any mode, or until the last round. The last round's database, extraction and reports
+# become the stage's.
+#
+# Usage: eco_rounds.sh FOLDER ROUNDS THREADS, from the project root. OPENROAD names the program.
+set -u
+dir=$1
+rounds=$2
+threads=$3
+openroad=${OPENROAD:-openroad}
+
+# A round settles when every mode's line reads setup and hold WNS of zero or more, and the count line reads no slew
+# and no capacitance violation. A summary without both kinds of line does not settle.
+settled() {
+    awk '
+        /setup WNS .* hold WNS/ {
+            modes++
+            if (!match($0, /setup WNS -?[0-9.]+/)) { bad = 1; next }
+            setup = substr($0, RSTART + 10, RLENGTH - 10)
+            if (!match($0, /hold WNS -?[0-9.]+/)) { bad = 1; next }
+            hold = substr($0, RSTART + 9, RLENGTH - 9)
+            if (setup + 0 < 0 || hold + 0 < 0) bad = 1
+        }
+        /^slew violations [0-9]+, capacitance violations [0-9]+/ {
+            counts++
+            split($0, word, /[ ,]+/)
+            if (word[3] + 0 > 0 || word[6] + 0 > 0) bad = 1
+        }
+        END { exit (modes > 0 && counts > 0 && !bad) ? 0 : 1 }
+    ' "$1"
+}
+
+rm -rf "$dir"/eco_[0-9]*
+rm -f "$dir/6_eco.summary"
+input=6_routed.odb
+round=0
+while [ $round -lt "$rounds" ]; do
+    round=$((round + 1))
+    folder=$dir/eco_$round
+    mkdir -p "$folder"
+    ln -sfn "../$input" "$folder/6_routed.odb"
+    NUM_THREADS=$threads BLOCK=cancrinite_bf BLOCK_SETUP=flow/cancrinite_bf/setup.tcl OUT_DIR=$folder \
+        $openroad -no_init -threads "$threads" -exit flow/cancrinite_bf/eco.tcl > "$folder/6_eco.log" 2>&1 \
+        || { tail -n 40 "$folder/6_eco.log"; echo "ECO round $round failed, see $folder/6_eco.log"; exit 1; }
+    [ -s "$folder/6_eco.summary" ] && [ -s "$folder/6_eco.odb" ] \
+        || { echo "ECO round $round left no database or summary in $folder"; exit 1; }
+    { echo "round $round of at most $rounds"; cat "$folder/6_eco.summary"; } >> "$dir/6_eco.summary.tmp"
+    if settled "$folder/6_eco.summary"; then
+        echo "round $round settled: no violation in its extraction" >> "$dir/6_eco.summary.tmp"
+        break
+    fi
+    input=eco_$round/6_eco.odb
+done
+if ! settled "$folder/6_eco.summary"; then
+    echo "not settled after $round rounds: sign-off judges the last round's database" >> "$dir/6_eco.summary.tmp"
+fi
+
+for file in 6_eco.spef 6_eco.rpt 6_eco_before.rpt 6_eco_before.spef; do
+    if [ -f "$folder/$file" ]; then
+        cp -f "$folder/$file" "$dir/$file"
+    fi
+done
+mv -f "$dir/6_eco.summary.tmp" "$dir/6_eco.summary"
+cp -f "$folder/6_eco.odb" "$dir/6_eco.odb.tmp" && mv -f "$dir/6_eco.odb.tmp" "$dir/6_eco.odb"
