@@ -286,8 +286,13 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK RULE
-# A trunk net drives only buffers and clock gates, the tree builder's dummy loads among them. It is routed with
-# double spacing. The nets into the partitions' pins are final levels, 0.3 um long, and a wider rule there left the
+# A trunk net drives only buffers and clock gates, the tree builder's dummy loads among them. The plan's own trunk
+# nets, whose names start with clock_, are routed with double spacing. The tree builder's nets above its leaves keep
+# the trunk layers, which the routing stages set for every clock net that drives no register, but not the rule: with
+# the rule on them as well, T10's global route needed 30 extra passes (20 minutes) and then dropped it on 11 such nets
+# in the band, and its incremental route after the clock balance on the global route stopped with GRT-0232 at
+# (107.2, 18.2). Without it, a probe on T10's tree database routed globally in 46 s with no overflow and balanced in
+# three rounds. The nets into the partitions' pins are final levels, 0.3 um long, and a wider rule there left the
 # global router with overflow at the pins.
 proc is_trunk {net} {
     set loads 0
@@ -305,7 +310,7 @@ proc is_trunk {net} {
 create_ndr -name clock_trunk -spacing {M6:M7 *2} -width *1
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
-    if {[is_trunk $net]} {
+    if {[string match clock_* [$net getName]] && [is_trunk $net]} {
         $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
         incr trunks
     }
