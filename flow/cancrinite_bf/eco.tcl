@@ -11,6 +11,20 @@ set eco(setup_margin) 15
 set eco(hold_margin) 15
 set eco(incremental) 1
 
+# LATER ROUNDS
+# The stage runs the ECO in rounds (eco_rounds.sh). Each balance moves taps in steps of 20 to 27 ps and every path
+# between two taps with them: T11's first round changed 5 delay buffers and its second 17, and after repair to +15 ps
+# of setup on their estimates the routed rounds read -25.9 and -30.8 ps at SS, the second on a path between two taps.
+# A second round without the balance, on the first round's database, read -21.9 ps (runs T11). Later rounds therefore
+# keep the clock as routed and mend only its slew. Setup still fell by 37 to 46 ps from repair to the routed
+# extraction in all four of those rounds; the trial's worst path, with one new buffer on it, went from at least
+# +15 ps on the estimate to -21.9 ps. Later rounds therefore repair setup to 40 ps.
+set eco(round) [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco(balance) [expr {$eco(round) <= 1}]
+if {$eco(round) > 1} {
+    set eco(setup_margin) 40
+}
+
 # CLOCK SLEW
 # The tree stage of T7 left three kinds of clock net over 80 ps at SS: the root's 240 um of wire to the band root and
 # the partitions' head (96 ps), builder nets that drive registers beside their buffers (121 ps), and builder nets with

@@ -44,7 +44,7 @@ while [ $round -lt "$rounds" ]; do
     folder=$dir/eco_$round
     mkdir -p "$folder"
     ln -sfn "../$input" "$folder/6_routed.odb"
-    NUM_THREADS=$threads BLOCK=cancrinite_bf BLOCK_SETUP=flow/cancrinite_bf/setup.tcl OUT_DIR=$folder \
+    ECO_ROUND=$round NUM_THREADS=$threads BLOCK=cancrinite_bf BLOCK_SETUP=flow/cancrinite_bf/setup.tcl OUT_DIR=$folder \
         $openroad -no_init -threads "$threads" -exit flow/cancrinite_bf/eco.tcl > "$folder/6_eco.log" 2>&1 \
         || { tail -n 40 "$folder/6_eco.log"; echo "ECO round $round failed, see $folder/6_eco.log"; exit 1; }
     [ -s "$folder/6_eco.summary" ] && [ -s "$folder/6_eco.odb" ] \

@@ -292,11 +292,11 @@ if {$incremental} {
 
 # CLOCK BALANCE
 # Once more on the extraction, with the delay buffers that it adds estimated from placement. A level's ECO script can
-# mend its clock nets first.
+# mend its clock nets first, and can leave the balance out with eco(balance) 0.
 if {[info procs repair_clock_slew] ne ""} {
     repair_clock_slew
 }
-if {[file exists flow/$::env(BLOCK)/clock_balance.tcl]} {
+if {[file exists flow/$::env(BLOCK)/clock_balance.tcl] && (![info exists eco(balance)] || $eco(balance))} {
     source flow/$::env(BLOCK)/clock_balance.tcl
     balance_clock -extracted
 }
