@@ -10,11 +10,45 @@ aged: the long-life derates, 5% OCV and the clock uncertainty are in every
 slack. SRAM figures rest on the kit's typical-only SRAM views and are
 estimates.
 
-Both levels are signed off. The partition passed with 29 checks (runs P9).
-The top passed with 29 checks and its figures are recorded (runs T7g): T7g is
-the ECO of commit ``71b6be5`` run by hand on T7f's database, which came from
-two earlier ECOs by hand on T7's routed database, then the final stage. The
-open items are listed at the end.
+The partition is signed off from a clean checkout; the top is not. ``make
+signoff`` on commit ``ad4db80`` with an empty ``build/`` (runs T11) gave the
+partition SIGNOFF PASS with 30 checks, and the top SIGNOFF FAIL with 28
+checks passing: setup misses by 23.0 ps at SS, and the record holds T7g's
+figure. The top's last pass is T7g, the ECO of commit ``71b6be5`` run by
+hand on T7f's database, itself two ECOs by hand on T7's routed database;
+that database was made on an earlier machine and is no longer at hand. The
+tables after the first give T7g's and P9's figures where they are so marked.
+
+Clean-checkout run
+------------------
+
+``make signoff`` on commit ``ad4db80`` (runs T11), both levels from
+synthesis, 8 threads, 04:08 to 07:14.
+
+============================  ==============================  ==============================
+figure                        partition                       top
+============================  ==============================  ==============================
+verdict                       PASS, 30 checks                 FAIL, 28 passed (slack, record)
+setup, worst, SS              +9.6 ps                         -23.0 ps (9 of 16,247)
+hold, worst, FF               +9.3 ps                         +16.1 ps
+clock slew at TT; port skew   38.7 ps; 28.5 ps                29.3 ps; 33.4 ps
+clock slew at SS (own)        62.2 ps                         72.3 ps
+IR drop, worst rail           0.15% (0.5%)                    1.58% (2.0%)
+power on the workload         15.07 mW                        106.2 mW with the partitions
+cells: synthesis, final       17,084; 18,002                  45,821; 59,109
+die area; utilization         15,685 um2; 54.0%               98,446 um2; ,
+flat timing (own)             ,                               FAIL, -23.0 ps setup, +9.3 ps hold
+trunks off the pair (own)     68.36 um, FAIL                  1,835.17 um, FAIL
+idle over full load (own)     0.14%                           not ended at the time of writing
+SLVT; scan                    0%; 4 chains pass               0%; 21 chains pass
+============================  ==============================  ==============================
+
+In the final databases the four partitions and the top hold 4 x 18,002 +
+59,109 = 131,117 cells against the estimate of about 122,000, with 21 SRAMs.
+The top's three ECO rounds read -25.9, -30.8 and -23.0 ps of setup once
+routed, each after repair to its 15 ps margin (design review I17). Commit
+``bdc0c55`` changes the later rounds; its run (T12) had not ended when this
+note was written.
 
 Worst slack
 -----------
@@ -22,7 +56,8 @@ Worst slack
 ``signoff run`` times each mode and corner in a session of its own, with the
 extraction of the final database. Flat timing is the project's own script
 (``make own-flat-timing-cancrinite_bf``), which reads the top's and the four
-partitions' netlists and extractions together.
+partitions' netlists and extractions together. The table gives P9's and
+T7g's figures; T11's are in the clean-checkout table above.
 
 ========================  ==========  ==========  ==========  ==========
 level, mode               setup SS    setup FF    hold SS     hold FF
@@ -113,20 +148,16 @@ not been measured again since.
 Not run, and estimates
 ----------------------
 
-- ``make signoff`` has not been run from a clean checkout. Each level's
-  stages up to routing were run by make; the top's ECO and final stages were
-  run by hand on committed scripts, three times in a row from T7's routed
-  database (runs T7e, T7f, T7g). ``make final-cancrinite_bf`` on commit
-  ``4ac677f`` ran through with ``ROUTE_OPEN_TIMING=1`` (runs T9), and its one
-  ECO ended at -13.2 ps of setup and -3.5 ps of hold on its own extraction.
-- ``signoff run --release`` passed on both levels' signed-off databases, P9
-  and T7g, with 30 checks each (runs, hand-off views and release bars).
-- The top's idle power was last measured on T7e, not on T7g. The scan shift
-  simulation passed on T7g's netlist: 21 chains, 23,158 bits.
+- ``make signoff`` has passed at the partition (T11, P10) but not at the
+  top. The tables above the clean-checkout one, where they name T7g, rest
+  on ECOs run by hand (runs T7e, T7f, T7g).
+- ``signoff run --release`` passed on P9 and T7g, with 30 checks each (runs,
+  hand-off views and release bars); not on T11.
+- The top's idle power was last measured on T7e.
 - Power, IR drop and the SRAMs' timing rest on the typical-only SRAM views,
   derated by 10% in timing, and are estimates.
 - The deck ran on the windows that the sign-off command chooses (207 of the
-  die's 1,032 on T7g).
+  die's 1,032).
 
 Open items
 ----------
@@ -135,3 +166,6 @@ Every open item is a row of ``signoff/pending`` with its figure and cause.
 
 - ``trunks_bank_partition`` and ``trunks_cancrinite_bf``: the project's own
   trunk check, with the figures above.
+- ``cancrinite_bf:slack:setup/func/SS`` and ``cancrinite_bf:record``: the
+  top's setup after ``make signoff``, -23.0 ps at SS (runs T11).
+- ``flat_timing_cancrinite_bf``: the same path in flat timing.

@@ -333,3 +333,31 @@ after the RTL was written.
        SDC again after the extraction, as the own scripts do, is the cure;
        it reruns both levels' final stages.
      - runs T7g
+   * - I16
+     - The top's trunk rule (double spacing on M6 and M7) stood on every
+       clock net that drives only buffers, the tree builder's upper nets in
+       the band among them. On T10 the global route needed 30 extra passes
+       to clear overflow, then dropped the rule on 11 of those nets, and the
+       incremental route after the clock balance stopped with ``GRT-0232``
+       (runs T10).
+     - serious
+     - The rule stands on the clock plan's own nets only (commit
+       ``ad4db80``); T11 routed globally in 40 s and balanced cleanly. Open
+       side effect: without the rule the builder's upper nets left M6-M7
+       for 1,835 um of wire, up to 49 um at a stretch on M4, against 575 um
+       on T7g. The global router's clock layers do not hold them.
+     - runs T10, T11; ``make own-trunks-cancrinite_bf``
+   * - I17
+     - The top's ECO rounds do not converge. In T11 each round repaired
+       setup to its 15 ps margin on its estimates, and its routed
+       extraction read 38 to 46 ps less: -25.9, -30.8 and -23.0 ps at SS
+       after three rounds, from -3.2 ps after the route. Round 2's clock
+       balance changed 17 delay buffers and its worst path ran between two
+       taps; a trial round without the balance read -21.9 ps (runs T11).
+     - serious
+     - Open. Later rounds keep the routed clock and repair setup to 40 ps
+       (commit ``bdc0c55``); its make run, T12, had not ended at the time of
+       writing. The fall itself comes from the new detailed route of every
+       net (I12, I13): keeping the untouched nets' wires is the cure that
+       the ECO does not yet have.
+     - runs T11, T12
