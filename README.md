@@ -137,4 +137,5 @@ What stands now:
 - `signoff run --release` passed on the partition (P9) and on the top
   (T7g), with 30 checks each, on databases made on earlier commits (runs,
   hand-off views and release bars). `make handoff` and its check passed on
-  those databases.
+  those databases, and again on T11's (12 sessions, slack equal to
+  sign-off's, four faults caught).
