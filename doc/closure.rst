@@ -46,9 +46,18 @@ SLVT; scan                    0%; 4 chains pass               0%; 21 chains pass
 In the final databases the four partitions and the top hold 4 x 18,002 +
 59,109 = 131,117 cells against the estimate of about 122,000, with 21 SRAMs.
 The top's three ECO rounds read -25.9, -30.8 and -23.0 ps of setup once
-routed, each after repair to its 15 ps margin (design review I17). Commit
-``bdc0c55`` changes the later rounds; its run (T12) had not ended when this
-note was written.
+routed, each after repair to its 15 ps margin (design review I17).
+
+Commit ``bdc0c55`` keeps the routed clock in the later rounds and repairs
+them to 40 ps. ``make signoff`` on it (runs T12), from T11's stage folders
+so that make reran the ECO stage onward only, gave the top SIGNOFF FAIL with
+29 checks passing: setup +7.1 ps at SS, hold +6.8 ps at TT (+7.5 ps at FF),
+clock slew 28.9 ps at TT, port skew 36.3 ps, IR drop 1.58%, 106.2 mW, DRC
+and LVS clean; electrical failed on one net at SS, ``_61470_/Y`` into
+``_61472_/A2`` at 196.1 ps against 150 ps. Own checks on T12: flat timing
+PASS (+8.3 ps setup, +6.4 ps hold), clock tree PASS (73.5 ps at SS), SLVT
+0%, scan 21 chains PASS, trunks FAIL (1,819.60 um off M6-M7). The final
+databases hold 4 x 18,002 + 58,801 = 130,809 cells.
 
 Worst slack
 -----------
@@ -165,7 +174,5 @@ Open items
 Every open item is a row of ``signoff/pending`` with its figure and cause.
 
 - ``trunks_bank_partition`` and ``trunks_cancrinite_bf``: the project's own
-  trunk check, with the figures above.
-- ``cancrinite_bf:slack:setup/func/SS`` and ``cancrinite_bf:record``: the
-  top's setup after ``make signoff``, -23.0 ps at SS (runs T11).
-- ``flat_timing_cancrinite_bf``: the same path in flat timing.
+  trunk check, with the figures above (the top's from T12).
+- ``cancrinite_bf:electrical:slew/*/SS``: one net at 196.1 ps at SS on T12.

@@ -355,9 +355,11 @@ after the RTL was written.
        balance changed 17 delay buffers and its worst path ran between two
        taps; a trial round without the balance read -21.9 ps (runs T11).
      - serious
-     - Open. Later rounds keep the routed clock and repair setup to 40 ps
-       (commit ``bdc0c55``); its make run, T12, had not ended at the time of
-       writing. The fall itself comes from the new detailed route of every
-       net (I12, I13): keeping the untouched nets' wires is the cure that
-       the ECO does not yet have.
-     - runs T11, T12
+     - Partly mended. Later rounds keep the routed clock and repair setup
+       to 40 ps (commit ``bdc0c55``): in T12 the second and third rounds
+       read -9.2 and -10.3 ps on the ECO's own extraction, and sign-off read
+       +7.1 ps of setup and +6.8 ps of hold, with one net over the data
+       slew limit that the last round left. The fall itself comes from the
+       new detailed route of every net (I12, I13): keeping the untouched
+       nets' wires is the cure that the ECO does not yet have.
+     - runs T11, T12; sign-off slack and electrical

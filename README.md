@@ -16,23 +16,23 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 ## Status
 
-The partition is signed off from a clean checkout; the top is not. `make
-signoff` on commit `ad4db80`, in a clean clone with `build/` empty (runs T11),
-took the partition to SIGNOFF PASS with 30 checks and repeated P10, an
-earlier clean run, figure for figure. It took the top to GDS with 28 checks
-passing, and failed on setup: -23.0 ps at SS on 9 of 16,247 endpoints, and on
-the record, which holds T7g's +2.7 ps. The top's last SIGNOFF PASS is T7g
-(29 checks, then 30 with `--release`), whose three ECOs were run by hand on
-committed scripts on an earlier machine; its database is no longer at hand.
-The top's ECO in rounds does not converge: each round repairs setup to its
-margin and the new detailed route of every net takes 38 to 46 ps back
-(design review I17). Commit `bdc0c55` keeps the routed clock in later rounds
-and repairs them to 40 ps; its `make signoff` (T12) had not ended when this
-was written. The RTL was frozen at commit `7b76c1d`, and two assertions were
-armed with reset afterwards for gate-level simulation (runs, RTL freeze).
-Figures of the SRAMs rest on their typical-only views and are estimates. The
-closure note (`doc/closure.rst`) gives the figures by level. Release 1.0 is
-not made.
+The partition is signed off from a clean checkout; the top is not, and
+misses by one net. `make signoff` on commit `ad4db80`, in a clean clone with
+`build/` empty (runs T11), took the partition to SIGNOFF PASS with 30 checks
+and repeated P10, an earlier clean run, figure for figure; the top reached
+GDS and failed setup by 23.0 ps after its three ECO rounds (design review
+I17). Commit `bdc0c55` keeps the routed clock in the later rounds and
+repairs them to 40 ps. `make signoff` on it (runs T12), in a clean clone
+whose `build/` held T11's stage folders so that make reran only the ECO
+stage onward, gave the top 29 passed checks: setup +7.1 ps, hold +6.8 ps,
+clocks, IR, DRC and LVS pass, and electrical fails on one net at SS
+(196.1 ps against 150 ps), which the last round left. T12 is therefore not
+a clean-checkout run. The top's earlier SIGNOFF PASS, T7g, came from ECOs
+run by hand on an earlier machine. The RTL was frozen at commit `7b76c1d`,
+and two assertions were armed with reset afterwards for gate-level
+simulation (runs, RTL freeze). Figures of the SRAMs rest on their
+typical-only views and are estimates. The closure note (`doc/closure.rst`)
+gives the figures by level. Release 1.0 is not made.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,21 +46,21 @@ not made.
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.15%, 28.5 ps | T11 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 54.0% | T11 |
 | partition cells | 17,000 | 17,084 at synthesis, 18,002 final | T11 |
-| top sign-off | SIGNOFF PASS | FAIL: 28 passed, slack and record failed | T11, commit `ad4db80` |
-| top setup and hold, both modes | 0 ps | **-23.0 ps** SS (9 endpoints), +16.1 ps FF | T11 |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 33.4 ps; 29.3 ps | T11 |
-| top data slew at SS | 150 ps | 0 pins over; worst 119.7 ps (final stage) | T11 |
-| top DRC, LVS | no class beyond a stock block's | none beyond stock; LVS pass | T11 |
-| top static IR drop | 2.0% | 1.58% | T11 |
+| top sign-off | SIGNOFF PASS | FAIL: 29 passed, electrical failed on one net | T12, commit `bdc0c55` (T11 on `ad4db80`: 28 passed, setup -23.0 ps) |
+| top setup and hold, both modes | 0 ps | +7.1 ps SS, +6.8 ps TT | T12 |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 36.3 ps; 28.9 ps | T12 |
+| top data slew at SS | 150 ps | **2 pins over** on one net, worst 196.1 ps | T12 |
+| top DRC, LVS | no class beyond a stock block's | none beyond stock; LVS pass | T12 |
+| top static IR drop | 2.0% | 1.58% | T12 |
 | top die area | at most 100,000 um2 | 98,446 um2 | T11 |
-| top cells of its own | 46,500 | 45,821 at synthesis, 59,109 final | T11 |
-| power on the workload | | 15.07 mW partition; 106.2 mW top with the partitions | T11 |
+| top cells of its own | 46,500 | 45,821 at synthesis, 58,801 final | T12 |
+| power on the workload | | 15.07 mW partition (T11); 106.2 mW top with the partitions (T12) | T11, T12 |
 | idle over full-load cell power | 15% | 0.14% partition (T11); 2.49% top (T7e, not measured since) | T11, T7e |
-| SLVT share | 25% | 0% at both levels | T11 |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | T11 |
-| clock slew at SS, own script | 80 ps | 62.2 ps partition; 72.3 ps top | T11 |
-| trunks off their layer pair | none | 68.36 um partition; 1,835.17 um top (both FAIL) | T11 |
-| flat timing across the hierarchy | 0 ps | **-23.0 ps** setup, +9.3 ps hold (FAIL) | T11 |
+| SLVT share | 25% | 0% at both levels | T11, T12 |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | T11, T12 |
+| clock slew at SS, own script | 80 ps | 62.2 ps partition (T11); 73.5 ps top (T12) | T11, T12 |
+| trunks off their layer pair | none | 68.36 um partition (T11); 1,819.60 um top (T12) (both FAIL) | T11, T12 |
+| flat timing across the hierarchy | 0 ps | +8.3 ps setup, +6.4 ps hold; +42.2 and +25.5 ps across the partition pins | T12 |
 
 ## Using it
 
@@ -108,18 +108,18 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- Top setup: -23.0 ps at SS after `make signoff` (T11), on the sign-off,
-  the record and flat timing. The ECO's rounds give back 38 to 46 ps from
-  repair to the routed extraction (design review I17). The change of commit
-  `bdc0c55` is in its first make run (T12).
+- Top data slew: one net at 196.1 ps at SS after `make signoff` on
+  `bdc0c55` (T12), left by the ECO's third and last round, which did not
+  settle. The ECO rounds give back up to 46 ps of setup from repair to the
+  routed extraction (design review I17), since every net is routed again.
 - Trunks leave their layer pair: 68.36 um in the partition, mostly pin
-  jogs, and 1,835.17 um at the top, up to 49.28 um on M4, since the trunk
+  jogs, and 1,819.60 um at the top (T12), up to 49.28 um on M4, since the trunk
   rule was taken off the tree builder's upper nets to let the global route
   converge (design review I16).
-- `make signoff` from a clean checkout has not passed, so there is no
-  release 1.0.
-- The top's idle power was last measured on T7e (2.49%); T11's simulation
-  had not ended when these notes were written.
+- `make signoff` has not passed at the top, and `make signoff` on
+  `bdc0c55` has not run from an empty `build/`, so there is no release 1.0.
+- The top's idle power was last measured on T7e (2.49%); the simulations
+  of T11 and T12 had not ended when these notes were written.
 - The final stage's own timing report takes its port reference before the
   extraction (design review I15).
 - Mutant 102 survives: it corrupts queue slot 20, which the credit loop
@@ -134,6 +134,8 @@ What stands now:
 - `make signoff` on commit `ad4db80` from a clean checkout (T11): the
   partition passes with 30 checks, the top misses setup by 23.0 ps; every
   other sign-off check of the top passes.
+- `make signoff` on commit `bdc0c55` from T11's stages up to the route
+  (T12): the top passes 29 checks and fails electrical on one net.
 - `signoff run --release` passed on the partition (P9) and on the top
   (T7g), with 30 checks each, on databases made on earlier commits (runs,
   hand-off views and release bars). `make handoff` and its check passed on
