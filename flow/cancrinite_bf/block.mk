@@ -103,7 +103,9 @@ $(eval $(call top_late_stage,6_final,final,final database and GDS))
 # ECO ROUNDS
 # The top's ECO runs in rounds, each on the database of the round before, until a round's extraction reads no
 # violation or ECO_ROUNDS have run (flow/cancrinite_bf/eco_rounds.sh says why). The rounds are part of the key.
-ECO_ROUNDS ?= 3
+# T12's three rounds left one slew miss that its third round had made (runs T12), so a fourth may mend it; a round
+# that settles ends the stage, so a settled run pays nothing for it.
+ECO_ROUNDS ?= 4
 
 $(cancrinite_bf_DIR)/6_eco.key: $(cancrinite_bf_DIR)/6_routed.odb FORCE
 	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/eco.tcl flow/cancrinite_bf/eco_rounds.sh \

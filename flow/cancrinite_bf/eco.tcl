@@ -11,6 +11,10 @@ set eco(setup_margin) 15
 set eco(hold_margin) 15
 set eco(incremental) 1
 
+# PORT REFERENCE
+# Every round reads the SDC after the extraction of its input (see flow/common/eco.tcl).
+set eco(reference_extracted) 1
+
 # LATER ROUNDS
 # The stage runs the ECO in rounds (eco_rounds.sh). Each balance moves taps in steps of 20 to 27 ps and every path
 # between two taps with them: T11's first round changed 5 delay buffers and its second 17, and after repair to +15 ps
@@ -19,10 +23,15 @@ set eco(incremental) 1
 # keep the clock as routed and mend only its slew. Setup still fell by 37 to 46 ps from repair to the routed
 # extraction in all four of those rounds; the trial's worst path, with one new buffer on it, went from at least
 # +15 ps on the estimate to -21.9 ps. Later rounds therefore repair setup to 40 ps.
+# Slew too: each of T12's rounds left new slew misses on nets that it had made or changed, estimated from placement
+# below the 120 ps that a margin of 20% leaves and read at up to 201.2 ps once routed; the last, a 30 um net from an
+# AO21x1 in the store's read path, read 196.2 ps at SS in sign-off (runs T12). Later rounds repair slew with a margin
+# of 30%, to 105 ps. Every round draws all nets again, so more repairs move no more wires.
 set eco(round) [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco(balance) [expr {$eco(round) <= 1}]
 if {$eco(round) > 1} {
     set eco(setup_margin) 40
+    set eco(slew_margin) 30
 }
 
 # CLOCK SLEW

@@ -3,7 +3,16 @@ source flow/common/modes.tcl
 set start [clock seconds]
 open_modes $out/6_routed.odb
 set ::clock_tree_built 1
-read_all_modes
+# PORT REFERENCE
+# The port budgets take their reference register's clock arrival when the SDC is read. With eco(reference_extracted)
+# set, the SDC is read after the extraction of the input database, so that the reference comes from the routed
+# wires. Read before it, the reference came from estimates: the top's third ECO round read -10.3 ps of setup on a
+# port path where sign-off read +7.1 ps on its output (runs T12), and a probe that read the same database's
+# extraction first read +5.8 ps (runs T13; design review I15).
+set reference_extracted [expr {[info exists eco(reference_extracted)] && $eco(reference_extracted)}]
+if {!$reference_extracted} {
+    read_all_modes
+}
 set block [ord::get_db_block]
 
 # REPORTS
@@ -186,6 +195,9 @@ proc restore_fill {fill cells changed} {
 }
 
 extract_modes 6_eco_before
+if {$reference_extracted} {
+    read_all_modes
+}
 set fill [fill_record]
 remove_fillers
 report_modes $out/6_eco_before.rpt
