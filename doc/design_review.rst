@@ -296,12 +296,17 @@ after the RTL was written.
        untouched nets' guides cleared, it stopped with ``DRT-1231`` on a pin
        of an untouched net. The incremental global route itself stopped
        with ``GRT-0703`` where the clock balance removed a delay buffer
-       (T9's first ECO).
+       (T9's first ECO). A fourth way, the untouched nets' wires kept with
+       their guides cleared and a net named by ``DRT-1231`` routed again,
+       stopped in the router's post-processing with ``DRT-0206``: 12,396
+       kept nets no longer reached 1 or 2 of their pins (T13).
      - moderate
      - Every signal wire is removed. A new global route gives the changed
        nets their guides, and every other net gets its recorded guides
-       back, so the detailed router draws it along its old route.
-     - runs T7g, T9
+       back, so the detailed router draws it along its old route. Open: a
+       way that holds the old wires (for instance as special wires in a
+       scratch session, spliced back) has not been tried.
+     - runs T7g, T9, T13
    * - I14
      - The ECO's clock slew repair acted from 75 ps at SS, while sign-off
        judges 60 ps at TT, which these nets reach at about 67 ps at SS. A
@@ -328,11 +333,15 @@ after the RTL was written.
        ``res_ready`` into ``res_digest[13]``, against a reference register
        at 507.3 ps, where sign-off took one at 486.3 ps and read +3.3 ps on
        the same path (runs T7g).
+       The top's ECO had the same fault: its third round in T12 read
+       -10.3 ps on a port path where sign-off read +7.1 ps.
      - minor
-     - Open. The final stage's report is not a sign-off figure. Reading the
-       SDC again after the extraction, as the own scripts do, is the cure;
-       it reruns both levels' final stages.
-     - runs T7g
+     - Partly mended. The top's ECO reads the SDC after the extraction of
+       its input (commit ``b35bea6``); on T12's final database it then read
+       +5.8 ps (T13). Open: the final stage's report, which is not a
+       sign-off figure, and the partition's ECO, which passes and was left
+       as it is.
+     - runs T7g, T12, T13
    * - I16
      - The top's trunk rule (double spacing on M6 and M7) stood on every
        clock net that drives only buffers, the tree builder's upper nets in
@@ -361,5 +370,7 @@ after the RTL was written.
        +7.1 ps of setup and +6.8 ps of hold, with one net over the data
        slew limit that the last round left. The fall itself comes from the
        new detailed route of every net (I12, I13): keeping the untouched
-       nets' wires is the cure that the ECO does not yet have.
-     - runs T11, T12; sign-off slack and electrical
+       nets' wires is the cure that the ECO does not yet have, and T13's
+       way of keeping them failed. Later rounds also repair slew to a 30%
+       margin, and the stage allows four rounds (commit ``b35bea6``).
+     - runs T11, T12, T13; sign-off slack and electrical
