@@ -372,5 +372,11 @@ after the RTL was written.
        new detailed route of every net (I12, I13): keeping the untouched
        nets' wires is the cure that the ECO does not yet have, and T13's
        way of keeping them failed. Later rounds also repair slew to a 30%
-       margin, and the stage allows four rounds (commit ``b35bea6``).
-     - runs T11, T12, T13; sign-off slack and electrical
+       margin, and the stage allows four rounds (commit ``b35bea6``). In
+       T14, from a clean checkout, the rounds read -25.5, -20.5, -13.9 and
+       +11.2 ps, and the fourth settled; sign-off read +11.2 ps of setup,
+       +16.0 ps of hold and no slew miss. Still open: the settling is not
+       assured, since each round moves setup by up to 60 ps, and the worst
+       path (``transfer`` into ``store_read_address``) has about 100 ps of
+       clock skew against it.
+     - runs T11, T12, T13, T14; sign-off slack and electrical

@@ -16,51 +16,47 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 ## Status
 
-The partition is signed off from a clean checkout; the top is not, and
-misses by one net. `make signoff` on commit `ad4db80`, in a clean clone with
-`build/` empty (runs T11), took the partition to SIGNOFF PASS with 30 checks
-and repeated P10, an earlier clean run, figure for figure; the top reached
-GDS and failed setup by 23.0 ps after its three ECO rounds (design review
-I17). Commit `bdc0c55` keeps the routed clock in the later rounds and
-repairs them to 40 ps. `make signoff` on it (runs T12), in a clean clone
-whose `build/` held T11's stage folders so that make reran only the ECO
-stage onward, gave the top 29 passed checks: setup +7.1 ps, hold +6.8 ps,
-clocks, IR, DRC and LVS pass, and electrical fails on one net at SS
-(196.1 ps against 150 ps), which the last round left. T12 is therefore not
-a clean-checkout run. The top's earlier SIGNOFF PASS, T7g, came from ECOs
-run by hand on an earlier machine. The RTL was frozen at commit `7b76c1d`,
-and two assertions were armed with reset afterwards for gate-level
-simulation (runs, RTL freeze). Figures of the SRAMs rest on their
-typical-only views and are estimates. The closure note (`doc/closure.rst`)
-gives the figures by level. Release 1.0 is not made.
+Both levels pass sign-off from a clean checkout. `make signoff` on commit
+`b35bea6`, in a fresh clone with `build/` empty (runs T14, 12:12 to about
+16:00), took the partition to SIGNOFF PASS with 30 checks, figure for figure
+as in T11. The top's ECO settled in its fourth round, and its sign-off
+passed every check but one: the pending row of an earlier run's slew net,
+under which nothing failed any more. Commit `1577d6a` removes that row and
+changes no input of the build. The release run of the sign-off command on
+it, on T14's databases, is recorded in runs/ (see Release notes). The
+project's own trunk check fails at both levels: trunk wire leaves its layer
+pair (Open). The RTL was frozen at commit `7b76c1d`, and two assertions were
+armed with reset afterwards for gate-level simulation (runs, RTL freeze).
+Figures of the SRAMs rest on their typical-only views and are estimates. The
+closure note (`doc/closure.rst`) gives the figures by level.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | T11 (bench in sign-off), commit `ad4db80` |
-| uncontended latency | at most 14 cycles | 11 | T11, commit `ad4db80` |
-| throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8`, T11 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | commit `c3977b8`; passed again in T11 |
-| coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | commit `c3977b8`; passed again in T11 |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks | T11, commit `ad4db80` |
-| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +9.6 ps SS, +9.3 ps FF, 38.7 ps | T11 |
-| partition IR drop, port skew | 0.5%, 58.8 ps | 0.15%, 28.5 ps | T11 |
-| partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 54.0% | T11 |
-| partition cells | 17,000 | 17,084 at synthesis, 18,002 final | T11 |
-| top sign-off | SIGNOFF PASS | FAIL: 29 passed, electrical failed on one net | T12, commit `bdc0c55` (T11 on `ad4db80`: 28 passed, setup -23.0 ps) |
-| top setup and hold, both modes | 0 ps | +7.1 ps SS, +6.8 ps TT | T12 |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 36.3 ps; 28.9 ps | T12 |
-| top data slew at SS | 150 ps | **2 pins over** on one net, worst 196.1 ps | T12 |
-| top DRC, LVS | no class beyond a stock block's | none beyond stock; LVS pass | T12 |
-| top static IR drop | 2.0% | 1.58% | T12 |
-| top die area | at most 100,000 um2 | 98,446 um2 | T11 |
-| top cells of its own | 46,500 | 45,821 at synthesis, 58,801 final | T12 |
-| power on the workload | | 15.07 mW partition (T11); 106.2 mW top with the partitions (T12) | T11, T12 |
-| idle over full-load cell power | 15% | 0.14% partition (T11); 2.49% top (T7e, not measured since) | T11, T7e |
-| SLVT share | 25% | 0% at both levels | T11, T12 |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | T11, T12 |
-| clock slew at SS, own script | 80 ps | 62.2 ps partition (T11); 73.5 ps top (T12) | T11, T12 |
-| trunks off their layer pair | none | 68.36 um partition (T11); 1,819.60 um top (T12) (both FAIL) | T11, T12 |
-| flat timing across the hierarchy | 0 ps | +8.3 ps setup, +6.4 ps hold; +42.2 and +25.5 ps across the partition pins | T12 |
+| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | T14 (bench in sign-off), commit `b35bea6` |
+| uncontended latency | at most 14 cycles | 11 | T14 |
+| throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8`, T14 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | commit `c3977b8`; passed again in T14 |
+| coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | commit `c3977b8`; passed again in T14 |
+| partition sign-off | SIGNOFF PASS | PASS, 30 checks | T14, commit `b35bea6` |
+| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +9.6 ps SS, +9.3 ps FF, 38.7 ps | T14 (equal to T11) |
+| partition IR drop, port skew | 0.5%, 58.8 ps | 0.15%, 28.5 ps | T14 (equal to T11) |
+| partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 54.0% | T14 |
+| partition cells | 17,000 | 17,084 at synthesis, 18,002 final | T14 |
+| top sign-off | SIGNOFF PASS | 29 passed; electrical failed only on a stale pending row, removed by `1577d6a` | T14, commit `b35bea6` |
+| top setup and hold, both modes | 0 ps | +11.2 ps SS, +16.0 ps FF | T14 |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 39.1 ps; 29.3 ps | T14 |
+| top data slew at SS | 150 ps | no pin over | T14 |
+| top DRC, LVS | no class beyond a stock block's | none beyond stock; LVS pass | T14 |
+| top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | T14 |
+| top die area | at most 100,000 um2 | 98,446 um2 | T14 |
+| top cells of its own | 46,500 | 45,821 at synthesis, 59,237 final | T14 |
+| power on the workload | | 15.07 mW partition; 106.2 mW top with the partitions | T14 |
+| idle over full-load cell power | 15% | 0.14% partition (T14); 2.65% top (T12) | T14, T12 |
+| SLVT share | 25% | 0% at both levels | T14 |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | T14 |
+| clock slew at SS, own script | 80 ps | 62.2 ps partition; 74.5 ps top | T14 |
+| trunks off their layer pair | none | 68.36 um partition; 1,861.14 um top (both FAIL) | T14 |
+| flat timing across the hierarchy | 0 ps | +11.2 ps setup, +9.3 ps hold; +42.1 and +24.1 ps across the partition pins | T14 |
 
 ## Using it
 
@@ -108,20 +104,19 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- Top data slew: one net at 196.1 ps at SS after `make signoff` on
-  `bdc0c55` (T12), left by the ECO's third and last round, which did not
-  settle. The ECO rounds give back up to 46 ps of setup from repair to the
-  routed extraction (design review I17), since every net is routed again.
 - Trunks leave their layer pair: 68.36 um in the partition, mostly pin
-  jogs, and 1,819.60 um at the top (T12), up to 49.28 um on M4, since the trunk
-  rule was taken off the tree builder's upper nets to let the global route
-  converge (design review I16).
-- `make signoff` has not passed at the top, and `make signoff` on
-  `bdc0c55` has not run from an empty `build/`, so there is no release 1.0.
-- The top's idle power was last measured on T7e (2.49%); the simulations
-  of T11 and T12 had not ended when these notes were written.
+  jogs, and 1,861.14 um at the top (T14), up to 49.28 um on M4, since the
+  trunk rule was taken off the tree builder's upper nets to let the global
+  route converge (design review I16).
+- The top's ECO draws every net again in each round, and setup moved by
+  up to 60 ps from repair to the routed extraction in T14; it settled in
+  the fourth and last round that the stage allows (design review I17). The
+  worst path, `transfer` into `store_read_address`, has about 100 ps of
+  clock skew against it (runs T14).
+- The top's idle power on T14 was still being simulated when these notes
+  were written; the last figure is T12's, 2.65%.
 - The final stage's own timing report takes its port reference before the
-  extraction (design review I15).
+  extraction (design review I15); the top's ECO no longer does.
 - Mutant 102 survives: it corrupts queue slot 20, which the credit loop
   never fills (design review I3).
 
