@@ -14,7 +14,9 @@ Both levels pass sign-off from a clean checkout. ``make signoff`` on
 commit ``b35bea6`` with an empty ``build/`` (runs T14) gave the partition
 SIGNOFF PASS with 30 checks, and the top 29 passed checks with electrical
 failing only on a pending row under which nothing failed any more; commit
-``1577d6a`` removes that row and changes no input of the build. Earlier
+``1577d6a`` removes that row and changes no input of the build; on it,
+``signoff run --release`` on T14's databases gave SIGNOFF PASS at both
+levels, with 30 checks each (runs T14). Earlier
 clean runs are T11 (commit ``ad4db80``, the top 23.0 ps short of setup) and
 P10. The tables after the first give T7g's and P9's figures where they are
 so marked.

@@ -22,10 +22,10 @@ Both levels pass sign-off from a clean checkout. `make signoff` on commit
 as in T11. The top's ECO settled in its fourth round, and its sign-off
 passed every check but one: the pending row of an earlier run's slew net,
 under which nothing failed any more. Commit `1577d6a` removes that row and
-changes no input of the build. The release run of the sign-off command on
-it, on T14's databases, is recorded in runs/ (see Release notes). The
-project's own trunk check fails at both levels: trunk wire leaves its layer
-pair (Open). The RTL was frozen at commit `7b76c1d`, and two assertions were
+changes no input of the build. On it, `signoff run --release` on T14's
+databases gave SIGNOFF PASS at both levels, with 30 checks each (runs,
+T14). The project's own trunk check fails at both levels: trunk wire leaves
+its layer pair (Open). The RTL was frozen at commit `7b76c1d`, and two assertions were
 armed with reset afterwards for gate-level simulation (runs, RTL freeze).
 Figures of the SRAMs rest on their typical-only views and are estimates. The
 closure note (`doc/closure.rst`) gives the figures by level.
@@ -122,17 +122,24 @@ step not run.
 
 ## Release notes
 
-Release 1.0 is not made. It is to be the commit whose notes name it, after
-`make signoff` from a clean checkout has given SIGNOFF PASS at both levels.
-What stands now:
+### 1.0
 
-- `make signoff` on commit `ad4db80` from a clean checkout (T11): the
-  partition passes with 30 checks, the top misses setup by 23.0 ps; every
-  other sign-off check of the top passes.
-- `make signoff` on commit `bdc0c55` from T11's stages up to the route
-  (T12): the top passes 29 checks and fails electrical on one net.
-- `signoff run --release` passed on the partition (P9) and on the top
-  (T7g), with 30 checks each, on databases made on earlier commits (runs,
-  hand-off views and release bars). `make handoff` and its check passed on
-  those databases, and again on T11's (12 sessions, slack equal to
-  sign-off's, four faults caught).
+Release 1.0 is the commit that carries these notes. Its figures come from
+`make signoff` on commit `b35bea6` in a fresh clone with `build/` empty
+(runs T14), and from `signoff run signoff/LEVEL.toml --release` on both
+levels on commit `1577d6a`, on T14's databases, which that commit's one
+change (a pending row removed) leaves as they were:
+
+- `bank_partition`: SIGNOFF PASS, 30 passed; setup +9.6 ps at SS, hold
+  +9.3 ps at FF, IR drop 0.15%, 15.07 mW.
+- `cancrinite_bf`: SIGNOFF PASS, 30 passed; setup +11.2 ps at SS, hold
+  +16.0 ps at FF, port skew 39.1 ps, clock slew 29.3 ps at TT, IR drop
+  1.58%, 106.2 mW with the partitions.
+- `make handoff handoff-check handoff-fault` on T14: all 12 view sessions
+  read sign-off's worst slack; all four bad inputs caught.
+
+Known limitations of 1.0, each in Open above: the project's own trunk check
+fails at both levels (1,861.14 um of top trunk wire off M6-M7), the top's
+ECO settled only in its last allowed round, the top's idle power of T14 was
+not measured to its end (T12: 2.65%), and SRAM figures rest on typical-only
+views and are estimates.
