@@ -9,11 +9,13 @@ its west, south and east edges. This note gives what the chip needs to place,
 route, time and power it. The behaviour at the ports is in the Cancrinite-BF
 interface note, and the derivation of the floorplan in Top-level floorplan.
 
-Both levels have passed sign-off: the partition in runs P9 and the top in
-runs T7g. Every figure below is taken from those runs or from the views that
-``make handoff`` wrote from their final databases, and is named with its run.
-The top's database comes from ECO stages run by hand on committed scripts,
-not from one ``make`` (see Known limitations).
+Both levels pass sign-off with the release bars on the databases of runs
+T14, ``make signoff`` on commit ``b35bea6`` from a clean checkout (30 checks
+each, on commit ``1577d6a``). The timing and supply figures below are
+T14's, from sign-off or from the views that ``make handoff`` wrote from its
+final databases. Sections that still name P9 and T7g, the earlier
+signed-off databases, give figures that were not compared again with
+T14's: the pin tables, the scan chain counts and the faults' messages.
 
 Views
 -----
@@ -119,20 +121,20 @@ Timing seen through the views
 
 ``make handoff-check`` times every level, mode and corner from the views
 alone, in a fresh ``sta`` session, and requires the flow's own figures
-within 0.05 ps. From the T7g and P9 databases:
+within 0.05 ps. From the T14 databases:
 
 =================  ========  ========  ========  ========  ========  ========
 worst slack (ps)   SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
 =================  ========  ========  ========  ========  ========  ========
-top, func          +2.68     +33.64    +147.77   +19.06    +246.94   +13.61
-top, shift         +375.08   +33.06    +631.25   +18.83    +794.25   +13.61
-partition, func    +6.02     +30.90    +191.29   +16.49    +310.84   +9.82
-partition, shift   +7328.13  +30.90    +7514.15  +16.49    +7633.94  +9.82
+top, func          +11.21    +47.96    +160.58   +27.26    +261.04   +16.01
+top, shift         +387.23   +47.96    +624.45   +27.26    +777.21   +16.01
+partition, func    +9.56     +32.00    +194.17   +19.40    +313.50   +9.29
+partition, shift   +7331.71  +32.00    +7517.03  +19.40    +7636.60  +9.29
 =================  ========  ========  ========  ========  ========  ========
 
-The top's figures match its sign-off in runs T7g (+2.7 ps setup at SS,
-+13.6 ps hold at FF), and the partition's its sign-off in runs P9 (+6.0 ps
-and +9.8 ps).
+The top's figures match its sign-off in runs T14 (+11.2 ps setup at SS,
++16.0 ps hold at FF), and the partition's its sign-off there (+9.6 ps and
++9.3 ps).
 
 Pins
 ----
@@ -328,15 +330,15 @@ the chip's share of the supply tolerance.
 =======================  ======  ===================  ======
 figure                   limit   measured             run
 =======================  ======  ===================  ======
-static drop, partition   0.5%    0.15%                P9
-static drop, top         2.0%    1.58% VDD,           T7g
+static drop, partition   0.5%    0.15%                T14
+static drop, top         2.0%    1.58% VDD,           T14
                                  1.47% VSS
-power on the workload    ,       15.08 mW partition   P9
-power on the workload    ,       106.2 mW top,        T7g
+power on the workload    ,       15.07 mW partition   T14
+power on the workload    ,       106.2 mW top,        T14
                                  partitions included
 =======================  ======  ===================  ======
 
-Both levels are within their shares (runs P9, T7g).
+Both levels are within their shares (runs T14).
 
 Layers and keep-outs
 --------------------
@@ -360,8 +362,8 @@ the die, on M4 at the west and east edges and on M5 at the south edge,
 edge. The north edge has no pins. The partition's LEF obstructs M1 to M6 from x = 1.08 to 88.032 um and
 y = 0 to 174.983 um.
 
-The die is 425.952 x 231.120 um (runs T7g), and the partition 89.100 x
-176.040 um (runs P9).
+The die is 425.952 x 231.120 um, and the partition 89.100 x
+176.040 um (runs T14).
 
 The views' own check
 --------------------
@@ -403,13 +405,12 @@ netlist with a cell of no library      module BUFx2_ASAP7_75t_X not found
 Known limitations
 -----------------
 
-- The top's signed-off database (runs T7g) comes from three ECO stages run
-  by hand on committed scripts after the route of T7, not from one ``make``.
-  ``make final-cancrinite_bf`` on the same scripts ends its one ECO at
-  -13.2 ps of setup (runs T9), and ``make signoff`` has not been run from a
-  clean checkout, so there is no release 1.0 yet.
+- The top's ECO stage settled in the fourth and last round that it allows
+  (runs T14); a build whose rounds do not settle leaves the last round's
+  database for sign-off to judge.
 - The trunks of the top's and the partition's clock trees leave their layer
-  pairs (M6-M7, M5-M6) for short pin-access jogs, at most 3.94 um a shape.
+  pairs (M6-M7, M5-M6): 68.36 um in the partition, mostly pin-access jogs,
+  and 1,861.14 um at the top, up to 49.28 um a shape on M4 (runs T14).
 - The SRAMs have typical views only, so every figure that rests on their
   timing is an estimate, and they have no layout in the GDS.
 - The Liberty models carry no grade (see Timing grade), and the graded model
