@@ -61,7 +61,7 @@ signoff:
 	{ step signoff-bank_partition signoff run signoff/bank_partition.toml -j $(SIGNOFF_SIDE_JOBS); \
 	  step own-simulation-bank_partition $(MAKE) -k own-scan-bank_partition own-four-state own-depth8; \
 	  step own-physical-bank_partition $(MAKE) own-physical-bank_partition; } & side=$$!; \
-	step build-cancrinite_bf env ROUTE_OPEN_TIMING=1 $(MAKE) final-cancrinite_bf; \
+	step build-cancrinite_bf $(MAKE) final-cancrinite_bf; \
 	wait $$side; \
 	{ step own-simulation-cancrinite_bf $(MAKE) own-scan-cancrinite_bf; \
 	  step own-physical-cancrinite_bf $(MAKE) own-physical-cancrinite_bf; } & side=$$!; \

@@ -205,17 +205,28 @@ and the bank gates are the gates it clocks.
   The root gate's 92 registers get a driver of their own, which leaves the
   root net with five loads a few microns apart, and the tree builder does not
   buffer it.
-- The tree is built from LVT buffers, ``BUFx4`` to ``BUFx16f``, because the
-  root gate's enable pays the whole insertion delay (Port budgets). Clock wires
-  are estimated on M5.
-- The trunks route on M5 and M6 and carry a non-default rule of double
-  spacing there. Double width is not in the width tables of M5 and M6. A
-  trunk is any clock net whose loads are all buffers, inverters or clock
-  gates, the tree builder's dummy loads included, which makes 38 nets.
+- The plan builds the whole tree from LVT buffers, because the root gate's
+  enable pays the whole insertion delay (Port budgets). Each driver's
+  registers get a ``BUFx16f`` head at their centre, with one ``BUFx16f``
+  repeater for each 100 um from the pin, then ``BUFx16f`` branches over
+  groups of at most 16 leaf buffers within 60 um, and ``BUFx12f`` leaf
+  buffers over clusters of at most 24 registers within 24 um, split at the
+  median of their wider spread. Clock wires are estimated on M5.
+- The heads are balanced by measurement at SS on the placement estimate: an
+  early bank head gets a ``BUFx4`` (about 25 ps) in front of it, one a
+  round, until it lies within half a delay of the latest bank head. The root
+  gate's registers have neither a bank gate nor a bank driver, and are held
+  40 ps ahead of the banks. Left 87 ps ahead, their port registers failed
+  sign-off's port skew; balanced with the banks, the root gate's enable and
+  the port path into ``rst_n_q`` failed setup and hold (runs P11).
+- The trunks, every net above the leaf buffers, route on M5 and M6 and carry
+  a non-default rule of double spacing there. Double width is not in the
+  width tables of M5 and M6.
 - The routing stage reads the pair from the database property
-  ``clock_trunk_layers`` and gives it to the global router as the clock
-  layers. The detailed router still leaves the pair near the pins, in steps
-  of a few tenths of a micron to a free track (runs P7).
+  ``clock_trunk_layers``, gives it to the global router as the clock layers,
+  and routes the trunks alone before any other net, then holds them while
+  the rest is routed. The detailed router still leaves the pair near the
+  pins, in steps of a few tenths of a micron to a free track (runs P11).
 - The SRAM clock pins are taken off before the tree and hung on their bank's
   tree afterwards, each on its own buffer, one level ahead of the registers.
   Clocked at the leaf level, the write data missed hold at FF by up to 13 ps

@@ -211,7 +211,8 @@ group branches          BUFx16f       midway between two partition pins
 group taps              BUFx16f       under a partition pin, in each region with registers
 store tap               BUFx16f       among the store SRAMs, on the free group's east branch
 SRAM buffers            BUFx12f       beside each SRAM's clock pins
-leaf                    tree builder  below each tap, BUFx4 to BUFx12f
+tap branches            BUFx24        centre of up to 16 leaf buffers within 60 um
+leaves                  BUFx12f       centre of up to 24 registers within 24 um
 ======================  ============  ===============================================
 
 The four clock gates (collector, crossbar, ingress, egress) stand at the band
@@ -221,10 +222,11 @@ group's trunk runs along the band at the mean height of its registers, at
 least 3 um from the others, on M6, with M7 for the rises. The partitions'
 branch leaves the root first, because the partitions' own trees add their
 insertion delay (206 ps at SS by their view's shortest and longest tree
-paths). The tree builder makes only the leaf level below each tap
-(``clock_tree_synthesis -clk_nets``), and the trunk buffers are fixed while
-it runs, since it moves the driver of every net that it is given to the
-middle of its sinks.
+paths). The plan also builds the levels below each tap: the registers are
+split at the median of their wider spread into clusters for the leaf
+buffers, and the leaf buffers into groups for the branches, so that every
+trunk is a net of the plan. Below the taps the tree builder had made H trees
+of up to four levels whose nets left M6-M7 (runs T14).
 
 Taps are balanced by measurement. An early tap gets a BUFx2 or BUFx4 in front
 of it, until every tap lies within 12 ps of the latest tap without such a
@@ -235,14 +237,15 @@ level, again on the global route and again on the ECO's extraction, since the
 leaf wires route below the trunk layers and came out up to 80 ps slower than
 the placement estimate on the global route (trial on the T6 placement).
 
-Trunk nets, those whose loads are all buffers or gates, take double spacing
-on M6 and M7 and are routed there by the global router's clock layers. The
-nets into the partition pins are a final level, 0.3 um long, and have the
-default rule. With double spacing there, the global router could not clear
-its overflow at the pins.
+Trunk nets, those whose loads are all buffers or gates, are routed on M6 and
+M7 alone, before any other net, and held while the rest is routed. The plan's
+nets above the branches take double spacing there. The branch nets and the
+nets into the partition pins have the default rule: the pins' nets are 0.3 um
+long, and with double spacing there the global router could not clear its
+overflow at the pins.
 
-The APB clock has a root buffer at its pin and a tree from the builder
-below it.
+The APB clock has a root buffer at its pin and the plan's branches and
+leaves below it.
 
 Placed result
 -------------

@@ -143,12 +143,13 @@ KLAYOUT ?= klayout
 STREAM_FILES := $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
                 $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+HOLD := flow/common/hold.tcl flow/common/trunk_route.tcl flow/common/extract.tcl
 run_late = NUM_THREADS=$(ROUTE_THREADS) BLOCK=$(1) BLOCK_SETUP=flow/$(1)/setup.tcl OUT_DIR=$(BUILD)/$(1) \
 	$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
 	|| { tail -n 40 $(BUILD)/$(1)/$(3).log; exit 1; }
 
 $(BUILD)/%/5_cts.key: $(BUILD)/%/4_placed.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/cts.tcl $(late_files),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/cts.tcl flow/common/leaf_tree.tcl $(late_files),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.key
 	@echo "clock tree and repair $*"
@@ -156,7 +157,7 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.key
 	@cat $(@D)/5_cts.summary
 
 $(BUILD)/%/6_routed.key: $(BUILD)/%/5_cts.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/route.tcl $(late_files),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/route.tcl $(HOLD) $(late_files),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/%/6_routed.odb: $(BUILD)/%/6_routed.key
 	@echo "routing $*"
@@ -166,11 +167,12 @@ $(BUILD)/%/6_routed.odb: $(BUILD)/%/6_routed.key
 # The ECO repairs what the extraction of the routed block still shows, in
 # both modes, and routes the changes.
 $(BUILD)/%/6_eco.key: $(BUILD)/%/6_routed.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/eco.tcl $($*_FILES),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/eco.tcl flow/common/eco_rounds.sh \
+	    $(HOLD) $($*_FILES),$($*_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/6_eco.key
 	@echo "ECO $*"
-	@$(call run_late,$*,flow/$*/eco.tcl,6_eco)
+	@OPENROAD=$(OPENROAD) flow/common/eco_rounds.sh $* $(@D) 1 $(ROUTE_THREADS)
 	@cat $(@D)/6_eco.summary
 
 $(BUILD)/%/6_final.key: $(BUILD)/%/6_eco.odb FORCE

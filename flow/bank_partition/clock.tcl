@@ -139,19 +139,50 @@ foreach inst $fixed {
 }
 
 # TREE
-# Trunks are estimated on M5 and routed on M5 and M6. The layers are kept in
-# the database for the routing stage, which opens with the block defaults.
-# The root gate's enable pays the whole insertion delay, so the tree is
-# built from LVT buffers, which also keep the clock pins well inside the
-# grade's 80 ps. The root net with its five neighbouring loads is left
-# unbuffered.
+# Trunks are estimated on M5 and routed on M5 and M6. The layers are kept in the database for the routing stage,
+# which opens with the block defaults. Each driver's registers get a head buffer at their centre, with repeaters
+# evenly spaced on the way from the clock pin, one for each 100 um, and the plan's branch and leaf levels below it.
+# The trunk wire is cheap (a repeater net of 50 um read 13 ps of slew at SS), while each buffer level adds about
+# 20 ps to the insertion delay that the root gate's enable pays. Every head has as many
+# repeaters as the farthest one needs, so that the banks' paths have the same levels. The buffers are LVT, since the
+# root gate's enable pays the whole insertion delay and the clock pins must stay well inside the grade's 80 ps.
+source flow/common/leaf_tree.tcl
 set trunk_layers M5-M6
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $design(signal_layers) -clock $trunk_layers
 odb::dbStringProperty_create $block clock_trunk_layers $trunk_layers
-set_cts_config -skip_nets [list [$root_net getName]]
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+set repeat_distance 100.0
+set heads {}
+foreach driver [concat root_register_driver [lmap gate $bank_gates {format %s_clock_driver [lindex [split [$gate getName] .] 0]}]] {
+    set net [[[$block findInst $driver] findITerm Y] getNet]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set name [regsub {_(clock|register)_driver$|_driver$} $driver {}]
+    set head [leaf_tree_buffer ${name}_clock_head $leaf_tree(branch_cell) $net $sinks]
+    lappend heads $driver $head $name
+}
+set repeaters 0
+foreach {driver head name} $heads {
+    lassign [pin_centre [[$block findInst $driver] findITerm Y]] x0 y0
+    lassign [pin_centre [$head findITerm A]] x1 y1
+    set distance [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    set repeaters [expr {max($repeaters, int(ceil($distance / $repeat_distance)) - 1)}]
+}
+foreach {driver head name} $heads {
+    lassign [pin_centre [[$block findInst $driver] findITerm Y]] x0 y0
+    lassign [pin_centre [$head findITerm A]] x1 y1
+    set load [$head findITerm A]
+    for {set index $repeaters} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        set repeater [leaf_tree_buffer ${name}_clock_repeater_$index $leaf_tree(branch_cell) [$load getNet] [list $load]]
+        $repeater setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+        set load [$repeater findITerm A]
+    }
+    build_leaf_tree [[$head findITerm Y] getNet] [lmap iterm [[[$head findITerm Y] getNet] getITerms] \
+        {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] ${name}_clock
+}
+puts "clock plan: $repeaters repeaters in front of each of [expr {[llength $heads] / 3}] heads"
+detailed_placement
 
 # SRAMS ON THE REGISTER TREE
 # Clocked at the leaf level, an SRAM's write data missed hold at FF by up to
@@ -184,6 +215,73 @@ foreach {sram net} $sram_nets {
         [$nearest getName] $nearest_distance]
 }
 detailed_placement
+
+# HEAD BALANCE
+# The north banks have the longest way from the pin, so on the placement estimate the banks' registers were 250 to
+# 275 ps from the port at SS, and the root group's, which have neither a bank gate nor a bank driver, 187 ps. An early
+# head gets delay buffers in front of it, one a round, until it is within half a delay of its target as first
+# measured: the latest bank head, and for the root group 40 ps ahead of it. A BUFx4 in front of a head adds about
+# 25 ps. Left 87 ps early, the root group's port registers failed sign-off's port skew (run P11); balanced with the
+# banks, they moved the root gate's enable to -28.8 ps of setup, and the port path into rst_n_q to -40.6 ps of hold
+# at SS, which hold repair left. The tree builder's tree had them about 40 ps early (runs T14).
+proc sinks_below {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set output [[$iterm getInst] findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {head} {
+    set sum 0.0
+    set count 0
+    foreach iterm [sinks_below [[$head findITerm Y] getNet]] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {![get_property $pin is_register_clock]} continue
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set sum [expr {$sum + [dict get $arrival [lindex [dict keys $arrival] 0] ss]}]
+        incr count
+    }
+    sta::time_sta_ui [expr {$sum / $count}]
+}
+
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_step 25.0
+set root_lead 40.0
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    sta::delays_invalid
+    sta::worst_slack_cmd max
+    set means {}
+    foreach {driver head name} $heads {
+        lappend means $name [mean_arrival $head]
+    }
+    if {$round == 0} {
+        set latest [tcl::mathfunc::max {*}[dict values [dict remove $means root]]]
+    }
+    puts "head balance round $round: [join [lmap {name mean} $means {format "%s %.1f" $name $mean}] {, }] ps at SS"
+    set added 0
+    foreach {driver head name} $heads {
+        set gap [expr {$latest - ($name eq "root" ? $root_lead : 0) - [dict get $means $name]}]
+        if {$gap <= $delay_step / 2} continue
+        set load [$head findITerm A]
+        leaf_tree_buffer ${name}_clock_delay_$round $delay_cell [$load getNet] [list $load]
+        incr added
+    }
+    if {!$added} break
+    detailed_placement
+}
 
 # TRUNK RULE
 # Trunk nets take double spacing on M5 and M6. Double width is off the

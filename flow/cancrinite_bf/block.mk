@@ -87,7 +87,7 @@ $(cancrinite_bf_DIR)/4_placed.odb: $(cancrinite_bf_DIR)/4_placed.key
 # The tree stage balances against the partitions' register latency, so its key holds that file too.
 $(cancrinite_bf_DIR)/5_cts.key: $(cancrinite_bf_DIR)/4_placed.odb $(cancrinite_bf_LATENCY) FORCE
 	$(call update_key,$< $(cancrinite_bf_LATENCY) $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl \
-	    flow/common/cts.tcl $(filter-out flow/cancrinite_bf/eco.tcl,$(cancrinite_bf_FILES)),$(cancrinite_bf_SETTINGS) \
+	    flow/common/cts.tcl flow/common/leaf_tree.tcl $(filter-out flow/cancrinite_bf/eco.tcl,$(cancrinite_bf_FILES)),$(cancrinite_bf_SETTINGS) \
 	    ROUTE_THREADS=$(ROUTE_THREADS))
 
 define top_late_stage
@@ -102,18 +102,18 @@ $(eval $(call top_late_stage,6_final,final,final database and GDS))
 
 # ECO ROUNDS
 # The top's ECO runs in rounds, each on the database of the round before, until a round's extraction reads no
-# violation or ECO_ROUNDS have run (flow/cancrinite_bf/eco_rounds.sh says why). The rounds are part of the key.
+# violation or ECO_ROUNDS have run (flow/common/eco_rounds.sh says why). The rounds are part of the key.
 # T12's three rounds left one slew miss that its third round had made (runs T12), so a fourth may mend it; a round
 # that settles ends the stage, so a settled run pays nothing for it.
 ECO_ROUNDS ?= 4
 
 $(cancrinite_bf_DIR)/6_eco.key: $(cancrinite_bf_DIR)/6_routed.odb FORCE
-	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/eco.tcl flow/cancrinite_bf/eco_rounds.sh \
+	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/eco.tcl $(HOLD) flow/common/eco_rounds.sh \
 	    $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(cancrinite_bf_DIR)/6_eco.odb: $(cancrinite_bf_DIR)/6_eco.key
 	@echo "ECO cancrinite_bf, at most $(ECO_ROUNDS) rounds"
-	@OPENROAD=$(OPENROAD) flow/cancrinite_bf/eco_rounds.sh $(@D) $(ECO_ROUNDS) $(ROUTE_THREADS)
+	@OPENROAD=$(OPENROAD) flow/common/eco_rounds.sh cancrinite_bf $(@D) $(ECO_ROUNDS) $(ROUTE_THREADS)
 	@cat $(@D)/6_eco.summary
 
 # CLOCK TREE PICTURE

@@ -259,14 +259,23 @@ foreach inst [$block getInsts] {
 }
 
 # LEAVES
-# The tree builder makes only the leaf level below each tap. Trunks are estimated on M6 and M7 and routed there, the
-# layers being kept in the database for the routing stage.
+# The plan builds the last levels below each tap itself (flow/common/leaf_tree.tcl), so that every trunk is one of its
+# own nets. The store tap already drives the SRAMs' own buffers. With BUFx16f, branches of 16 leaf buffers read up to
+# 68.7 ps of slew at SS on the placement estimate, so the top's branches are BUFx24. Trunks are estimated on M6 and M7
+# and routed there, the layers being kept in the database for the routing stage.
+source flow/common/leaf_tree.tcl
+set leaf_tree(branch_cell) BUFx24_ASAP7_75t_L
 set trunk_layers M6-M7
 set_wire_rc -clock -layer M6
 set_routing_layers -signal $design(signal_layers) -clock $trunk_layers
 odb::dbStringProperty_create $block clock_trunk_layers $trunk_layers
-clock_tree_synthesis -clk_nets $taps -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -apply_ndr none
+foreach tap $taps {
+    if {$tap eq $store_tap} continue
+    set net [$block findNet $tap]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    build_leaf_tree $net $sinks [regsub {_net$} $tap {}]
+}
+detailed_placement
 
 # BALANCE
 set_propagated_clock [all_clocks]
@@ -286,13 +295,11 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK RULE
-# A trunk net drives only buffers and clock gates, the tree builder's dummy loads among them. The plan's own trunk
-# nets, whose names start with clock_, are routed with double spacing. The tree builder's nets above its leaves keep
-# the trunk layers, which the routing stages set for every clock net that drives no register, but not the rule: with
-# the rule on them as well, T10's global route needed 30 extra passes (20 minutes) and then dropped it on 11 such nets
-# in the band, and its incremental route after the clock balance on the global route stopped with GRT-0232 at
-# (107.2, 18.2). Without it, a probe on T10's tree database routed globally in 46 s with no overflow and balanced in
-# three rounds. The nets into the partitions' pins are final levels, 0.3 um long, and a wider rule there left the
+# A trunk net drives only buffers and clock gates. The plan's trunk nets above its leaf trees are routed with double
+# spacing. The branch nets inside the leaf trees are left without it, since they are as many as the tree builder's
+# upper nets were, and with the rule on those as well T10's global route needed 30 extra passes (20 minutes), dropped
+# it on 11 nets in the band, and its incremental route after the clock balance stopped with GRT-0232 at
+# (107.2, 18.2). The nets into the partitions' pins are final levels, 0.3 um long, and a wider rule there left the
 # global router with overflow at the pins.
 proc is_trunk {net} {
     set loads 0
@@ -310,7 +317,8 @@ proc is_trunk {net} {
 create_ndr -name clock_trunk -spacing {M6:M7 *2} -width *1
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
-    if {[string match clock_* [$net getName]] && [is_trunk $net]} {
+    set name [$net getName]
+    if {[string match clock_* $name] && ![regexp {_branch\d*_\d+_net$} $name] && [is_trunk $net]} {
         $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
         incr trunks
     }

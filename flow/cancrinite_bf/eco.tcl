@@ -2,14 +2,13 @@ source flow/cancrinite_bf/stages.tcl
 
 # MARGINS
 # A net that repair splits is estimated from placement, and T6's long nets read up to twice the estimate's slew once
-# extracted, so slew keeps 20 ps. The route is drawn again, so setup and hold keep a margin for the change of every
-# wire: repair on the new global route to 5 ps of hold read -2.5 ps at FF once extracted (runs E8), and to 10 ps read
-# -12.6 ps (runs T7e, with a balance on that route that is now left out), so both keep 15 ps.
+# extracted, so slew keeps 20 ps. Setup and hold keep 15 ps for the changed nets' step from estimate to route: with
+# every net routed again, repair to 5 ps of hold read -2.5 ps at FF once extracted (runs E8). The ECO holds the wires
+# of every net that it leaves alone (flow/common/hold.tcl).
 set eco(slew_margin) 20
 set eco(cap_margin) 10
 set eco(setup_margin) 15
 set eco(hold_margin) 15
-set eco(incremental) 1
 
 # PORT REFERENCE
 # Every round reads the SDC after the extraction of its input (see flow/common/eco.tcl).
@@ -17,20 +16,16 @@ set eco(reference_extracted) 1
 
 # LATER ROUNDS
 # The stage runs the ECO in rounds (eco_rounds.sh). Each balance moves taps in steps of 20 to 27 ps and every path
-# between two taps with them: T11's first round changed 5 delay buffers and its second 17, and after repair to +15 ps
-# of setup on their estimates the routed rounds read -25.9 and -30.8 ps at SS, the second on a path between two taps.
-# A second round without the balance, on the first round's database, read -21.9 ps (runs T11). Later rounds therefore
-# keep the clock as routed and mend only its slew. Setup still fell by 37 to 46 ps from repair to the routed
-# extraction in all four of those rounds; the trial's worst path, with one new buffer on it, went from at least
-# +15 ps on the estimate to -21.9 ps. Later rounds therefore repair setup to 40 ps.
-# Slew too: each of T12's rounds left new slew misses on nets that it had made or changed, estimated from placement
-# below the 120 ps that a margin of 20% leaves and read at up to 201.2 ps once routed; the last, a 30 um net from an
-# AO21x1 in the store's read path, read 196.2 ps at SS in sign-off (runs T12). Later rounds repair slew with a margin
-# of 30%, to 105 ps. Every round draws all nets again, so more repairs move no more wires.
+# between two taps with them: T11's first round changed 5 delay buffers and its second 17, and a second round
+# without the balance read 8.9 ps better (runs T11). Later rounds therefore keep the clock as routed and mend only its
+# slew. Each round left new slew misses on nets that it had made or changed, estimated from placement below the
+# 120 ps that a margin of 20% leaves and read at up to 201.2 ps once routed (runs T12), so later rounds repair slew
+# with a margin of 30%, to 105 ps. The rounds hold every wire that they do not change, so setup keeps the first
+# round's margin: with every net routed again, T11 to T14 lost 37 to 46 ps from repair to the routed extraction and
+# later rounds repaired to 40 ps.
 set eco(round) [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco(balance) [expr {$eco(round) <= 1}]
 if {$eco(round) > 1} {
-    set eco(setup_margin) 40
     set eco(slew_margin) 30
 }
 

@@ -1,4 +1,5 @@
 source flow/common/modes.tcl
+source flow/common/hold.tcl
 
 set start [clock seconds]
 open_modes $out/6_routed.odb
@@ -51,13 +52,15 @@ proc report_modes {file} {
 }
 
 # EXTRACTION
-# The extraction is read for every scene, so that fast hold is timed on its own annotation in both modes.
-define_process_corner -ext_model_index 0 X
-
-proc extract_modes {name} {
+# The extraction of a database file runs in a session of its own (flow/common/extract.tcl), and is read for every
+# scene, so that fast hold is timed on its own annotation in both modes.
+proc extract_modes {name db} {
     global kit out mode_scenes
-    extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-    write_spef $out/$name.spef
+    if {[catch {exec env EXTRACT_DB=$db EXTRACT_RULES=$kit(platform)/rcx_patterns.rules EXTRACT_SPEF=$out/$name.spef \
+            [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}] -no_init -threads $::env(NUM_THREADS) -exit flow/common/extract.tcl > $out/$name.extract.log 2>@1} \
+            message]} {
+        error "extraction of $db failed, see $out/$name.extract.log: $message"
+    }
     foreach scene [concat {*}[dict values $mode_scenes]] {
         read_spef -corner $scene $out/$name.spef
     }
@@ -194,7 +197,7 @@ proc restore_fill {fill cells changed} {
     return [list $restored $added]
 }
 
-extract_modes 6_eco_before
+extract_modes 6_eco_before $out/6_routed.odb
 if {$reference_extracted} {
     read_all_modes
 }
@@ -246,33 +249,6 @@ proc net_pins {net} {
     lsort $pins
 }
 
-proc guide_record {} {
-    set record [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        set guides [$net getGuides]
-        if {[llength $guides]} {
-            dict set record [$net getName] [lmap guide $guides {
-                set box [$guide getBox]
-                list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                    [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
-            }]
-        }
-    }
-    return $record
-}
-
-proc restore_guides {net guides} {
-    $net clearGuides
-    foreach entry $guides {
-        lassign $entry layer via_layer x_min y_min x_max y_max congested jumper term
-        set box [odb::Rect]
-        $box init $x_min $y_min $x_max $y_max
-        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $term
-    }
-}
-
 proc connection_record {} {
     set record [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -290,17 +266,7 @@ proc connection_record {} {
 set record [placement_record]
 est::set_parasitics_src placement
 
-# KEPT GUIDES
-# The routed database holds its global route as guides. With eco(incremental) set, the guides of every net are
-# recorded here, and after repair every net that repair left alone gets its old guides back over the new global
-# route, so that the detailed router draws it again as before. Without it, every net takes the new global route, as
-# in the partition's closing ECO (runs P9). At the top, that moved slack and clock slew by 10 to 20 ps on nets that
-# repair never touched (design review I12).
-set incremental [expr {[info exists eco(incremental)] && $eco(incremental)}]
-if {$incremental} {
-    set connections [connection_record]
-    set guides [guide_record]
-}
+set connections [connection_record]
 
 # CLOCK BALANCE
 # Once more on the extraction, with the delay buffers that it adds estimated from placement. A level's ECO script can
@@ -338,75 +304,51 @@ foreach inst [changed_insts $record] {
         }
     }
 }
-# Kept guides: a net keeps its old guides unless one of its cells was added, moved or resized, or its pins changed.
-# Two ways that keep the old wires failed on T7f's ECO database (runs T7g). An incremental global route started
-# before repair reads the guides and reroutes only the changed nets, but the detailed router routes every net that
-# has guides, so with the untouched nets' wires kept it drew them twice (628,077 violations 20% into its first
-# pass); with their guides cleared, it stopped with DRT-1231 on a pin of an untouched net. That incremental route
-# also stopped with GRT-0703 where the clock balance removed a delay buffer (runs T9). Every signal wire is therefore
-# removed, a new global route gives the changed nets their guides, and the others get their old ones back.
-# Full: every signal wire is removed, and the block is routed again from a new global route. A block that needs no
-# change keeps its wires.
+# Every net that repair left alone keeps its routed wires. They are held as special wires (flow/common/hold.tcl), so
+# that the global and detailed routers see them as fixed shapes and route only the changed nets, and they get their
+# recorded wires back after the detailed route. A net is changed when one of its cells was added, moved or resized,
+# or its pins changed. Four ways of keeping the old wires through the guides failed (design review I13), and routing
+# every net again moved setup by up to 60 ps a round (runs T14).
 set changed [llength [changed_insts $record]]
-set rerouted 0
+set held 0
 set violations 0
-if {$incremental && $changed} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        set name [$net getName]
-        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-            dict set touched $name $net
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+# ACCESS
+# A pin that pin access gives an access point can still find it covered by a held wire, which stops the detailed
+# route with DRT-1231 (a trial on T14's routed top), a new wire can be left in violation beside a held one that the
+# router cannot move (8 on M2 in a partition trial), and a second pin access in the same session stops with DRT-0300.
+# The round is then run again (eco_rounds.sh) with the cells at those places named, whose nets and whose
+# neighbours' nets within 1 um are routed again with the changed ones.
+if {[file exists $out/6_eco_access.txt]} {
+    set handle [open $out/6_eco_access.txt]
+    set names [split [string trim [read $handle]] \n]
+    close $handle
+    set margin [ord::microns_to_dbu 1.0]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "$out/6_eco_access.txt names $name, which is no cell"
+        }
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMin] > [$box xMax] + $margin || [$other_box xMax] < [$box xMin] - $margin
+                    || [$other_box yMin] > [$box yMax] + $margin || [$other_box yMax] < [$box yMin] - $margin} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    dict set touched [$net getName] $net
+                }
+            }
         }
     }
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    pin_access
-    global_route -congestion_report_file $out/6_eco_congestion.rpt -verbose
-    set kept 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![dict exists $touched $name] && [dict exists $guides $name]} {
-            restore_guides $net [dict get $guides $name]
-            incr kept
-        }
-    }
-    puts "old guides restored on $kept nets, new guides on [dict size $touched] changed nets"
-    global_connect
-} elseif {$changed} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    pin_access
-    global_route -congestion_report_file $out/6_eco_congestion.rpt -verbose
-    estimate_parasitics -global_routing
-
-    # REPAIR ON THE NEW GLOBAL ROUTE
-    # The new route differs from the old one on every net, and without this repair the top's setup fell from +6.4 to
-    # -99 ps once routed (runs E7). The repair is the route stage's, with the ECO's margins. The clock is not balanced
-    # again here: on T7's ECO the new global route read the taps at 423.9 to 477.6 ps where the extraction just before
-    # had them at 397.4 to 418.7, and the seven delay buffers that a balance on it added left setup at -29.1 ps (a port
-    # into a clock gate at the band root, which those buffers don't delay) and hold at -12.6 ps once routed (runs T7e).
-    release_scan_enable
-    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) {*}$wire_limit
-    hold_scan_enable
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
-    repair_timing -hold -hold_margin $eco(hold_margin)
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    global_connect
-    set changed [llength [changed_insts $record]]
+    puts "[llength $names] cells from an earlier attempt routed again with their neighbours' nets"
 }
 
 # FILL
@@ -414,50 +356,70 @@ lassign [restore_fill $fill $record [changed_insts $record]] restored added
 global_connect
 check_placement -verbose
 
-# DETAILED ROUTE
-# Every cell is joined to the supplies before routing, the tree's don't-touch cells too (global_connect skips them).
-# T7's ECO stopped in the router's second pass with DRT-1231 on the output of a delay buffer that pin access had
-# given access points. The router's output is kept, and a cell so named is mirrored on its site, which gives its pins
-# other access points without moving it, and routed again, at most twice.
-if {[info procs clock_supplies] ne ""} {
-    clock_supplies
-}
-proc route_eco {} {
-    global out
-    for {set attempt 0} {1} {incr attempt} {
-        file delete $out/6_eco_drc.rpt
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $out/6_eco_drc.rpt -output_maze $out/6_eco_maze.log -drc_report_iter_step 5 \
-                -verbose 1
-        } message]
-        set text [utl::teeStringEnd]
-        if {!$failed} return
-        set names [lmap {match name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $text] {set name}]
-        if {$attempt == 2 || ![llength $names]} {
-            error "detailed routing stopped: $message"
+# HELD WIRES
+# The held wires come in after the placement check, which takes their shapes on M1 for blockages over the cells.
+# Pin access runs with every net regular and every kept wire in place: the detailed router keeps the design that pin
+# access read, so wires taken off for it and put back were not seen (a probe on the partition's routed database
+# ended with 3,404 violations), and its own pin access, in a session with held nets, stopped with a segmentation
+# fault as it wrote the access points back. The detailed route then takes the access points from the database. The
+# changed trunk nets are routed with the other changed nets: routed first, as in the route stage, they left a flop's
+# scan pin without its access point for the route after them (DRT-1231, a trial on T14's routed top), and a second
+# pin access in the same session stopped with DRT-0300.
+if {[dict size $touched]} {
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
-        foreach name [lsort -unique $names] {
-            set inst [[ord::get_db_block] findInst $name]
-            if {$inst eq "NULL"} {
-                error "detailed routing stopped: $message on $name, which names no cell"
-            }
-            set orient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
-            puts "WARNING: $name has a pin without access point (DRT-1231), mirrored to $orient and routed again"
-            set status [$inst getPlacementStatus]
-            $inst setPlacementStatus PLACED
-            $inst setOrient $orient
-            $inst setPlacementStatus $status
-        }
-        check_placement -verbose
     }
-}
-if {$rerouted} {
-    route_eco
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && ![dict exists $touched [$net getName]]
+                && [$net getWire] ne "NULL"} {
+            lappend kept $net
+        }
+    }
+
+    # Every cell is joined to the supplies before routing, the tree's don't-touch cells too (global_connect skips
+    # them).
+    if {[info procs clock_supplies] ne ""} {
+        clock_supplies
+    }
+    pin_access
+    set held [hold::hold_nets $kept]
+    global_route -congestion_report_file $out/6_eco_congestion.rpt -verbose
+    puts "wires held on $held nets, [dict size $touched] changed nets routed again"
+    global_connect
+
+    # DETAILED ROUTE
+    file delete $out/6_eco_drc.rpt
+    detailed_route -output_drc $out/6_eco_drc.rpt -output_maze $out/6_eco_maze.log -drc_report_iter_step 5 \
+        -verbose 1 -no_pin_access
+    puts "held wires released on [hold::release] nets"
     set handle [open $out/6_eco_drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
     if {$violations} {
+        # The cells within 1 um of each violation, for the next attempt (eco_rounds.sh)
+        set handle [open $out/6_eco_drc.rpt]
+        set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $handle]]
+        close $handle
+        set near [dict create]
+        foreach {match x0 y0 x1 y1} $boxes {
+            set x0 [ord::microns_to_dbu [expr {$x0 - 1.0}]]
+            set y0 [ord::microns_to_dbu [expr {$y0 - 1.0}]]
+            set x1 [ord::microns_to_dbu [expr {$x1 + 1.0}]]
+            set y1 [ord::microns_to_dbu [expr {$y1 + 1.0}]]
+            foreach inst [$block getInsts] {
+                set box [$inst getBBox]
+                if {[[$inst getMaster] getType] eq "CORE_SPACER" || [[$inst getMaster] isBlock]} continue
+                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    dict set near [$inst getName] 1
+                }
+            }
+        }
+        set handle [open $out/6_eco_access_next.txt w]
+        puts $handle [join [dict keys $near] \n]
+        close $handle
         save_stage 6_eco_failed
         error "detailed routing left $violations violations"
     }
@@ -471,9 +433,9 @@ if {[info procs clock_supplies] ne ""} {
 write_db $out/6_eco.odb.tmp
 
 # EXTRACTED TIMING
-extract_modes 6_eco
+extract_modes 6_eco $out/6_eco.odb.tmp
 report_modes $out/6_eco.rpt
-set lines [list "cells changed or added $changed on [dict size $touched] nets, nets routed again $rerouted" \
+set lines [list "cells changed or added $changed on [dict size $touched] nets, wires held on $held" \
     "fill cells restored $restored of [llength $fill], fillers added $added" \
     "detailed route violations $violations" [format "run time %.1f min" [expr {([clock seconds] - $start) / 60.0}]]]
 set handle [open $out/6_eco.summary]

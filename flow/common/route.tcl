@@ -1,6 +1,7 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/common/modes.tcl
+source flow/common/trunk_route.tcl
 
 # report_stage names the clocks ideal, which holds only before the tree
 proc stage_summary {name} {
@@ -119,11 +120,21 @@ foreach inst [$block getInsts] {
 }
 
 # DETAILED ROUTE
+# The clock trunks are routed first and held while the other nets are routed (flow/common/trunk_route.tcl). Asked only
+# to prefer the pair, through the clock layers and a rule, the router left it for 68 um in the partition and 1,861 um
+# at the top (runs T14).
+pin_access
+route_trunks_first [clock_trunk_nets] $out/6_trunk_drc.rpt
 file delete $out/6_route_drc.rpt
-detailed_route -output_drc $out/6_route_drc.rpt -output_maze $out/6_maze.log -drc_report_iter_step 5 -verbose 1
-set handle [open $out/6_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
+detailed_route -output_drc $out/6_route_drc.rpt -output_maze $out/6_maze.log -drc_report_iter_step 5 -verbose 1 \
+    -no_pin_access
+puts "held wires released on [hold::release] nets"
+set violations 0
+foreach report [list $out/6_trunk_drc.rpt $out/6_route_drc.rpt] {
+    set handle [open $report]
+    incr violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
 
 set lines [list $placed "fill cells $fill" "detailed route violations $violations"]
 set handle [open $out/6_routed.rpt w]

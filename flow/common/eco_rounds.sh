@@ -1,17 +1,17 @@
 #!/bin/bash
-# ECO ROUNDS OF THE TOP
-# The top's ECO draws again every net whose pins it changed, about 1,000 of them, and the new wires move setup and
-# hold by 10 to 30 ps: T9's one round read -13.2 ps of setup at SS once extracted, and a second round on its database
-# (T9b) read +7.9 ps (runs T9, T9b; design review I12). The stage therefore runs rounds, each the top's ECO script on
-# the database of the round before, in a folder of its own, until a round's extraction reads no setup, hold, slew or
-# capacitance violation in any mode, or until the last round. The last round's database, extraction and reports
-# become the stage's.
+# ECO ROUNDS
+# The stage runs rounds, each the level's ECO script on the database of the round before, in a folder of its own,
+# until a round's extraction reads no setup, hold, slew or capacitance violation in any mode, or until the last
+# round. The new wires of the changed nets move setup and hold: T9's one round read -13.2 ps of setup at SS once
+# extracted, and a second round on its database (T9b) read +7.9 ps (runs T9, T9b; design review I12). The last
+# round's database, extraction and reports become the stage's.
 #
-# Usage: eco_rounds.sh FOLDER ROUNDS THREADS, from the project root. OPENROAD names the program.
+# Usage: eco_rounds.sh BLOCK FOLDER ROUNDS THREADS, from the project root. OPENROAD names the program.
 set -u
-dir=$1
-rounds=$2
-threads=$3
+block=$1
+dir=$2
+rounds=$3
+threads=$4
 openroad=${OPENROAD:-openroad}
 
 # A round settles when every mode's line reads setup and hold WNS of zero or more, and the count line reads no slew
@@ -44,9 +44,24 @@ while [ $round -lt "$rounds" ]; do
     folder=$dir/eco_$round
     mkdir -p "$folder"
     ln -sfn "../$input" "$folder/6_routed.odb"
-    ECO_ROUND=$round NUM_THREADS=$threads BLOCK=cancrinite_bf BLOCK_SETUP=flow/cancrinite_bf/setup.tcl OUT_DIR=$folder \
-        $openroad -no_init -threads "$threads" -exit flow/cancrinite_bf/eco.tcl > "$folder/6_eco.log" 2>&1 \
-        || { tail -n 40 "$folder/6_eco.log"; echo "ECO round $round failed, see $folder/6_eco.log"; exit 1; }
+    # A round that stops on pins without access points (DRT-1231), or with violations between its new wires and the
+    # held ones, runs again with the cells there named, at most twice (flow/common/eco.tcl, ACCESS).
+    rm -f "$folder/6_eco_access.txt"
+    attempt=1
+    until ECO_ROUND=$round NUM_THREADS=$threads BLOCK=$block BLOCK_SETUP=flow/$block/setup.tcl \
+            OUT_DIR=$folder $openroad -no_init -threads "$threads" -exit flow/$block/eco.tcl \
+            > "$folder/6_eco.log" 2>&1; do
+        cells=$( { sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' "$folder/6_eco.log";
+                   cat "$folder/6_eco_access_next.txt" 2>/dev/null; } | sort -u)
+        rm -f "$folder/6_eco_access_next.txt"
+        if [ -z "$cells" ] || [ $attempt -ge 3 ]; then
+            tail -n 40 "$folder/6_eco.log"; echo "ECO round $round failed, see $folder/6_eco.log"; exit 1
+        fi
+        mv "$folder/6_eco.log" "$folder/6_eco_attempt$attempt.log"
+        echo "$cells" >> "$folder/6_eco_access.txt"
+        echo "ECO round $round, attempt $attempt: $(echo $cells | wc -w) cells at pins without access or violations, run again"
+        attempt=$((attempt + 1))
+    done
     [ -s "$folder/6_eco.summary" ] && [ -s "$folder/6_eco.odb" ] \
         || { echo "ECO round $round left no database or summary in $folder"; exit 1; }
     { echo "round $round of at most $rounds"; cat "$folder/6_eco.summary"; } >> "$dir/6_eco.summary.tmp"
