@@ -301,12 +301,14 @@ after the RTL was written.
        stopped in the router's post-processing with ``DRT-0206``: 12,396
        kept nets no longer reached 1 or 2 of their pins (T13).
      - moderate
-     - Every signal wire is removed. A new global route gives the changed
-       nets their guides, and every other net gets its recorded guides
-       back, so the detailed router draws it along its old route. Open: a
-       way that holds the old wires (for instance as special wires in a
-       scratch session, spliced back) has not been tried.
-     - runs T7g, T9, T13
+     - Mended. The ECO of both levels holds every wire that it does not
+       change as special wires in its own session, routes the changed nets
+       alone, and writes the recorded wires back opcode for opcode
+       (``flow/common/hold.tcl``). Pin access runs before the wires are
+       held, the extraction in a session of its own (runs E9). The
+       recorded guides (``eco(incremental)``) and the full reroute are
+       gone.
+     - runs T7g, T9, T13, E9, E10, P11
    * - I14
      - The ECO's clock slew repair acted from 75 ps at SS, while sign-off
        judges 60 ps at TT, which these nets reach at about 67 ps at SS. A
@@ -338,10 +340,11 @@ after the RTL was written.
      - minor
      - Partly mended. The top's ECO reads the SDC after the extraction of
        its input (commit ``b35bea6``); on T12's final database it then read
-       +5.8 ps (T13). Open: the final stage's report, which is not a
-       sign-off figure, and the partition's ECO, which passes and was left
-       as it is.
-     - runs T7g, T12, T13
+       +5.8 ps (T13). The partition's ECO does the same since P11, where
+       it had read +18.7 ps of setup and sign-off -13.7 ps on the root
+       gate's enable. Open: the final stage's report, which is not a
+       sign-off figure.
+     - runs T7g, T12, T13, P11
    * - I16
      - The top's trunk rule (double spacing on M6 and M7) stood on every
        clock net that drives only buffers, the tree builder's upper nets in
@@ -354,8 +357,16 @@ after the RTL was written.
        ``ad4db80``); T11 routed globally in 40 s and balanced cleanly. Open
        side effect: without the rule the builder's upper nets left M6-M7
        for 1,835 um of wire, up to 49 um at a stretch on M4, against 575 um
-       on T7g. The global router's clock layers do not hold them.
-     - runs T10, T11; ``make own-trunks-cancrinite_bf``
+       on T7g. The global router's clock layers do not hold them. A read
+       of T14's guides put three quarters of the top's off-pair length on
+       the global router's own guides, 1,273 um of it on the builder's nets.
+       The plans now build every level below the taps themselves, and the
+       route stage routes the trunks alone first and holds them: 43.32 um
+       off M5-M6 in the partition, longest 0.61 um, against 68.36 um and
+       3.60 um (P11). The detailed router still jogs below the pair at pins
+       whatever its layer range. A drawn trunk (D1) is the next attempt.
+     - runs T10, T11, trunk origin on T14, P11, D1;
+       ``make own-trunks-cancrinite_bf``
    * - I17
      - The top's ECO rounds do not converge. In T11 each round repaired
        setup to its 15 ps margin on its estimates, and its routed
@@ -380,3 +391,16 @@ after the RTL was written.
        path (``transfer`` into ``store_read_address``) has about 100 ps of
        clock skew against it.
      - runs T11, T12, T13, T14; sign-off slack and electrical
+   * - I18
+     - Held wires cannot move, and a changed net's pin can find its access
+       point under one. The top's first held round stopped with
+       ``DRT-1231`` on a flop's scan pin that pin access had served, a
+       second pin access in the session stopped with ``DRT-0300``, and a
+       partition round left 8 violations on M2 beside held wires (runs
+       E10, P11).
+     - moderate
+     - A round that stops on ``DRT-1231`` or leaves violations runs again,
+       at most twice, with the cells within 1 um of them routed with the
+       changed nets (``flow/common/eco_rounds.sh``). The partition's second
+       attempt routed clean in 4.0 minutes.
+     - runs E10, P11
