@@ -52,6 +52,13 @@ proc route_trunks_first {trunks drc_report} {
     hold::hold_nets $with_wires
     puts "trunks first: [llength $trunks] trunk nets, [llength $hidden] nets hidden, [llength $with_wires] held"
 
+    # The trunks get a global route of their own on the pair. The block's global route gave a third of the top's
+    # trunks guides on M4 and M5 away from their pins (runs T15).
+    set pair [[odb::dbStringProperty_find $block clock_trunk_layers] getValue]
+    set_routing_layers -signal $pair -clock $pair
+    global_route -verbose
+    set_routing_layers -signal $::design(signal_layers) -clock $pair
+
     file delete $drc_report
     detailed_route -output_drc $drc_report -verbose 1 -no_pin_access
 

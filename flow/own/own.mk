@@ -102,3 +102,14 @@ $(foreach level,bank_partition cancrinite_bf,\
 
 .PHONY: own-physical-bank_partition own-physical-cancrinite_bf own-physical-faults-bank_partition \
 	own-physical-faults-cancrinite_bf
+
+# CLOCK GROUPS
+# A report with no verdict: each clock group's register arrivals at the top's final database, for the closure note.
+own-clock-groups:
+	@mkdir -p $(PHYSICAL_DIR); BLOCK=cancrinite_bf BLOCK_SETUP=flow/cancrinite_bf/setup.tcl OUT_DIR=$(BUILD)/cancrinite_bf \
+	    DB=$(BUILD)/cancrinite_bf/6_final.odb SPEF=$(BUILD)/cancrinite_bf/6_final.spef \
+	    $(OPENROAD) -no_init -exit flow/own/clock_groups.tcl > $(PHYSICAL_DIR)/clock-groups.log 2>&1 \
+	    || { tail -n 5 $(PHYSICAL_DIR)/clock-groups.log; exit 1; }
+	@grep "^group" $(PHYSICAL_DIR)/clock-groups.log
+
+.PHONY: own-clock-groups

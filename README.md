@@ -16,19 +16,19 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 ## Status
 
-Both levels pass sign-off from a clean checkout. `make signoff` on commit
-`b35bea6`, in a fresh clone with `build/` empty (runs T14, 12:12 to about
-16:00), took the partition to SIGNOFF PASS with 30 checks, figure for figure
-as in T11. The top's ECO settled in its fourth round, and its sign-off
-passed every check but one: the pending row of an earlier run's slew net,
-under which nothing failed any more. Commit `1577d6a` removes that row and
-changes no input of the build. On it, `signoff run --release` on T14's
-databases gave SIGNOFF PASS at both levels, with 30 checks each (runs,
-T14). The project's own trunk check fails at both levels: trunk wire leaves
-its layer pair (Open). The RTL was frozen at commit `7b76c1d`, and two assertions were
-armed with reset afterwards for gate-level simulation (runs, RTL freeze).
-Figures of the SRAMs rest on their typical-only views and are estimates. The
-closure note (`doc/closure.rst`) gives the figures by level.
+Release 1.0 is signed off at both levels on the databases of `make signoff`
+on commit `b35bea6` (runs T14). Since then the flow has changed at both
+levels (commit `ca96e11`): the clock plans build every level of their trees
+themselves, the route stage routes the clock trunks alone first and holds
+them, and the ECO keeps every wire that it does not change. `make signoff`
+on `ca96e11` from a clean clone with `build/` empty (runs T15, from 01:15)
+took the partition to SIGNOFF PASS with 30 checks; the top was still in its
+ECO when these notes were written, so the top's rows below are T14's. The
+project's own trunk check still fails at both levels (Open). The RTL was
+frozen at commit `7b76c1d`, and two assertions were armed with reset
+afterwards for gate-level simulation (runs, RTL freeze). Figures of the SRAMs
+rest on their typical-only views and are estimates. The closure note
+(`doc/closure.rst`) gives the figures of release 1.0 by level.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,11 +37,11 @@ closure note (`doc/closure.rst`) gives the figures by level.
 | throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8`, T14 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | commit `c3977b8`; passed again in T14 |
 | coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | commit `c3977b8`; passed again in T14 |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks | T14, commit `b35bea6` |
-| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +9.6 ps SS, +9.3 ps FF, 38.7 ps | T14 (equal to T11) |
-| partition IR drop, port skew | 0.5%, 58.8 ps | 0.15%, 28.5 ps | T14 (equal to T11) |
-| partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 54.0% | T14 |
-| partition cells | 17,000 | 17,084 at synthesis, 18,002 final | T14 |
+| partition sign-off | SIGNOFF PASS | PASS, 30 checks | T15, commit `ca96e11` |
+| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +12.1 ps SS, +11.6 ps FF, 24.8 ps | T15 |
+| partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.3 ps | T15 |
+| partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | T15 |
+| partition cells | 17,000 | 17,084 at synthesis, 17,769 final | T15 |
 | top sign-off | SIGNOFF PASS | 29 passed; electrical failed only on a stale pending row, removed by `1577d6a` | T14, commit `b35bea6` |
 | top setup and hold, both modes | 0 ps | +11.2 ps SS, +16.0 ps FF | T14 |
 | top port skew, clock slew at TT | 58.8 ps, 60 ps | 39.1 ps; 29.3 ps | T14 |
@@ -50,12 +50,12 @@ closure note (`doc/closure.rst`) gives the figures by level.
 | top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | T14 |
 | top die area | at most 100,000 um2 | 98,446 um2 | T14 |
 | top cells of its own | 46,500 | 45,821 at synthesis, 59,237 final | T14 |
-| power on the workload | | 15.07 mW partition; 106.2 mW top with the partitions | T14 |
-| idle over full-load cell power | 15% | 0.14% partition (T14); 2.65% top (T12) | T14, T12 |
+| power on the workload | | 14.85 mW partition (T15); 106.2 mW top with the partitions (T14) | T15, T14 |
+| idle over full-load cell power | 15% | 0.14% partition (T15); 2.65% top (T12) | T15, T12 |
 | SLVT share | 25% | 0% at both levels | T14 |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition; 21 of 21 top, 23,158 bits | T14 |
-| clock slew at SS, own script | 80 ps | 62.2 ps partition; 74.5 ps top | T14 |
-| trunks off their layer pair | none | 68.36 um partition; 1,861.14 um top (both FAIL) | T14 |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition (T15); 21 of 21 top, 23,158 bits (T14) | T15, T14 |
+| clock slew at SS, own script | 80 ps | 63.2 ps partition (T15); 74.5 ps top (T14) | T15, T14 |
+| trunks off their layer pair | none | 43.32 um partition (T15); 1,861.14 um top (T14); both FAIL | T15, T14 |
 | flat timing across the hierarchy | 0 ps | +11.2 ps setup, +9.3 ps hold; +42.1 and +24.1 ps across the partition pins | T14 |
 
 ## Using it
@@ -72,7 +72,7 @@ Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in
 | `make place` | both levels through placement |
 | `make views-bank_partition` | the partition's abstract and timing views, from its routed database |
 | `make final-bank_partition`, `make final-cancrinite_bf` | a level to its final database and GDS |
-| `make signoff` | every level to GDS, `signoff run` on each level, and the project's own scripts, with a summary in `build/signoff/summary.txt`; the partition's sign-off and own scripts run beside the top's flow, and the top's own scripts beside its sign-off; about 3 hours on 8 threads (T11) and outside CI |
+| `make signoff` | every level to GDS, `signoff run` on each level, and the project's own scripts, with a summary in `build/signoff/summary.txt`; the partition's sign-off and own scripts run beside the top's flow, and the top's own scripts beside its sign-off; about 4 hours on 8 threads (T14, 12:12 to the top's own checks at about 16:00) and outside CI |
 | `make own-physical-LEVEL` | the project's physical checks of a level: SLVT share, utilization, clock tree, trunk layers, flat timing, idle power |
 | `make own-scan-LEVEL`, `make own-four-state`, `make own-depth8` | scan shift simulation, four-state simulation, throughput at depth 8 |
 | `make own-fault-CHECK-LEVEL` | one of those checks on a bad input, which must make it fail |
@@ -104,19 +104,21 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- Trunks leave their layer pair: 68.36 um in the partition, mostly pin
-  jogs, and 1,861.14 um at the top (T14), up to 49.28 um on M4, since the
-  trunk rule was taken off the tree builder's upper nets to let the global
-  route converge (design review I16).
-- The top's ECO draws every net again in each round, and setup moved by
-  up to 60 ps from repair to the routed extraction in T14; it settled in
-  the fourth and last round that the stage allows (design review I17). The
-  worst path, `transfer` into `store_read_address`, has about 100 ps of
-  clock skew against it (runs T14).
-- The top's idle power on T14 was still being simulated when these notes
-  were written; the last figure is T12's, 2.65%.
+- Trunks leave their layer pair: 43.32 um in the partition, all under
+  0.61 um at a stretch (T15), and 1,243.84 um at the top on T15's routed
+  database, up to 41.66 um on M5 where the block's global route gave the
+  trunks guides off the pair (runs T15). Routed first and held, the trunks
+  keep the router's jogs at pins; a drawn trunk was tried by hand and left
+  out (runs D1; design review I16).
+- Release 1.1 is not made: the top of T15 had not finished its ECO rounds
+  and sign-off when these notes were written, and `signoff run --release`
+  and the hand-off targets have not run on T15.
+- The held ECO reruns a round whose pins lose their access points or whose
+  new wires meet held ones (design review I18); its settling in at most two
+  rounds at the top is not yet shown.
+- The top's idle power was last measured to its end on T12 (2.65%).
 - The final stage's own timing report takes its port reference before the
-  extraction (design review I15); the top's ECO no longer does.
+  extraction (design review I15); both levels' ECOs no longer do.
 - Mutant 102 survives: it corrupts queue slot 20, which the credit loop
   never fills (design review I3).
 
