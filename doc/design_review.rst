@@ -389,8 +389,14 @@ after the RTL was written.
        +16.0 ps of hold and no slew miss. Still open: the settling is not
        assured, since each round moves setup by up to 60 ps, and the worst
        path (``transfer`` into ``store_read_address``) has about 100 ps of
-       clock skew against it.
-     - runs T11, T12, T13, T14; sign-off slack and electrical
+       clock skew against it. Since commit ``ca96e11`` each round holds every
+       wire that it does not change (I13), so that a round moves only its
+       own nets; later rounds repair setup to the first round's 15 ps. The
+       plan's own tree took the top's register spread at the tree stage from
+       57.9 to 44.8 ps at SS, and its routed extraction read -4.3 ps of
+       setup and +3.9 ps of hold at FF (T15). Not yet shown: settling in at
+       most two rounds, and sign-off within 5 ps of the ECO's own figures.
+     - runs T11, T12, T13, T14, T15; sign-off slack and electrical
    * - I18
      - Held wires cannot move, and a changed net's pin can find its access
        point under one. The top's first held round stopped with
