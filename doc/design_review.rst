@@ -408,5 +408,9 @@ after the RTL was written.
      - A round that stops on ``DRT-1231`` or leaves violations runs again,
        at most twice, with the cells within 1 um of them routed with the
        changed nets (``flow/common/eco_rounds.sh``). The partition's second
-       attempt routed clean in 4.0 minutes.
-     - runs E10, P11
+       attempt routed clean in 4.0 minutes. At the top the router kept 44 to
+       46 violations and went on into its stubborn-tile passes, whose memory
+       rose from 13 to 40 GB until the round was killed out of memory (T15).
+       The route now ends after five passes, before those, and a round may
+       run four times. Not yet run at the top.
+     - runs E10, P11, T15

@@ -392,11 +392,12 @@ if {[dict size $touched]} {
 
     # DETAILED ROUTE
     # Violations beside held wires stop falling after a few passes (T15's first top round held 44 to 46 from its
-    # fifth pass on, the partition's 1 to 8 from its fourth), so the route ends after 15 and the round runs again
-    # with the cells there freed (ACCESS).
+    # fourth pass on, the partition's 1 to 8 from its fourth), and the router's stubborn-tile passes, from the fifth,
+    # took that top round from 13 to 40 GB until it was killed out of memory. The route therefore ends after five
+    # passes, and the round runs again with the cells at the violations freed (ACCESS).
     file delete $out/6_eco_drc.rpt
     detailed_route -output_drc $out/6_eco_drc.rpt -output_maze $out/6_eco_maze.log -drc_report_iter_step 5 \
-        -verbose 1 -no_pin_access -droute_end_iter 15
+        -verbose 1 -no_pin_access -droute_end_iter 5
     puts "held wires released on [hold::release] nets"
     set handle [open $out/6_eco_drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $handle]]

@@ -45,7 +45,7 @@ while [ $round -lt "$rounds" ]; do
     mkdir -p "$folder"
     ln -sfn "../$input" "$folder/6_routed.odb"
     # A round that stops on pins without access points (DRT-1231), or with violations between its new wires and the
-    # held ones, runs again with the cells there named, at most twice (flow/common/eco.tcl, ACCESS).
+    # held ones, runs again with the cells there named, at most three times (flow/common/eco.tcl, ACCESS).
     rm -f "$folder/6_eco_access.txt"
     attempt=1
     until ECO_ROUND=$round NUM_THREADS=$threads BLOCK=$block BLOCK_SETUP=flow/$block/setup.tcl \
@@ -54,7 +54,7 @@ while [ $round -lt "$rounds" ]; do
         cells=$( { sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' "$folder/6_eco.log";
                    cat "$folder/6_eco_access_next.txt" 2>/dev/null; } | sort -u)
         rm -f "$folder/6_eco_access_next.txt"
-        if [ -z "$cells" ] || [ $attempt -ge 3 ]; then
+        if [ -z "$cells" ] || [ $attempt -ge 4 ]; then
             tail -n 40 "$folder/6_eco.log"; echo "ECO round $round failed, see $folder/6_eco.log"; exit 1
         fi
         mv "$folder/6_eco.log" "$folder/6_eco_attempt$attempt.log"

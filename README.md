@@ -22,8 +22,11 @@ levels (commit `ca96e11`): the clock plans build every level of their trees
 themselves, the route stage routes the clock trunks alone first and holds
 them, and the ECO keeps every wire that it does not change. `make signoff`
 on `ca96e11` from a clean clone with `build/` empty (runs T15, from 01:15)
-took the partition to SIGNOFF PASS with 30 checks; the top was still in its
-ECO when these notes were written, so the top's rows below are T14's. The
+took the partition to SIGNOFF PASS with 30 checks. The top routed with
+-4.3 ps of setup and +3.9 ps of hold once extracted, but its first ECO round
+was killed out of memory at 40 GB in the router's late passes, so T15 has no
+top database after the route, and the top's rows below are T14's (runs
+T15). The
 project's own trunk check still fails at both levels (Open). The RTL was
 frozen at commit `7b76c1d`, and two assertions were armed with reset
 afterwards for gate-level simulation (runs, RTL freeze). Figures of the SRAMs
@@ -104,18 +107,22 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- Trunks leave their layer pair: 43.32 um in the partition, all under
-  0.61 um at a stretch (T15), and 1,243.84 um at the top on T15's routed
-  database, up to 41.66 um on M5 where the block's global route gave the
-  trunks guides off the pair (runs T15). Routed first and held, the trunks
-  keep the router's jogs at pins; a drawn trunk was tried by hand and left
-  out (runs D1; design review I16).
-- Release 1.1 is not made: the top of T15 had not finished its ECO rounds
-  and sign-off when these notes were written, and `signoff run --release`
-  and the hand-off targets have not run on T15.
+- Trunks leave their layer pair: 43.32 um in the partition, none longer
+  than 0.61 um (T15), and at the top 1,243.84 um on T15's routed database,
+  up to 41.66 um on M5 where the block's global route gave the trunks guides
+  off the pair. With a global route of their own on the pair (commit
+  `4b0346b`), the top's route stage left 178.74 um, none longer than 1.80 um
+  (runs T15r), and the partition's 40.12 um. Routed first and held, the
+  trunks keep the router's jogs at pins; a drawn trunk was tried by hand and
+  left out (runs D1; design review I16).
+- Release 1.1 is not made. T15's top ECO was killed out of memory, so
+  neither the top's sign-off, `signoff run --release` nor the hand-off
+  targets ran on the flow of `ca96e11` (runs T15).
 - The held ECO reruns a round whose pins lose their access points or whose
-  new wires meet held ones (design review I18); its settling in at most two
-  rounds at the top is not yet shown.
+  new wires meet held ones, now after five router passes so that the
+  router's memory stays as it was before its stubborn-tile passes (design
+  review I18). That has run on the partition only; settling in at most two
+  rounds at the top, and sign-off within 5 ps of the ECO, are not shown.
 - The top's idle power was last measured to its end on T12 (2.65%).
 - The final stage's own timing report takes its port reference before the
   extraction (design review I15); both levels' ECOs no longer do.
