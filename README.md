@@ -79,6 +79,7 @@ Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in
 | `make own-physical-LEVEL` | the project's physical checks of a level: SLVT share, utilization, clock tree, trunk layers, flat timing, idle power |
 | `make own-scan-LEVEL`, `make own-four-state`, `make own-depth8` | scan shift simulation, four-state simulation, throughput at depth 8 |
 | `make own-fault-CHECK-LEVEL` | one of those checks on a bad input, which must make it fail |
+| `make own-clock-groups` | a report of each top clock group's register clock arrivals at SS on the final database |
 | `make handoff` | each level's views for chip integration in `build/handoff/LEVEL/`, from its final database |
 | `make handoff-check` | reads every level's views into a fresh OpenSTA session for each mode and corner |
 | `make handoff-fault` | the views' check on bad SDC, SPEF and netlist inputs, each of which must make it fail |
