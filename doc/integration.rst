@@ -227,7 +227,9 @@ Every crossing between them goes through a two-flop synchronizer or carries
 data held by a synchronized handshake. The constraints bound each crossing to
 1176 ps without clock latency and remove the hold check between the clocks.
 The chip may run ``apb_clk`` at any phase to ``clk`` but no faster than
-10 ns, and ``clk`` no faster than 1176 ps.
+10 ns, and ``clk`` no faster than 1176 ps. Commands across an APB reset need
+``clk`` at least twice as fast as ``apb_clk`` (Cancrinite-BF interface,
+Resets).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -81,7 +81,8 @@ Latency is counted from the accepting edge to the rising edge after which
 ``res_valid`` first shows the result. It is at most 14 cycles, and 11 in this
 design, when the fingerprint meets no contention: each of its four lanes names
 a different bank, each of those banks has no earlier request waiting or in its
-pipeline, every earlier fingerprint's result has been transferred, and
+pipeline, every earlier fingerprint's result has been transferred, at the latest on the
+accepting edge, and
 ``res_ready`` has been high since the fingerprint was accepted. Otherwise
 latency is not bounded by a figure.
 
@@ -109,7 +110,8 @@ a fingerprint and an earlier one  results still leave in acceptance order
 held by contention
 ``res_ready`` low for long        results wait in order and intake stops,
                                   at the latest when 128 fingerprints are in
-                                  flight; nothing is lost or repeated
+                                  flight (accepted and not yet transferred);
+                                  nothing is lost or repeated
 ================================  ==============================================
 
 Registers
@@ -119,7 +121,7 @@ The APB3 slave has no wait states: ``apb_pready`` is high in the access phase
 of every transfer while the APB domain is out of reset. ``apb_paddr[1:0]`` are
 ignored. An access to an address not listed below completes with
 ``apb_pslverr`` high and reads 0. A write to a read-only register is ignored
-without an error.
+without an error. Bits not listed read 0 and ignore writes.
 
 =======  ===========  ======  ============  ====================================
 offset   name         access  reset         contents
@@ -148,8 +150,10 @@ to 1, so that an APB reset alone leaves a running core running. A block that
 software had disabled is therefore enabled again by an APB reset alone.
 
 A change of either bit acts in the core from at most 5 rising edges of ``clk``
-after the ``apb_clk`` edge that completes the write. Before that the old value
-holds.
+after the ``apb_clk`` edge that completes the write: ``fp_ready`` and the
+counters registered on the fifth rising edge of ``clk`` after that edge already
+follow the new value. Before that the old value holds. A value written over
+within that time may never act.
 
 Commands
 ~~~~~~~~
@@ -162,7 +166,8 @@ command bit written while its busy bit reads 1 is ignored. Both bits may be
 written together.
 
 The core takes a clear request at most 5 rising edges of ``clk`` after the
-write completes, or once it leaves reset if it is in reset then. From then on
+write completes, or, if it is in reset or in the clear that follows, once that
+clear has ended. From then on
 ``fp_ready`` is low. The core waits until every accepted fingerprint has
 retired, which may take as long as ``res_ready`` holds results back, clears all
 256 words of every bank in 256 cycles, and then lets ``fp_ready`` rise again if
@@ -181,9 +186,10 @@ Counters
 
 The counters are 32 bits wide and wrap. They count while the core is out of
 reset and ``COUNT_EN`` is 1, and a core reset sets them to 0. Cycles of the
-clear that follows a core reset count as stalls when ``fp_valid`` is high. An
-APB reset does not touch the counters, but it sets the four counter registers
-to 0 until the next snapshot.
+clear that follows a core reset count as stalls when ``fp_valid`` is high, from
+the third rising edge of ``clk`` after the release. An APB reset does not touch
+the counters, but it sets the four counter registers to 0 until a snapshot
+written after the reset.
 
 Status
 ~~~~~~
@@ -191,8 +197,12 @@ Status
 ``CORE_RESET`` is 1 while the core domain is in reset, seen through a
 synchronizer, and reads the true state within 3 ``apb_clk`` cycles of a change.
 ``CLEAR_BUSY`` and ``SNAPSHOT_BUSY`` are the OR of the APB request and the
-core's synchronized acknowledge. After an APB reset they read 0 once an
-acknowledge that the core had raised has fallen, within 3 ``apb_clk`` cycles.
+core's synchronized acknowledge. The core raises its acknowledge once for each
+request and holds it, through a core reset too, until it sees the request
+fall. After an APB reset the core drops its acknowledge within 3 ``clk`` edges
+of the reset's first ``apb_clk`` edge, and the busy bits read 0 within 3
+``apb_clk`` cycles after that. A busy bit that has read 0 stays 0 until the
+next command.
 
 Resets
 ------
@@ -218,19 +228,23 @@ event                            outcome
                                  snapshot that it has taken completes.
 ``apb_reset_n`` released         two ``apb_clk`` edges of synchronization. A
                                  transfer begun in that time waits with
-                                 ``apb_pready`` low and completes in its first
-                                 access cycle after them.
+                                 ``apb_pready`` low and completes on the fourth
+                                 ``apb_clk`` edge after the release.
 APB access, core in reset        completes without waiting. ``STATUS.CORE_RESET``
                                  reads 1, the counter registers read what they
                                  hold, and commands wait for the core.
-clear request pending at core    carried out after the reset's own clear
-reset
+clear pending at core reset      carried out after the reset's own clear.
+                                 A clear or snapshot that the core had already
+                                 answered is not carried out again.
 ===============================  ===============================================
 
 A request counts as taken by the core once it has been visible to the core for
 one ``clk`` edge. A command written in a transfer that completed at least one
 ``apb_clk`` cycle before ``apb_reset_n`` asserts has been taken, as long as the
-core is out of reset.
+core is out of reset and has ended the clear that follows a core reset. A
+command written later may or may not be carried out. This, and the busy bits
+after an APB reset (Status), hold while ``clk`` runs at least twice as fast as
+``apb_clk``.
 
 Partition boundary
 ------------------

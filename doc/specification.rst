@@ -220,6 +220,26 @@ at once, in 256 cycles.
   with their domain's synchronized reset, which asserts asynchronously. No
   transfer is offered or taken from the edge where a reset asserts.
 
+Clear and snapshot commands cross to the core as four-phase handshakes. The
+APB side holds its request until it sees the core's synchronized acknowledge,
+and the core holds its acknowledge until it sees the request fall. The
+acknowledge flops have no reset, so a core reset in the middle of a handshake
+leaves a raised acknowledge up and the core never answers one request twice.
+The core loads its counter snapshot only on the edge that raises the snapshot
+acknowledge, never in reset, so the snapshot stands still from two
+``apb_clk`` edges before the APB copy until after it. A clear whose request an
+APB reset withdraws still runs to its end, but raises no acknowledge.
+
+Commands across an APB reset need ``clk`` at least twice as fast as
+``apb_clk``. A request written one ``apb_clk`` cycle before the reset is
+visible for two ``apb_clk`` cycles, and a ``clk`` edge must fall in that time.
+The core acknowledges on the third ``clk`` edge after a request rises and
+drops the acknowledge on the third edge after it falls, while the first read
+after an APB reset samples the acknowledge no earlier than two ``apb_clk``
+cycles after the last write. Three ``clk`` cycles must fit in two ``apb_clk``
+cycles with room for the synchronizers, which the factor of two leaves. In use
+the factor is 8.5.
+
 Only the reset synchronizers have asynchronous resets. Every other flop resets
 synchronously or not at all, because ASAP7's scan flop has no asynchronous
 reset. The partitions receive the synchronized core reset as a synchronous

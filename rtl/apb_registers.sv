@@ -163,6 +163,17 @@ module apb_registers (
     end
   end
 
+  // The copy has no synchronizer of its own, so the core's snapshot must not change in the
+  // apb_clk cycle before it. The previous value has no load and synthesis drops it.
+  logic [127:0] snapshot_previous;
+
+  always_ff @(posedge clk) begin
+    snapshot_previous <= {snapshot_accepted, snapshot_returned, snapshot_duplicates, snapshot_stalls};
+    if (rst_n && snapshot_request_q && snapshot_ack_sync) begin
+      assert ({snapshot_accepted, snapshot_returned, snapshot_duplicates, snapshot_stalls} == snapshot_previous);
+    end
+  end
+
   assign intake_enable    = ctrl_q[0];
   assign count_enable     = ctrl_q[1];
   assign clear_request    = clear_request_q;

@@ -33,6 +33,7 @@ module clear_control
   logic                            intake_enable_sync;
   logic                            request_sync;
   logic                            take;
+  logic                            finish;
 
   // SYNCHRONIZERS
   bit_synchronizer u_intake_sync (
@@ -64,13 +65,10 @@ module clear_control
       state_q       <= STATE_SETTLE;
       settle_q      <= '0;
       requested_q   <= 1'b0;
-      ack_q         <= 1'b0;
       clear_start_q <= 1'b0;
       seen_q        <= '0;
     end else begin
       clear_start_q <= 1'b0;
-      if (ack_q && !request_sync)
-        ack_q <= 1'b0;
       case (state_q)
         STATE_IDLE: begin
           if (take) begin
@@ -99,15 +97,28 @@ module clear_control
           if (busy_q == '0) begin
             state_q     <= STATE_IDLE;
             requested_q <= 1'b0;
-            if (requested_q)
-              ack_q <= 1'b1;
           end
         end
         default: begin
           state_q <= STATE_SETTLE;
         end
       endcase
+      // A request that an APB reset withdraws gets no acknowledge, though its clear still runs.
+      if (!request_sync)
+        requested_q <= 1'b0;
     end
+  end
+
+  // ACKNOWLEDGE
+  // The acknowledge has no reset. It stays high through a core reset until the request has
+  // dropped, so a clear that is done is not taken again for the same request.
+  assign finish = rst_n & (state_q == STATE_FALL) & (busy_q == '0) & requested_q & request_sync;
+
+  always_ff @(posedge clk) begin
+    if (finish)
+      ack_q <= 1'b1;
+    else if (!request_sync)
+      ack_q <= 1'b0;
   end
 
   // The hold covers the cycle of the take itself, so fp_ready falls on the take edge.

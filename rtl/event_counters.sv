@@ -78,14 +78,13 @@ module event_counters (
   end
 
   // SNAPSHOT
-  // The copy is loaded on the edge that raises the acknowledge and then holds until the
-  // request has dropped, so the APB side reads it while it is stable.
-  assign take = request_sync & !ack_q;
+  // The copy loads only on the edge that raises the acknowledge, never in reset. The
+  // acknowledge has no reset and stays high through a core reset until the request has
+  // dropped, so the APB side copies a held value and each request is answered once.
+  assign take = rst_n & request_sync & !ack_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      ack_q <= 1'b0;
-    else if (take)
+    if (take)
       ack_q <= 1'b1;
     else if (!request_sync)
       ack_q <= 1'b0;
