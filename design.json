@@ -65,7 +65,9 @@
       "+test=clear",
       "+test=backpressure",
       "+test=registers",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=snapshot_reset",
+      "+test=clear_apb_reset"
     ]
   },
   "spec": "doc/specification.rst",

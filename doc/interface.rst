@@ -166,8 +166,9 @@ command bit written while its busy bit reads 1 is ignored. Both bits may be
 written together.
 
 The core takes a clear request at most 5 rising edges of ``clk`` after the
-write completes, or, if it is in reset or in the clear that follows, once that
-clear has ended. From then on
+write completes, or, if it is in reset or running a clear then, once that
+clear has ended. A clear runs on after an APB reset withdraws its request, and
+so does the clear that follows a core reset. From then on
 ``fp_ready`` is low. The core waits until every accepted fingerprint has
 retired, which may take as long as ``res_ready`` holds results back, clears all
 256 words of every bank in 256 cycles, and then lets ``fp_ready`` rise again if
@@ -241,7 +242,8 @@ clear pending at core reset      carried out after the reset's own clear.
 A request counts as taken by the core once it has been visible to the core for
 one ``clk`` edge. A command written in a transfer that completed at least one
 ``apb_clk`` cycle before ``apb_reset_n`` asserts has been taken, as long as the
-core is out of reset and has ended the clear that follows a core reset. A
+core is out of reset and running no clear. A clear command written while a
+clear runs is taken once it ends, and an APB reset before then drops it. A
 command written later may or may not be carried out. This, and the busy bits
 after an APB reset (Status), hold while ``clk`` runs at least twice as fast as
 ``apb_clk``.

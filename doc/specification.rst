@@ -230,15 +230,14 @@ acknowledge, never in reset, so the snapshot stands still from two
 ``apb_clk`` edges before the APB copy until after it. A clear whose request an
 APB reset withdraws still runs to its end, but raises no acknowledge.
 
-Commands across an APB reset need ``clk`` at least twice as fast as
-``apb_clk``. A request written one ``apb_clk`` cycle before the reset is
-visible for two ``apb_clk`` cycles, and a ``clk`` edge must fall in that time.
-The core acknowledges on the third ``clk`` edge after a request rises and
-drops the acknowledge on the third edge after it falls, while the first read
-after an APB reset samples the acknowledge no earlier than two ``apb_clk``
-cycles after the last write. Three ``clk`` cycles must fit in two ``apb_clk``
-cycles with room for the synchronizers, which the factor of two leaves. In use
-the factor is 8.5.
+The bound on commands across an APB reset (``clk`` at least twice as fast as
+``apb_clk``, Cancrinite-BF interface, Resets) comes from this handshake. A
+request written one ``apb_clk`` cycle before the reset stays visible for two
+``apb_clk`` cycles, and the core raises its acknowledge on the third ``clk``
+edge after the request rises and drops it on the third edge after it falls,
+while the first read after the reset samples the acknowledge no earlier than
+two ``apb_clk`` cycles after the write, so three ``clk`` cycles must fit in
+two ``apb_clk`` cycles with room for the synchronizers.
 
 Only the reset synchronizers have asynchronous resets. Every other flop resets
 synchronously or not at all, because ASAP7's scan flop has no asynchronous
@@ -248,12 +247,12 @@ input and register it at their pins.
 Clocking
 --------
 
-==========  ==========  ========================  ==========
-clock       port        func                      shift
-==========  ==========  ========================  ==========
-core        ``clk``     1176 ps (850 MHz)         10 ns
-APB         ``apb_clk`` 10 ns, asynchronous       10 ns
-==========  ==========  ========================  ==========
+==========  ===========  ========================  ==========
+clock       port         func                      shift
+==========  ===========  ========================  ==========
+core        ``clk``      1176 ps (850 MHz)         10 ns
+APB         ``apb_clk``  10 ns, asynchronous       10 ns
+==========  ===========  ========================  ==========
 
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). Both
 clocks carry 35 ps of setup and 8 ps of hold uncertainty. The constraints are

@@ -8,7 +8,7 @@ module cancrinite_bf_tb;
   localparam realtime APB_PERIOD = 10.0;
   localparam realtime APB_PHASE = 3.3;         // keeps apb_clk edges off the clk edges
   localparam realtime APB_DRIVE_DELAY = 1.0;
-  localparam realtime STATUS_SETTLE = 45.0;    // CORE_RESET follows the core within 3 apb_clk cycles and 2 clk edges
+  localparam realtime STATUS_SETTLE = 43.0;    // CORE_RESET follows the core within 3 apb_clk cycles, plus 2 clk periods
   localparam int WATCHDOG_CYCLES = 60000;
 
   // REGISTER MAP
@@ -99,6 +99,8 @@ module cancrinite_bf_tb;
   int seed = 1;
   real period_ns = 1.176;
   realtime half_period = 0.588;
+  realtime clk_stretch = 0.0;                  // added once to the next high phase of clk
+  realtime clk_rise_time = 0.0;
   bit configured = 1'b0;
   bit failed = 1'b0;
 
@@ -287,20 +289,31 @@ module cancrinite_bf_tb;
   bit counter_regs_known = 1'b1;
   bit snapshot_outstanding = 1'b0;
   bit snapshot_done = 1'b0;
+  bit snapshot_reset_seen = 1'b0;
+  typedef logic [3:0][31:0] count_set;
+  count_set trace_lo [$];                      // counts at each clk edge while a snapshot is outstanding
+  count_set trace_hi [$];
 
   // APB TRACKING
   realtime apb_release_time = 0.0;
+  realtime ack_grace_end = 0.0;
+  bit clear_ack_possible = 1'b0;
+  bit snapshot_ack_possible = 1'b0;
   realtime last_apb_complete = 0.0;
   int apb_transfers = 0;
 
   // CLOCKS
   initial begin : core_clock
+    realtime stretch;
     wait (configured);
     #(CORE_PHASE);
     forever begin
       clk = 1'b1;
       clk_edges++;
-      #(half_period);
+      clk_rise_time = $realtime;
+      stretch = clk_stretch;
+      clk_stretch = 0.0;
+      #(half_period + stretch);
       clk = 1'b0;
       #(half_period);
     end
@@ -317,11 +330,43 @@ module cancrinite_bf_tb;
     end
   end
 
+  // Counted in edges, since a test may change the clk period.
   initial begin : watchdog
     wait (configured);
-    #(WATCHDOG_CYCLES * 2.0 * half_period);
+    wait (clk_edges >= WATCHDOG_CYCLES);
     fail($sformatf("watchdog: run still going after %0d clk cycles", WATCHDOG_CYCLES));
   end
+
+  function automatic realtime status_settle();
+    return STATUS_SETTLE + 4.0 * half_period;
+  endfunction
+
+  // The new period starts with the next low phase, which is what core_driver samples by.
+  task automatic set_core_period(input real period);
+    @(posedge clk);
+    half_period = real'(int'(period * 500.0)) / 1000.0;
+  endtask
+
+  // Stretches one high phase of clk so that a later rising edge comes offset ns after an
+  // apb_clk edge. With a clk period of 8 ns the two clocks keep that phase, and an odd
+  // offset keeps their edges 1 ns apart.
+  task automatic align_core_clock(input realtime offset);
+    realtime stretch;
+    @(posedge clk);
+    stretch = APB_PHASE + offset - ($realtime + 4.0 * half_period);
+    stretch = stretch - APB_PERIOD * $floor(stretch / APB_PERIOD);
+    clk_stretch = real'(int'(stretch * 1000.0)) / 1000.0;
+    @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  // At 1176 ps the clk edges lie 2 ps off a multiple of 8 ps from the apb_clk edges, so a
+  // shift in whole steps of 8 ps never brings the two clocks onto one timestep.
+  task automatic shift_core_phase(input realtime delta);
+    @(posedge clk);
+    clk_stretch = delta;
+    @(posedge clk);
+  endtask
 
   // CORE DRIVER
   function automatic logic [18:0] set_bit_in(input logic [3:0] bank);
@@ -444,6 +489,31 @@ module cancrinite_bf_tb;
       count_lo[counter]++;
     if (mode != COUNT_NO)
       count_hi[counter]++;
+  endfunction
+
+  function automatic void trace_counts();
+    count_set lo;
+    count_set hi;
+    for (int counter = 0; counter < 4; counter++) begin
+      lo[counter] = 32'(count_lo[counter]);
+      hi[counter] = 32'(count_hi[counter]);
+    end
+    trace_lo.push_back(lo);
+    trace_hi.push_back(hi);
+  endfunction
+
+  // A snapshot is one copy of all four counters, so it must fit the counts of one clk edge.
+  function automatic bit traced_state(input logic [31:0] value [4]);
+    bit fits;
+    foreach (trace_lo[point]) begin
+      fits = 1'b1;
+      for (int counter = 0; counter < 4; counter++)
+        if (value[counter] < trace_lo[point][counter] || value[counter] > trace_hi[point][counter])
+          fits = 1'b0;
+      if (fits)
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   task automatic sample_core();
@@ -601,6 +671,8 @@ module cancrinite_bf_tb;
       last_accept_edge = edge_index;
     end
 
+    if (snapshot_outstanding)
+      trace_counts();
     if (!res_ready)
       last_ready_low_edge = edge_index;
     hold_pending = core_checks && rst_n && res_valid && !res_ready;
@@ -703,6 +775,8 @@ module cancrinite_bf_tb;
   task automatic assert_core_reset();
     rst_n = 1'b0;
     rst_change_time = $realtime;
+    if (snapshot_outstanding)
+      snapshot_reset_seen = 1'b1;
     model_clear();
     expected.delete();
     hold_pending = 1'b0;
@@ -769,9 +843,13 @@ module cancrinite_bf_tb;
         if (data[1] && !snapshot_outstanding) begin
           snapshot_outstanding = 1'b1;
           snapshot_done = 1'b0;
+          snapshot_reset_seen = 1'b0;
           counter_regs_known = 1'b0;
           snap_lo = count_lo;
           snap_write_hi = count_hi;
+          trace_lo.delete();
+          trace_hi.delete();
+          trace_counts();
         end
       end
       default: ;
@@ -820,14 +898,14 @@ module cancrinite_bf_tb;
   task automatic check_status(input logic [31:0] value, input realtime when);
     if (value[31:3] != 0)
       fail($sformatf("STATUS reads %h, reserved bits set", value));
-    if (when - rst_change_time > STATUS_SETTLE && when - apb_release_time > STATUS_SETTLE && value[2] != !rst_n)
+    if (when - rst_change_time > status_settle() && when - apb_release_time > status_settle() && value[2] != !rst_n)
       fail($sformatf("STATUS.CORE_RESET reads %b with rst_n %b", value[2], rst_n));
     if (clear_outstanding) begin
       if (!value[0] && clear_pending)
         fail("STATUS.CLEAR_BUSY reads 0 before the clear was carried out");
       if (!value[0])
         clear_outstanding = 1'b0;
-    end else if (value[0]) begin
+    end else if (value[0] && !(clear_ack_possible && when <= ack_grace_end)) begin
       fail("STATUS.CLEAR_BUSY reads 1 with no clear outstanding");
     end
     if (snapshot_outstanding) begin
@@ -835,9 +913,13 @@ module cancrinite_bf_tb;
         snapshot_outstanding = 1'b0;
         snapshot_done = 1'b1;
       end
-    end else if (value[1]) begin
+    end else if (value[1] && !(snapshot_ack_possible && when <= ack_grace_end)) begin
       fail("STATUS.SNAPSHOT_BUSY reads 1 with no snapshot outstanding");
     end
+    if (!value[0])
+      clear_ack_possible = 1'b0;
+    if (!value[1])
+      snapshot_ack_possible = 1'b0;
   endtask
 
   task automatic check_read(input logic [11:0] address, input logic [31:0] value, input bit error);
@@ -862,22 +944,23 @@ module cancrinite_bf_tb;
       fail($sformatf("counter register %h reads %0d, expected %0d", register, value, counter_regs[register[3:2]]));
   endtask
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+  // A back-to-back transfer starts its setup phase as soon as the previous one completes.
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, input bit back_to_back = 1'b0);
     bit error;
-    apb_transfer(1'b0, address, 32'h0, value, error, 0, 1'b0);
+    apb_transfer(1'b0, address, 32'h0, value, error, 0, back_to_back);
     check_read(address, value, error);
   endtask
 
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit back_to_back = 1'b0);
     logic [31:0] unused;
     bit error;
-    apb_transfer(1'b1, address, data, unused, error, 0, 1'b0);
+    apb_transfer(1'b1, address, data, unused, error, 0, back_to_back);
     if (error !== !mapped(address))
       fail($sformatf("apb_pslverr %b on write to %h", error, address));
   endtask
 
-  task automatic read_status(output logic [31:0] value);
-    apb_read(ADDR_STATUS, value);
+  task automatic read_status(output logic [31:0] value, input bit back_to_back = 1'b0);
+    apb_read(ADDR_STATUS, value, back_to_back);
   endtask
 
   task automatic wait_clear_done(input int apb_limit);
@@ -920,11 +1003,15 @@ module cancrinite_bf_tb;
     snap_hi = count_hi;
     for (int counter = 0; counter < 4; counter++) begin
       apb_read(ADDR_ACCEPTED + 12'(4 * counter), value[counter]);
-      if (int'(value[counter]) < snap_lo[counter] || int'(value[counter]) > snap_hi[counter])
+      // A core reset restarts the counts, so only the traced states bound the copy then.
+      if (!snapshot_reset_seen && (int'(value[counter]) < snap_lo[counter] || int'(value[counter]) > snap_hi[counter]))
         fail($sformatf("counter %0d snapshot %0d, expected %0d to %0d", counter, value[counter], snap_lo[counter], snap_hi[counter]));
       if (quiet && (snap_lo[counter] != count_lo[counter] || snap_write_hi[counter] != snap_hi[counter]))
         fail($sformatf("bench error: counter %0d not quiet during the snapshot", counter));
     end
+    if (!traced_state(value))
+      fail($sformatf("counter registers %0d %0d %0d %0d match the counts of no single clk edge%s", value[0], value[1], value[2], value[3],
+                     snapshot_reset_seen ? " before or after the core reset" : ""));
     counter_regs = value;
     counter_regs_known = 1'b1;
     for (int counter = 0; counter < 4; counter++)
@@ -1119,7 +1206,7 @@ module cancrinite_bf_tb;
     while (apb_poller_on) begin
       apb_read(ADDR_ID, value);
       apb_read(ADDR_STATUS, value);
-      if (!rst_n && last_apb_complete - rst_change_time > STATUS_SETTLE)
+      if (!rst_n && last_apb_complete - rst_change_time > status_settle())
         core_reset_polls++;
       apb_read(ADDR_ACCEPTED, value);
     end
@@ -1224,7 +1311,15 @@ module cancrinite_bf_tb;
   endtask
 
   // APB RESET
+  // The core drops an acknowledge within 3 clk edges of the reset's first apb_clk edge, and
+  // a busy bit reads 0 within 3 apb_clk cycles after that. A read samples STATUS one cycle
+  // before it completes.
   task automatic assert_apb_reset();
+    realtime first_edge;
+    first_edge = APB_PHASE + APB_PERIOD * ($floor(($realtime - APB_PHASE) / APB_PERIOD) + 1.0);
+    ack_grace_end = first_edge + 6.0 * half_period + 4.0 * APB_PERIOD;
+    clear_ack_possible = clear_outstanding;
+    snapshot_ack_possible = snapshot_outstanding;
     apb_reset_n = 1'b0;
     clear_outstanding = 1'b0;
     snapshot_outstanding = 1'b0;
@@ -1689,6 +1784,163 @@ module cancrinite_bf_tb;
     take_snapshot(1'b1);
   endtask
 
+  // SNAPSHOT ACROSS A CORE RESET
+  localparam realtime SNAPSHOT_RESET_HOLD = 50.0;
+  localparam int SNAPSHOT_RESET_STEPS = 24;
+
+  task automatic snapshot_across_reset(input realtime offset);
+    apb_write(ADDR_COMMAND, COMMAND_SNAPSHOT);
+    #(last_apb_complete + offset - $realtime);
+    assert_core_reset();
+    #(SNAPSHOT_RESET_HOLD);
+    @(negedge clk);
+    #(0.2);
+    release_core_reset(RECOVERY_EDGES, RECOVERY_EDGES);
+    finish_snapshot(1'b0);
+  endtask
+
+  // Software polls SNAPSHOT_BUSY from the write on and asks for a second snapshot as soon
+  // as it reads 0, while the core is reset just after the given clk edge. A late start
+  // moves the polls to the other half of the apb_clk edges.
+  task automatic snapshot_after_reset(input int edges, input realtime hold, input bit late);
+    logic [31:0] status;
+    int polls;
+    int elapsed;
+    bit released;
+    apb_write(ADDR_COMMAND, COMMAND_SNAPSHOT);
+    elapsed = clk_rise_time > last_apb_complete ? 1 : 0;
+    released = 1'b0;
+    fork
+      begin
+        repeat (edges - elapsed) @(posedge clk);
+        #(0.05);
+        assert_core_reset();
+        #(hold);
+        release_core_reset(RECOVERY_EDGES, RECOVERY_EDGES);
+        released = 1'b1;
+      end
+    join_none
+    polls = 0;
+    do begin
+      read_status(status, polls != 0 || !late);
+      polls++;
+      if (polls > 40)
+        fail("STATUS.SNAPSHOT_BUSY still 1 after the core reset");
+    end while (status[1]);
+    apb_write(ADDR_COMMAND, COMMAND_SNAPSHOT, 1'b1);
+    read_status(status, 1'b1);
+    if (!status[1])
+      fail("STATUS.SNAPSHOT_BUSY low in the transfer after COMMAND.SNAPSHOT");
+    wait (released);
+    finish_snapshot(1'b0);
+    repeat (4)
+      read_status(status, 1'b1);
+  endtask
+
+  task automatic run_snapshot_reset();
+    // rst_n asserted at every point of the handshake, in traffic
+    start_random(100, 100, 30, 10);
+    wait_cycles(300);
+    for (int step = 0; step < SNAPSHOT_RESET_STEPS; step++) begin
+      snapshot_across_reset(5.0 + 1.3 * step);
+      wait_recovered(400);
+      wait_cycles(20 + random_below(30));
+    end
+
+    // a second snapshot after a short core reset, at the rated clk and at 8 ns
+    for (int speed = 0; speed < 2; speed++) begin
+      if (speed == 1) begin
+        set_core_period(8.0);
+        align_core_clock(1.0);
+      end
+      for (int late = 0; late < 2; late++)
+        for (int edges = 1; edges <= 6; edges++)
+          for (int hold = 5; hold <= 25; hold += 5)
+            snapshot_after_reset(edges, hold, late);
+      wait_recovered(400);
+      wait_cycles(50);
+    end
+    stop_traffic();
+    wait_drained(600);
+    wait_cycles(20);
+    take_snapshot(1'b1);
+  endtask
+
+  // CLEAR ACROSS AN APB RESET
+  localparam realtime CLEAR_RESET_START = 53.0;
+  localparam realtime CLEAR_RESET_HOLD = 20.0;
+  localparam int CLEAR_RESET_ROUNDS [2] = '{64, 16};
+  localparam realtime CLEAR_PHASE_STEP [2] = '{0.368, 2.0};  // whole steps of 8 ps at 1176 ps, and of 2 ns at 8 ns
+
+  // The caller has just written CLEAR. The APB domain alone is reset while the core clears,
+  // and software then polls CLEAR_BUSY back to back and writes CLEAR again on a 0, either
+  // at once or only after the first clear has ended. A late start moves the polls to the
+  // other half of the apb_clk edges.
+  task automatic clear_across_apb_reset(input bit at_once, input bit late);
+    logic [31:0] status;
+    realtime written;
+    int polls;
+    written = last_apb_complete;
+    read_status(status, 1'b1);
+    read_status(status, 1'b1);
+    #(written + CLEAR_RESET_START - $realtime);
+    assert_apb_reset();
+    #(CLEAR_RESET_HOLD);
+    apb_reset_n = 1'b1;
+    apb_release_time = $realtime;
+    repeat (late ? 3 : 2) @(posedge apb_clk);
+    read_status(status);
+    polls = 1;
+    while (status[0] || (!at_once && (clear_pending || !fp_ready))) begin
+      read_status(status, 1'b1);
+      polls++;
+      if (polls > 400)
+        fail("clear taken before the APB reset did not end");
+    end
+    if (!at_once)
+      repeat (2)
+        read_status(status, 1'b1);
+    apb_write(ADDR_COMMAND, COMMAND_CLEAR, 1'b1);
+  endtask
+
+  task automatic run_clear_apb_reset();
+    logic [31:0] status;
+    int clears;
+
+    start_random(100, 100, 30, 10);
+    wait_cycles(300);
+    clears = 0;
+    for (int speed = 0; speed < 2; speed++) begin
+      if (speed == 1) begin
+        set_core_period(8.0);
+        align_core_clock(1.0);
+      end
+
+      // CLEAR written again once the cut-off clear has ended, with that end at varied clk phases
+      request_clear();
+      for (int round = 0; round < CLEAR_RESET_ROUNDS[speed]; round++) begin
+        fork
+          shift_core_phase(CLEAR_PHASE_STEP[speed]);
+        join_none
+        clear_across_apb_reset(1'b0, round % 2 == 1);
+      end
+
+      // CLEAR written again while the cut-off clear still runs, counted as one clear with it
+      clear_across_apb_reset(1'b1, 1'b0);
+      wait_clear_done(400);
+      repeat (3)
+        read_status(status);
+      clears += CLEAR_RESET_ROUNDS[speed] + 1;
+    end
+    wait_cycles(100);
+    stop_traffic();
+    wait_drained(600);
+    wait_cycles(20);
+    take_snapshot(1'b1);
+    if (clears_seen != clears)
+      fail($sformatf("%0d clears seen, expected %0d", clears_seen, clears));
+  endtask
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1712,6 +1964,8 @@ module cancrinite_bf_tb;
       "backpressure": run_backpressure();
       "registers": run_registers();
       "random": run_random();
+      "snapshot_reset": run_snapshot_reset();
+      "clear_apb_reset": run_clear_apb_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
