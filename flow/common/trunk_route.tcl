@@ -54,9 +54,11 @@ proc route_trunks_first {trunks drc_report} {
 
     # The trunks get a global route of their own on the pair. The block's global route gave a third of the top's
     # trunks guides on M4 and M5 away from their pins (runs T15).
+    # A few gcells of the pair can overflow where trunks meet at pins (5 on T16's top, at 1.45% usage), and the
+    # detailed router clears them, so the pass goes on and the route's violation count judges the result.
     set pair [[odb::dbStringProperty_find $block clock_trunk_layers] getValue]
     set_routing_layers -signal $pair -clock $pair
-    global_route -verbose
+    global_route -verbose -allow_congestion
     set_routing_layers -signal $::design(signal_layers) -clock $pair
 
     file delete $drc_report

@@ -16,49 +16,50 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 ## Status
 
-Release 1.0 is signed off at both levels on the databases of `make signoff`
-on commit `b35bea6` (runs T14). Since then the flow has changed at both
-levels (commit `ca96e11`): the clock plans build every level of their trees
-themselves, the route stage routes the clock trunks alone first and holds
-them, and the ECO keeps every wire that it does not change. `make signoff`
-on `ca96e11` from a clean clone with `build/` empty (runs T15, from 01:15)
-took the partition to SIGNOFF PASS with 30 checks. The top routed with
--4.3 ps of setup and +3.9 ps of hold once extracted, but its first ECO round
-was killed out of memory at 40 GB in the router's late passes, so T15 has no
-top database after the route, and the top's rows below are T14's (runs
-T15). The
-project's own trunk check still fails at both levels (Open). The RTL was
-frozen at commit `7b76c1d`, and two assertions were armed with reset
-afterwards for gate-level simulation (runs, RTL freeze). Figures of the SRAMs
-rest on their typical-only views and are estimates. The closure note
-(`doc/closure.rst`) gives the figures of release 1.0 by level.
+Release 1.0 was signed off at both levels on the databases of `make signoff`
+on commit `b35bea6` (runs T14). Its RTL lost the clear and snapshot
+handshakes across a reset of one domain alone: a core reset could tear the
+APB copy of the counters and make the core answer a snapshot twice, and a
+clear cut off by an APB reset could make CLEAR_BUSY read 1 after 0. Commit
+`c144c71` mends the RTL (event_counters, clear_control, an assertion in
+apb_registers), and the bench runs `snapshot_reset` and `clear_apb_reset`
+(commit `83b10c9`) fail before it and pass after (runs H1). The partition's
+RTL is unchanged, and it signed off again on `c144c71` (SIGNOFF PASS, 30
+checks, runs T16). The top is not yet signed off on the mended RTL: in T16
+its route stage stopped at -30.6 ps of setup on the global route, was run
+again with `ROUTE_OPEN_TIMING=1`, and routed clean at -33.6 ps once
+extracted, and its ECO rounds were still running when this was written
+(runs T16). The top's rows below are therefore T14's, of the RTL before the
+mend. The project's own trunk check still fails at both levels (Open).
+Figures of the SRAMs rest on their typical-only views and are estimates. The
+closure note (`doc/closure.rst`) gives the figures of release 1.0 by level.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | T14 (bench in sign-off), commit `b35bea6` |
-| uncontended latency | at most 14 cycles | 11 | T14 |
-| throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8`, T14 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | commit `c3977b8`; passed again in T14 |
-| coverage over all bench runs: lines, branches | at least 90% each | 99.6%, 99.5% | commit `c3977b8`; passed again in T14 |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks | T15, commit `ca96e11` |
-| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +12.1 ps SS, +11.6 ps FF, 24.8 ps | T15 |
-| partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.3 ps | T15 |
-| partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | T15 |
-| partition cells | 17,000 | 17,084 at synthesis, 17,769 final | T15 |
-| top sign-off | SIGNOFF PASS | 29 passed; electrical failed only on a stale pending row, removed by `1577d6a` | T14, commit `b35bea6` |
+| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | bench on commit `83b10c9` (T14 the same) |
+| uncontended latency | at most 14 cycles | 11 | bench on commit `83b10c9` |
+| throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8`, T16 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | commit `83b10c9`, `signoff run --only lock,design,bench,mutants,coverage` |
+| coverage over all bench runs: lines, branches | at least 90% each | 99.63%, 99.52% | commit `83b10c9`, as above |
+| partition sign-off | SIGNOFF PASS | PASS, 30 checks | T16, commit `c144c71` |
+| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +3.1 ps SS, +11.5 ps FF, 24.6 ps | T16 |
+| partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.6 ps | T16 |
+| partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | T16 |
+| partition cells | 17,000 | 17,084 at synthesis, 17,762 final | T16 |
+| top sign-off | SIGNOFF PASS | not yet run on the mended RTL (T16); T14, RTL before the mend: 29 passed, electrical failed only on a stale pending row, removed by `1577d6a` | T14, commit `b35bea6` |
 | top setup and hold, both modes | 0 ps | +11.2 ps SS, +16.0 ps FF | T14 |
 | top port skew, clock slew at TT | 58.8 ps, 60 ps | 39.1 ps; 29.3 ps | T14 |
 | top data slew at SS | 150 ps | no pin over | T14 |
 | top DRC, LVS | no class beyond a stock block's | none beyond stock; LVS pass | T14 |
 | top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | T14 |
 | top die area | at most 100,000 um2 | 98,446 um2 | T14 |
-| top cells of its own | 46,500 | 45,821 at synthesis, 59,237 final | T14 |
-| power on the workload | | 14.85 mW partition (T15); 106.2 mW top with the partitions (T14) | T15, T14 |
-| idle over full-load cell power | 15% | 0.14% partition (T15); 2.65% top (T12) | T15, T12 |
+| top cells of its own | 46,500 | 45,928 at synthesis (T16); 45,821 and 59,237 final (T14) | T16, T14 |
+| power on the workload | | 14.85 mW partition (T16); 106.2 mW top with the partitions (T14) | T16, T14 |
+| idle over full-load cell power | 15% | 0.14% partition (T16); 2.65% top (T12) | T16, T12 |
 | SLVT share | 25% | 0% at both levels | T14 |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition (T15); 21 of 21 top, 23,158 bits (T14) | T15, T14 |
-| clock slew at SS, own script | 80 ps | 63.2 ps partition (T15); 74.5 ps top (T14) | T15, T14 |
-| trunks off their layer pair | none | 43.32 um partition (T15); 1,861.14 um top (T14); both FAIL | T15, T14 |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition (T16); 21 of 21 top, 23,158 bits (T14) | T16, T14 |
+| clock slew at SS, own script | 80 ps | 63.3 ps partition (T16); 74.5 ps top (T14) | T16, T14 |
+| trunks off their layer pair | none | 40.12 um partition (T16); 185.77 um top on T16's routed database; both FAIL | T16 |
 | flat timing across the hierarchy | 0 ps | +11.2 ps setup, +9.3 ps hold; +42.1 and +24.1 ps across the partition pins | T14 |
 
 ## Using it
@@ -108,27 +109,34 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- Trunks leave their layer pair: 43.32 um in the partition, none longer
-  than 0.61 um (T15), and at the top 1,243.84 um on T15's routed database,
-  up to 41.66 um on M5 where the block's global route gave the trunks guides
-  off the pair. With a global route of their own on the pair (commit
-  `4b0346b`), the top's route stage left 178.74 um, none longer than 1.80 um
-  (runs T15r), and the partition's 40.12 um. Routed first and held, the
-  trunks keep the router's jogs at pins; a drawn trunk was tried by hand and
-  left out (runs D1; design review I16).
-- Release 1.1 is not made. T15's top ECO was killed out of memory, so
-  neither the top's sign-off, `signoff run --release` nor the hand-off
-  targets ran on the flow of `ca96e11` (runs T15).
+- The top is not signed off on the mended RTL of `c144c71`. T16's route
+  stage missed its gate (-30.6 ps of setup after repair on the global route,
+  on `res_ready` into the egress registers) and routed with
+  `ROUTE_OPEN_TIMING=1` at -33.6 ps once extracted; whether its ECO rounds
+  close is open (runs T16). Its hand-off views, own checks and idle power
+  are not measured on the mended RTL.
+- Trunks leave their layer pair: 40.12 um in the partition, none longer
+  than 0.82 um, and 185.77 um at the top on T16's routed database, none
+  longer than 3.06 um (runs T16). Routed first on a global route of their
+  own and held, the trunks keep the router's jogs at pins; a drawn trunk was
+  tried by hand and left out (runs D1; design review I16).
+- Release 1.1 is not made: neither `signoff run --release` nor the hand-off
+  targets ran on the current flow.
 - The held ECO reruns a round whose pins lose their access points or whose
-  new wires meet held ones, now after five router passes so that the
-  router's memory stays as it was before its stubborn-tile passes (design
-  review I18). That has run on the partition only; settling in at most two
-  rounds at the top, and sign-off within 5 ps of the ECO, are not shown.
+  new wires meet held ones, after five router passes so that the router's
+  memory stays as it was before its stubborn-tile passes (design review
+  I18). Settling in at most two rounds at the top, and sign-off within 5 ps
+  of the ECO, are not shown.
 - The top's idle power was last measured to its end on T12 (2.65%).
 - The final stage's own timing report takes its port reference before the
   extraction (design review I15); both levels' ECOs no longer do.
-- Mutant 102 survives: it corrupts queue slot 20, which the credit loop
-  never fills (design review I3).
+- One mutant survives (102 in earlier draws, 103 from `c144c71` on): it
+  corrupts queue slot 20, which the credit loop never fills (design review
+  I3).
+- The bench leaves the first four clk edges after a core reset's release
+  uncertain for the counters, where the interface note says stalls count
+  from the third, so it checks the first counted stall more loosely than
+  the note (runs H1).
 
 ## Release notes
 
