@@ -412,5 +412,12 @@ after the RTL was written.
        46 violations and went on into its stubborn-tile passes, whose memory
        rose from 13 to 40 GB until the round was killed out of memory (T15).
        The route now ends after five passes, before those, and a round may
-       run four times. Not yet run at the top.
-     - runs E10, P11, T15
+       run four times. At the top (T16) that did not close: the first two
+       attempts each stopped on ``DRT-1231`` at one more scan pin (an SE,
+       then an SI), the third routed with 17 shorts left after five passes,
+       and the fourth, with 420 cells' neighbourhoods freed and 3,788 nets
+       routed again, left 5 violations at one place on M2 and M3 beside a
+       held clock branch. The router names one pin without access per
+       attempt, so the retry needs the pins of a whole attempt at once, and
+       the five-pass cap ends a route that is still falling.
+     - runs E10, P11, T15, T16

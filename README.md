@@ -28,8 +28,8 @@ RTL is unchanged, and it signed off again on `c144c71` (SIGNOFF PASS, 30
 checks, runs T16). The top is not yet signed off on the mended RTL: in T16
 its route stage stopped at -30.6 ps of setup on the global route, was run
 again with `ROUTE_OPEN_TIMING=1`, and routed clean at -33.6 ps once
-extracted, and its ECO rounds were still running when this was written
-(runs T16). The top's rows below are therefore T14's, of the RTL before the
+extracted, but its first ECO round failed after four attempts with 5 router
+violations left, so T16 has no top database after the route (runs T16). The top's rows below are therefore T14's, of the RTL before the
 mend. The project's own trunk check still fails at both levels (Open).
 Figures of the SRAMs rest on their typical-only views and are estimates. The
 closure note (`doc/closure.rst`) gives the figures of release 1.0 by level.
@@ -112,9 +112,12 @@ step not run.
 - The top is not signed off on the mended RTL of `c144c71`. T16's route
   stage missed its gate (-30.6 ps of setup after repair on the global route,
   on `res_ready` into the egress registers) and routed with
-  `ROUTE_OPEN_TIMING=1` at -33.6 ps once extracted; whether its ECO rounds
-  close is open (runs T16). Its hand-off views, own checks and idle power
-  are not measured on the mended RTL.
+  `ROUTE_OPEN_TIMING=1` at -33.6 ps once extracted. Its first ECO round
+  repaired to -20.8 ps against a 10 ps margin, and its detailed route
+  failed: two attempts stopped on `DRT-1231` at one scan pin each, and the
+  last two left 17 and 5 violations after five passes (runs T16; design
+  review I18). Its sign-off, hand-off views, own checks and idle power are
+  not measured on the mended RTL.
 - Trunks leave their layer pair: 40.12 um in the partition, none longer
   than 0.82 um, and 185.77 um at the top on T16's routed database, none
   longer than 3.06 um (runs T16). Routed first on a global route of their
@@ -125,8 +128,9 @@ step not run.
 - The held ECO reruns a round whose pins lose their access points or whose
   new wires meet held ones, after five router passes so that the router's
   memory stays as it was before its stubborn-tile passes (design review
-  I18). Settling in at most two rounds at the top, and sign-off within 5 ps
-  of the ECO, are not shown.
+  I18). At the top it did not close in four attempts (T16). Settling in at
+  most two rounds at the top, and sign-off within 5 ps of the ECO, are not
+  shown.
 - The top's idle power was last measured to its end on T12 (2.65%).
 - The final stage's own timing report takes its port reference before the
   extraction (design review I15); both levels' ECOs no longer do.
