@@ -85,7 +85,7 @@ Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in
 | `make handoff-check` | reads every level's views into a fresh OpenSTA session for each mode and corner |
 | `make handoff-fault` | the views' check on bad SDC, SPEF and netlist inputs, each of which must make it fail |
 
-The test command is `make ci`. It takes about 12 minutes on 8 threads and
+The test command is `make ci`. It takes about 20 minutes on 8 threads and
 closes with a count of the sign-off checks that it ran. Build results go to
 `build/`.
 
