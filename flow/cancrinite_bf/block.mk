@@ -106,14 +106,18 @@ $(eval $(call top_late_stage,6_final,final,final database and GDS))
 # T12's three rounds left one slew miss that its third round had made (runs T12), so a fourth may mend it; a round
 # that settles ends the stage, so a settled run pays nothing for it.
 ECO_ROUNDS ?= 4
+# T16's first round needed more than four attempts: two stopped on DRT-1231 at one scan pin each, and two left 17
+# and 5 violations beside held wires (runs T16). Attempts after the first resume from its repaired database.
+ECO_ATTEMPTS ?= 8
 
 $(cancrinite_bf_DIR)/6_eco.key: $(cancrinite_bf_DIR)/6_routed.odb FORCE
 	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/eco.tcl $(HOLD) flow/common/eco_rounds.sh \
-	    $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS))
+	    $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
+	    ECO_ATTEMPTS=$(ECO_ATTEMPTS))
 
 $(cancrinite_bf_DIR)/6_eco.odb: $(cancrinite_bf_DIR)/6_eco.key
 	@echo "ECO cancrinite_bf, at most $(ECO_ROUNDS) rounds"
-	@OPENROAD=$(OPENROAD) flow/common/eco_rounds.sh cancrinite_bf $(@D) $(ECO_ROUNDS) $(ROUTE_THREADS)
+	@OPENROAD=$(OPENROAD) flow/common/eco_rounds.sh cancrinite_bf $(@D) $(ECO_ROUNDS) $(ROUTE_THREADS) $(ECO_ATTEMPTS)
 	@cat $(@D)/6_eco.summary
 
 # CLOCK TREE PICTURE

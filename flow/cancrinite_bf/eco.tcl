@@ -14,6 +14,10 @@ set eco(hold_margin) 15
 # Every round reads the SDC after the extraction of its input (see flow/common/eco.tcl).
 set eco(reference_extracted) 1
 
+# ATTEMPTS
+# An attempt after a round's first starts from the first one's repaired database (flow/common/eco.tcl, RESUME).
+set eco(resume) 1
+
 # LATER ROUNDS
 # The stage runs the ECO in rounds (eco_rounds.sh). Each balance moves taps in steps of 20 to 27 ps and every path
 # between two taps with them: T11's first round changed 5 delay buffers and its second 17, and a second round
@@ -196,6 +200,99 @@ proc repair_clock_slew {} {
         if {$added == $before} break
     }
     puts "clock slew repair: $added buffers besides the centre"
+}
+
+# USEFUL SKEW
+# Repair alone left T16's first round at -20.8 ps on its estimates: the credit path from the crossbar into the
+# ingress FIFO index (about 1,070 ps of logic), captured on ingress leaves 10 to 29 ps ahead of the registers' mean
+# arrival at SS, and res_ready into the egress registers' enable (458 ps from the port, against a budget that counts
+# from that mean) (runs T16). A leaf of the clock plan whose registers capture a failing path is moved later by a delay
+# buffer in front of its buffer, when every path that those registers launch keeps the step and a margin, every hold
+# check at them keeps half the step, and their mean arrival stays within eco(skew_limit) of the registers' mean
+# at SS. Sign-off allows registers on port paths 5% of the period from the mean (58.8 ps), and T14's sign-off read
+# 39.1 ps of port skew, so the limit leaves room for the ports' other registers. The hold checks are repaired
+# afterwards with the rest. On T16's routed database one pass moved 46 leaves and took setup from -33.6 to -20.9 ps
+# before repair, with hold at FF from +1.7 to -1.4 ps (a probe), so a leaf still failing gets a second buffer.
+set eco(skew_step) 24
+set eco(skew_margin) 10
+set eco(skew_limit) 40
+set eco(skew_passes) 2
+
+proc path_slack {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    get_property [lindex $paths 0] slack
+}
+
+proc eco_useful_skew {} {
+    global eco
+    if {[info procs delay_in_front] eq ""} {
+        source flow/cancrinite_bf/clock_balance.tcl
+    }
+    for {set pass 0} {$pass < $eco(skew_passes)} {incr pass} {
+        if {![skew_pass s$pass]} break
+    }
+}
+
+proc skew_pass {tag} {
+    global eco
+    set block [ord::get_db_block]
+    sta::delays_invalid
+    use_mode func
+    set mean [mean_clock_arrival clk ss]
+    set failing [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0 \
+            -scenes ss] {
+        set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+        set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$leaf eq "NULL" || ![regexp {^clock_\w+_leaf_\d+$} [[$leaf getInst] getName]]} continue
+        set name [[$leaf getInst] getName]
+        set slack [get_property $path slack]
+        if {![dict exists $failing $name] || $slack < [dict get $failing $name]} {
+            dict set failing $name $slack
+        }
+    }
+    set moved 0
+    set refused 0
+    dict for {leaf capture} $failing {
+        set sinks {}
+        foreach iterm [[[[$block findInst $leaf] findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend sinks $iterm
+            }
+        }
+        set arrival 0.0
+        set launch 1e9
+        set hold 1e9
+        foreach iterm $sinks {
+            set arrival [expr {$arrival + [clock_arrival_at $iterm ss] / [llength $sinks]}]
+            set cell [[$iterm getInst] getName]
+            set launch [expr {min($launch, [path_slack -from [get_pins $cell/CLK] -path_delay max -scenes ss])}]
+            foreach pin {D SI} {
+                set hold [expr {min($hold, [path_slack -to [get_pins $cell/$pin] -path_delay min \
+                    -scenes {ss ff ss_shift ff_shift}])}]
+            }
+        }
+        set offset [expr {$arrival - $mean}]
+        set line [format "%s: %d registers, capture %.1f ps, launch %.1f ps, hold %.1f ps, %+.1f ps from the mean" \
+            $leaf [llength $sinks] $capture $launch $hold $offset]
+        if {$launch < $eco(skew_step) + $eco(skew_margin) || $hold < 0.5 * $eco(skew_step)
+                || $offset + $eco(skew_step) > $eco(skew_limit)} {
+            puts "useful skew $tag refused, $line"
+            incr refused
+            continue
+        }
+        puts "useful skew $tag, $line"
+        delay_in_front $leaf BUFx2_ASAP7_75t_L $tag
+        incr moved
+    }
+    sta::delays_invalid
+    puts [format "useful skew %s: %d leaves moved later, %d refused, registers' mean %.1f ps at SS, setup %.1f ps" \
+        $tag $moved $refused $mean [scene_slack ss max]]
+    return $moved
 }
 
 source flow/common/eco.tcl

@@ -2,7 +2,14 @@ source flow/common/modes.tcl
 source flow/common/hold.tcl
 
 set start [clock seconds]
-open_modes $out/6_routed.odb
+# RESUME
+# A level can set eco(resume): an attempt after the first (eco_rounds.sh) then starts from the database that the
+# first attempt wrote after repair, legalization and fill, with the nets that it changed, and routes again with the
+# cells that the attempts before it named (ACCESS). Each attempt at the top otherwise repeated about 12 minutes of
+# extraction and repair that came out the same (runs T16).
+set resume [expr {[info exists eco(resume)] && $eco(resume) && [file exists $out/6_eco_access.txt]
+                  && [file exists $out/6_eco_placed.odb] && [file exists $out/6_eco_placed.tcl]}]
+open_modes [expr {$resume ? "$out/6_eco_placed.odb" : "$out/6_routed.odb"}]
 set ::clock_tree_built 1
 # PORT REFERENCE
 # The port budgets take their reference register's clock arrival when the SDC is read. With eco(reference_extracted)
@@ -197,6 +204,50 @@ proc restore_fill {fill cells changed} {
     return [list $restored $added]
 }
 
+# ACCESS
+# A pin that pin access gives an access point can still find it covered by a held wire, which stops the detailed
+# route with DRT-1231 (a trial on T14's routed top), a new wire can be left in violation beside a held one that the
+# router cannot move (8 on M2 in a partition trial), and a second pin access in the same session stops with DRT-0300.
+# The round is then run again (eco_rounds.sh) with the cells at those places named, whose nets and whose
+# neighbours' nets within 1 um are routed again with the changed ones.
+proc free_access_neighbours {touched} {
+    global out
+    set block [ord::get_db_block]
+    if {[file exists $out/6_eco_access.txt]} {
+        set handle [open $out/6_eco_access.txt]
+        set names [split [string trim [read $handle]] \n]
+        close $handle
+        set margin [ord::microns_to_dbu 1.0]
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "$out/6_eco_access.txt names $name, which is no cell"
+            }
+            set box [$inst getBBox]
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {[$other_box xMin] > [$box xMax] + $margin || [$other_box xMax] < [$box xMin] - $margin
+                        || [$other_box yMin] > [$box yMax] + $margin || [$other_box yMax] < [$box yMin] - $margin} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                        dict set touched [$net getName] $net
+                    }
+                }
+            }
+        }
+        puts "[llength $names] cells from an earlier attempt routed again with their neighbours' nets"
+    }
+    return $touched
+}
+if {$resume} {
+    foreach scene [concat {*}[dict values $mode_scenes]] {
+        read_spef -corner $scene $out/6_eco_before.spef
+    }
+    if {$reference_extracted} {
+        read_all_modes
+    }
+} else {
 extract_modes 6_eco_before $out/6_routed.odb
 if {$reference_extracted} {
     read_all_modes
@@ -278,6 +329,10 @@ if {[file exists flow/$::env(BLOCK)/clock_balance.tcl] && (![info exists eco(bal
     source flow/$::env(BLOCK)/clock_balance.tcl
     balance_clock -extracted
 }
+# A level's ECO script can move clock leaves for useful skew after the balance.
+if {[info procs eco_useful_skew] ne ""} {
+    eco_useful_skew
+}
 
 set wire_limit [expr {[info exists eco(max_wire_length)] ? [list -max_wire_length $eco(max_wire_length)] : {}}]
 release_scan_enable
@@ -319,42 +374,41 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
-# ACCESS
-# A pin that pin access gives an access point can still find it covered by a held wire, which stops the detailed
-# route with DRT-1231 (a trial on T14's routed top), a new wire can be left in violation beside a held one that the
-# router cannot move (8 on M2 in a partition trial), and a second pin access in the same session stops with DRT-0300.
-# The round is then run again (eco_rounds.sh) with the cells at those places named, whose nets and whose
-# neighbours' nets within 1 um are routed again with the changed ones.
-if {[file exists $out/6_eco_access.txt]} {
-    set handle [open $out/6_eco_access.txt]
-    set names [split [string trim [read $handle]] \n]
-    close $handle
-    set margin [ord::microns_to_dbu 1.0]
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "$out/6_eco_access.txt names $name, which is no cell"
-        }
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            set other_box [$other getBBox]
-            if {[$other_box xMin] > [$box xMax] + $margin || [$other_box xMax] < [$box xMin] - $margin
-                    || [$other_box yMin] > [$box yMax] + $margin || [$other_box yMax] < [$box yMin] - $margin} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-    }
-    puts "[llength $names] cells from an earlier attempt routed again with their neighbours' nets"
-}
+# Cells named by earlier attempts (ACCESS)
+set touched [free_access_neighbours $touched]
 
 # FILL
 lassign [restore_fill $fill $record [changed_insts $record]] restored added
 global_connect
 check_placement -verbose
+set fill_count [llength $fill]
+if {[info exists eco(resume)] && $eco(resume)} {
+    write_db $out/6_eco_placed.odb
+    set handle [open $out/6_eco_placed.tcl w]
+    puts $handle [list set changed $changed]
+    puts $handle [list set restored $restored]
+    puts $handle [list set added $added]
+    puts $handle [list set fill_count $fill_count]
+    puts $handle [list set touched_names [dict keys $touched]]
+    close $handle
+}
+}
+# (end of the first attempt's extraction, repair and fill)
+
+if {$resume} {
+    source $out/6_eco_placed.tcl
+    set touched [dict create]
+    foreach name $touched_names {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched $name $net
+        }
+    }
+    set touched [free_access_neighbours $touched]
+    set held 0
+    set violations 0
+    puts "resumed from the repaired database of the first attempt, [dict size $touched] nets to route"
+}
 
 # HELD WIRES
 # The held wires come in after the placement check, which takes their shapes on M1 for blockages over the cells.
@@ -440,7 +494,7 @@ write_db $out/6_eco.odb.tmp
 extract_modes 6_eco $out/6_eco.odb.tmp
 report_modes $out/6_eco.rpt
 set lines [list "cells changed or added $changed on [dict size $touched] nets, wires held on $held" \
-    "fill cells restored $restored of [llength $fill], fillers added $added" \
+    "fill cells restored $restored of $fill_count, fillers added $added" \
     "detailed route violations $violations" [format "run time %.1f min" [expr {([clock seconds] - $start) / 60.0}]]]
 set handle [open $out/6_eco.summary]
 set summary [string trim [read $handle]]

@@ -6,12 +6,14 @@
 # extracted, and a second round on its database (T9b) read +7.9 ps (runs T9, T9b; design review I12). The last
 # round's database, extraction and reports become the stage's.
 #
-# Usage: eco_rounds.sh BLOCK FOLDER ROUNDS THREADS, from the project root. OPENROAD names the program.
+# Usage: eco_rounds.sh BLOCK FOLDER ROUNDS THREADS [ATTEMPTS], from the project root. OPENROAD names the program.
+# ATTEMPTS (default 4) caps the attempts of one round (ACCESS below).
 set -u
 block=$1
 dir=$2
 rounds=$3
 threads=$4
+attempts=${5:-4}
 openroad=${OPENROAD:-openroad}
 
 # A round settles when every mode's line reads setup and hold WNS of zero or more, and the count line reads no slew
@@ -45,8 +47,9 @@ while [ $round -lt "$rounds" ]; do
     mkdir -p "$folder"
     ln -sfn "../$input" "$folder/6_routed.odb"
     # A round that stops on pins without access points (DRT-1231), or with violations between its new wires and the
-    # held ones, runs again with the cells there named, at most three times (flow/common/eco.tcl, ACCESS).
-    rm -f "$folder/6_eco_access.txt"
+    # held ones, runs again with the cells there named, up to ATTEMPTS in all (flow/common/eco.tcl, ACCESS and
+    # RESUME).
+    rm -f "$folder/6_eco_access.txt" "$folder/6_eco_placed.odb" "$folder/6_eco_placed.tcl"
     attempt=1
     until ECO_ROUND=$round NUM_THREADS=$threads BLOCK=$block BLOCK_SETUP=flow/$block/setup.tcl \
             OUT_DIR=$folder $openroad -no_init -threads "$threads" -exit flow/$block/eco.tcl \
@@ -54,7 +57,7 @@ while [ $round -lt "$rounds" ]; do
         cells=$( { sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' "$folder/6_eco.log";
                    cat "$folder/6_eco_access_next.txt" 2>/dev/null; } | sort -u)
         rm -f "$folder/6_eco_access_next.txt"
-        if [ -z "$cells" ] || [ $attempt -ge 4 ]; then
+        if [ -z "$cells" ] || [ $attempt -ge "$attempts" ]; then
             tail -n 40 "$folder/6_eco.log"; echo "ECO round $round failed, see $folder/6_eco.log"; exit 1
         fi
         mv "$folder/6_eco.log" "$folder/6_eco_attempt$attempt.log"
