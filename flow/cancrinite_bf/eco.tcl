@@ -203,16 +203,17 @@ proc repair_clock_slew {} {
 }
 
 # USEFUL SKEW
-# Repair alone left T16's first round at -20.8 ps on its estimates: the credit path from the crossbar into the
-# ingress FIFO index (about 1,070 ps of logic), captured on ingress leaves 10 to 29 ps ahead of the registers' mean
-# arrival at SS, and res_ready into the egress registers' enable (458 ps from the port, against a budget that counts
-# from that mean) (runs T16). A leaf of the clock plan whose registers capture a failing path is moved later by a delay
-# buffer in front of its buffer, when every path that those registers launch keeps the step and a margin, every hold
-# check at them keeps half the step, and their mean arrival stays within eco(skew_limit) of the registers' mean
-# at SS. Sign-off allows registers on port paths 5% of the period from the mean (58.8 ps), and T14's sign-off read
-# 39.1 ps of port skew, so the limit leaves room for the ports' other registers. The hold checks are repaired
-# afterwards with the rest. On T16's routed database one pass moved 46 leaves and took setup from -33.6 to -20.9 ps
-# before repair, with hold at FF from +1.7 to -1.4 ps (a probe), so a leaf still failing gets a second buffer.
+# Repair alone left T16's first round at -20.8 ps on its estimates: the credit path from the crossbar into the ingress
+# FIFO index (about 1,070 ps of logic), captured on ingress leaves 10 to 29 ps ahead of the registers' mean arrival at
+# SS, and res_ready into the egress registers' enable (458 ps from the port, against a budget that counts from that
+# mean) (runs T16). A leaf of the clock plan whose registers capture a failing path is moved later by a delay buffer
+# in front of its buffer, when every path that those registers launch keeps the step and a margin, every hold check at
+# them keeps half the step, and their mean arrival stays within eco(skew_limit) of the registers' mean at SS, and it
+# holds no register that the SDC took for the mean. Sign-off allows registers on port paths 5% of the period from the
+# mean (58.8 ps), and T14's sign-off read 39.1 ps of port skew, so the limit leaves room for the ports' other
+# registers. The hold checks are repaired afterwards with the rest. On T16's routed database one pass moved 46 leaves
+# and took setup from -33.6 to -20.9 ps before repair, with hold at FF from +1.7 to -1.4 ps (a probe), so a leaf still
+# failing gets a second buffer.
 set eco(skew_step) 24
 set eco(skew_margin) 10
 set eco(skew_limit) 40
@@ -255,9 +256,22 @@ proc skew_pass {tag} {
             dict set failing $name $slack
         }
     }
+    # The port budgets count from the register that the SDC took as the mean when it was read, so its leaf stays.
+    set reference {}
+    foreach key [array names ::clock_arrival::chosen clk,*] {
+        set net [[sta::sta_to_db_pin $::clock_arrival::chosen($key)] getNet]
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            lappend reference [[[$net getFirstOutput] getInst] getName]
+        }
+    }
     set moved 0
     set refused 0
     dict for {leaf capture} $failing {
+        if {$leaf in $reference} {
+            puts "useful skew $tag refused, $leaf holds the port budgets' reference register"
+            incr refused
+            continue
+        }
         set sinks {}
         foreach iterm [[[[$block findInst $leaf] findITerm Y] getNet] getITerms] {
             if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
@@ -290,6 +304,7 @@ proc skew_pass {tag} {
         incr moved
     }
     sta::delays_invalid
+    report_checks -path_delay max -scenes ss -group_path_count 5 -format end
     puts [format "useful skew %s: %d leaves moved later, %d refused, registers' mean %.1f ps at SS, setup %.1f ps" \
         $tag $moved $refused $mean [scene_slack ss max]]
     return $moved
