@@ -22,16 +22,14 @@ set eco(resume) 1
 # The stage runs the ECO in rounds (eco_rounds.sh). Each balance moves taps in steps of 20 to 27 ps and every path
 # between two taps with them: T11's first round changed 5 delay buffers and its second 17, and a second round
 # without the balance read 8.9 ps better (runs T11). Later rounds therefore keep the clock as routed and mend only its
-# slew. Each round left new slew misses on nets that it had made or changed, estimated from placement below the
-# 120 ps that a margin of 20% leaves and read at up to 201.2 ps once routed (runs T12), so later rounds repair slew
-# with a margin of 30%, to 105 ps. The rounds hold every wire that they do not change, so setup keeps the first
-# round's margin: with every net routed again, T11 to T14 lost 37 to 46 ps from repair to the routed extraction and
-# later rounds repaired to 40 ps.
+# slew. The rounds hold every wire that they do not change, so setup keeps the first round's margin: with every net
+# routed again, T11 to T14 lost 37 to 46 ps from repair to the routed extraction and later rounds repaired to 40 ps.
+# Slew keeps the first round's margin too. Routing every net again, each round had left new slew misses on nets that
+# it had made or changed, read at up to 201.2 ps once routed (runs T12), and later rounds repaired slew with a margin
+# of 30%. With held wires, T17's first round, at 20%, read no slew miss once routed (worst 145.8 ps against 150 ps),
+# and its second round, at 30%, put 398 buffers on 224 nets and ended its setup repair at -23.4 ps from -13.2 ps.
 set eco(round) [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco(balance) [expr {$eco(round) <= 1}]
-if {$eco(round) > 1} {
-    set eco(slew_margin) 30
-}
 
 # CLOCK SLEW
 # The tree stage of T7 left three kinds of clock net over 80 ps at SS: the root's 240 um of wire to the band root and
