@@ -419,5 +419,31 @@ after the RTL was written.
        routed again, left 5 violations at one place on M2 and M3 beside a
        held clock branch. The router names one pin without access per
        attempt, so the retry needs the pins of a whole attempt at once, and
-       the five-pass cap ends a route that is still falling.
-     - runs E10, P11, T15, T16
+       the five-pass cap ends a route that is still falling. From commit
+       ``7a93f56`` an attempt after the first resumes from the first one's
+       repaired database, and a round at the top may run eight attempts. In
+       T17 the first round routed clean in its sixth: DRT-1231 stopped the
+       first, second and fourth attempts at one scan pin each (the first two
+       at T16's pins), the third left 45 violations and the fifth 3, and the
+       named cells' neighbourhoods grew the nets routed again from 1,724 to
+       7,854. Those nets are routed anew with no timing repair after them,
+       and the round's hold at FF read -3.4 ps once extracted. Still open:
+       the pins without access of a whole attempt at once.
+     - runs E10, P11, T15, T16, T17
+   * - I19
+     - The top's worst paths are set by the clock plan's leaves as much as
+       by their logic: the credit loop's ingress leaves sat 10 to 29 ps
+       ahead of the registers' mean at SS, and ``res_ready`` reaches the
+       egress enables through 458 ps against a budget that counts from that
+       mean. The ECO's repair alone stopped at -20.8 ps (T16).
+     - serious
+     - The top's ECO moves a failing capture leaf later by a BUFx2 in front
+       of its buffer when its registers' launch paths and hold checks keep
+       the step and its mean stays within 40 ps of the registers' mean,
+       never the leaf of the port budgets' reference (commits ``7a93f56``,
+       ``c853f3b``). In T17's first round repair then reached -2.8 ps on the
+       estimates (T16: -20.8 ps). A BUFx2 takes load off the leaf's branch,
+       so the leaves left on it arrive earlier: one capture lost 8.0 ps in
+       the first pass, and the second pass moved its leaf. Port skew is
+       judged by sign-off.
+     - runs T16, T17

@@ -214,7 +214,9 @@ proc repair_clock_slew {} {
 # failing gets a second buffer.
 set eco(skew_step) 24
 set eco(skew_margin) 10
-set eco(skew_limit) 40
+# T17's second round refused seven egress leaves at +16 to +20 ps from the mean with 40 ps, whose res_ready paths
+# stayed at -9 to -13 ps; a BUFx2 in front of a leaf gained a capture 12.7 to 21.3 ps in T16 and T17 (runs T17).
+set eco(skew_limit) 50
 set eco(skew_passes) 2
 
 proc path_slack {args} {
