@@ -427,8 +427,11 @@ after the RTL was written.
        at T16's pins), the third left 45 violations and the fifth 3, and the
        named cells' neighbourhoods grew the nets routed again from 1,724 to
        7,854. Those nets are routed anew with no timing repair after them,
-       and the round's hold at FF read -3.4 ps once extracted. Still open:
-       the pins without access of a whole attempt at once.
+       and the round's hold at FF read -3.4 ps once extracted. The second
+       round also needed six attempts (one ``DRT-1231``, four ending with 3
+       to 23 violations). Still open: the pins without access of a whole
+       attempt at once, and violations beside held wires that outlast five
+       passes.
      - runs E10, P11, T15, T16, T17
    * - I19
      - The top's worst paths are set by the clock plan's leaves as much as
@@ -444,6 +447,10 @@ after the RTL was written.
        ``c853f3b``). In T17's first round repair then reached -2.8 ps on the
        estimates (T16: -20.8 ps). A BUFx2 takes load off the leaf's branch,
        so the leaves left on it arrive earlier: one capture lost 8.0 ps in
-       the first pass, and the second pass moved its leaf. Port skew is
-       judged by sign-off.
+       the first pass, and the second pass moved its leaf. The first round
+       read -10.7 ps once extracted, on ``res_ready``, and the second, with
+       the limit at 50 ps, -8.8 ps on two ``fp_valid`` paths into the
+       ingress, with ``res_ready`` met. Still open: each round's repair
+       ended worse on ``res_ready`` than it began, and port skew, judged by
+       sign-off, is not measured after the moves.
      - runs T16, T17

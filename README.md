@@ -25,14 +25,25 @@ clear cut off by an APB reset could make CLEAR_BUSY read 1 after 0. Commit
 apb_registers), and the bench runs `snapshot_reset` and `clear_apb_reset`
 (commit `83b10c9`) fail before it and pass after (runs H1). The partition's
 RTL is unchanged, and it signed off again on `c144c71` (SIGNOFF PASS, 30
-checks, runs T16). The top is not yet signed off on the mended RTL: in T16
-its route stage stopped at -30.6 ps of setup on the global route, was run
-again with `ROUTE_OPEN_TIMING=1`, and routed clean at -33.6 ps once
-extracted, but its first ECO round failed after four attempts with 5 router
-violations left, so T16 has no top database after the route (runs T16). The top's rows below are therefore T14's, of the RTL before the
-mend. The project's own trunk check still fails at both levels (Open).
-Figures of the SRAMs rest on their typical-only views and are estimates. The
-closure note (`doc/closure.rst`) gives the figures of release 1.0 by level.
+checks, runs T16); its route, ECO, final and views stages on the current
+flow give the same DEF, SPEF and views byte for byte (runs P12). The top is
+not yet signed off on the mended RTL. T16's route stage missed its gate at
+-30.6 ps of setup on the global route and was routed with
+`ROUTE_OPEN_TIMING=1` (-33.6 ps once extracted). Its ECO stage now moves
+failing capture leaves later (useful skew), and resumes each retry from the
+first attempt's repaired database. On T16's routed database (runs T17) the
+first round repaired to -2.8 ps on its estimates (T16: -20.8 ps), routed
+clean in its sixth attempt, and read -10.7 ps of setup (`res_ready` into the
+egress registers) and -3.4 ps of hold at FF once extracted. Its second
+round, run by hand from the first round's database with two later-round
+settings changed since (Open), routed clean in its sixth attempt and read
+-8.8 ps of setup on two `fp_valid` paths into the ingress, +6.4 ps of hold
+at FF and no slew miss once extracted. No final database or sign-off of the
+top has run on the mended RTL. The top's rows below are therefore T14's, of
+the RTL before the mend. The project's own trunk check still fails at both
+levels (Open). Figures of the SRAMs rest on their typical-only views and are
+estimates. The closure note (`doc/closure.rst`) gives the figures of release
+1.0 by level.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,7 +57,7 @@ closure note (`doc/closure.rst`) gives the figures of release 1.0 by level.
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.6 ps | T16 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | T16 |
 | partition cells | 17,000 | 17,084 at synthesis, 17,762 final | T16 |
-| top sign-off | SIGNOFF PASS | not yet run on the mended RTL (T16); T14, RTL before the mend: 29 passed, electrical failed only on a stale pending row, removed by `1577d6a` | T14, commit `b35bea6` |
+| top sign-off | SIGNOFF PASS | not yet run on the mended RTL (T16, T17); T14, RTL before the mend: 29 passed, electrical failed only on a stale pending row, removed by `1577d6a` | T14, commit `b35bea6` |
 | top setup and hold, both modes | 0 ps | +11.2 ps SS, +16.0 ps FF | T14 |
 | top port skew, clock slew at TT | 58.8 ps, 60 ps | 39.1 ps; 29.3 ps | T14 |
 | top data slew at SS | 150 ps | no pin over | T14 |
@@ -112,12 +123,21 @@ step not run.
 - The top is not signed off on the mended RTL of `c144c71`. T16's route
   stage missed its gate (-30.6 ps of setup after repair on the global route,
   on `res_ready` into the egress registers) and routed with
-  `ROUTE_OPEN_TIMING=1` at -33.6 ps once extracted. Its first ECO round
-  repaired to -20.8 ps against a 10 ps margin, and its detailed route
-  failed: two attempts stopped on `DRT-1231` at one scan pin each, and the
-  last two left 17 and 5 violations after five passes (runs T16; design
-  review I18). Its sign-off, hand-off views, own checks and idle power are
-  not measured on the mended RTL.
+  `ROUTE_OPEN_TIMING=1` at -33.6 ps once extracted. On that database the ECO
+  with useful skew (runs T17; design review I19) read -10.7 ps of setup and
+  -3.4 ps of hold after its first round, and -8.8 ps of setup (two `fp_valid`
+  paths into the ingress, its write pointer and its clock gate's enable),
+  +6.4 ps of hold and no slew miss after its second. A third round had not
+  ended when this was written. Its sign-off, hand-off
+  views, own checks and idle power are not measured on the mended RTL.
+- T17's rounds are not one make run: its first round ran under make on
+  `c853f3b`, and its later rounds by hand with the stage's own round script
+  of `cf76392` from the first round's database, since two settings of later
+  rounds changed in between (slew margin back to 20%, useful skew to 50 ps
+  from the mean). A clean `make` on the current commit runs the first round
+  with the 50 ps limit, so it does not remake T17's databases, and its
+  route stage still stops at the gate on this placement unless run with
+  `ROUTE_OPEN_TIMING=1`.
 - Trunks leave their layer pair: 40.12 um in the partition, none longer
   than 0.82 um, and 185.77 um at the top on T16's routed database, none
   longer than 3.06 um (runs T16). Routed first on a global route of their
@@ -128,9 +148,10 @@ step not run.
 - The held ECO reruns a round whose pins lose their access points or whose
   new wires meet held ones, after five router passes so that the router's
   memory stays as it was before its stubborn-tile passes (design review
-  I18). At the top it did not close in four attempts (T16). Settling in at
-  most two rounds at the top, and sign-off within 5 ps of the ECO, are not
-  shown.
+  I18). The router names one pin without access an attempt: T17's first
+  round needed six attempts and routed 7,854 nets again, with no timing
+  repair of the nets that the named cells freed. Settling in at most two
+  rounds at the top, and sign-off within 5 ps of the ECO, are not shown.
 - The top's idle power was last measured to its end on T12 (2.65%).
 - The final stage's own timing report takes its port reference before the
   extraction (design review I15); both levels' ECOs no longer do.
