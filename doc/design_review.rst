@@ -450,7 +450,9 @@ after the RTL was written.
        the first pass, and the second pass moved its leaf. The first round
        read -10.7 ps once extracted, on ``res_ready``, and the second, with
        the limit at 50 ps, -8.8 ps on two ``fp_valid`` paths into the
-       ingress, with ``res_ready`` met. Still open: each round's repair
-       ended worse on ``res_ready`` than it began, and port skew, judged by
-       sign-off, is not measured after the moves.
+       ingress, with ``res_ready`` met. Still open: ``fp_valid`` into the
+       ingress clock gate's enable, whose clock pin no leaf move reaches
+       (the third round's repair stopped there at -6.8 ps); each round's
+       repair ended worse on ``res_ready`` than it began; and port skew,
+       judged by sign-off, is not measured after the moves.
      - runs T16, T17

@@ -127,8 +127,10 @@ step not run.
   with useful skew (runs T17; design review I19) read -10.7 ps of setup and
   -3.4 ps of hold after its first round, and -8.8 ps of setup (two `fp_valid`
   paths into the ingress, its write pointer and its clock gate's enable),
-  +6.4 ps of hold and no slew miss after its second. A third round had not
-  ended when this was written. Its sign-off, hand-off
+  +6.4 ps of hold and no slew miss after its second. A third round's
+  repair stopped at -6.8 ps on its estimates at the ingress clock gate's
+  enable, which no leaf move reaches; its route had not ended when this was
+  written. Its sign-off, hand-off
   views, own checks and idle power are not measured on the mended RTL.
 - T17's rounds are not one make run: its first round ran under make on
   `c853f3b`, and its later rounds by hand with the stage's own round script
