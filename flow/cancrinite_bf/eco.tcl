@@ -227,6 +227,123 @@ proc path_slack {args} {
     get_property [lindex $paths 0] slack
 }
 
+# CLOCK GATES
+# A clock gate sits at its region's head, about 180 ps ahead of the registers that it clocks, so the setup check of its
+# enable has the least time of any path that ends in the region. T17's third round stopped its repair at -6.8 ps on
+# the ingress gate's enable, from fp_valid and from the core reset's synchronizer, which no leaf move reaches
+# (runs T17). A gate whose enable fails is moved later by a delay buffer in front of its clock pin, which moves every
+# register below it with it, on the leaves' terms taken over all of them: every path that they launch keeps the step
+# and a margin, every hold check at them and at the gate's enable keeps half the step, the latest of them stays within
+# eco(skew_limit) of the registers' mean at SS, and none is the register that the SDC took for the mean.
+proc gate_registers {gate} {
+    set block [ord::get_db_block]
+    set registers {}
+    set pending [list [[[$block findInst $gate] findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            } elseif {![[$inst getMaster] isBlock] && [$inst findITerm GCLK] eq "NULL"} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return $registers
+}
+
+proc gate_skew {gate capture mean reference tag} {
+    global eco
+    set block [ord::get_db_block]
+    set sinks [gate_registers $gate]
+    if {![llength $sinks]} {
+        puts "useful skew $tag refused, gate $gate clocks no register"
+        return 0
+    }
+    set latest -1e9
+    set clocks {}
+    set data {}
+    set chosen {}
+    # Pins are collected as objects: a list of names would quote the escaped brackets of bus registers again.
+    set names [dict create]
+    foreach iterm $sinks {
+        set latest [expr {max($latest, [clock_arrival_at $iterm ss])}]
+        set cell [[$iterm getInst] getName]
+        dict set names $cell 1
+        lappend clocks [get_pins $cell/[[$iterm getMTerm] getName]]
+        foreach pin {D SI} {
+            if {[[$iterm getInst] findITerm $pin] ne "NULL"} {
+                lappend data [get_pins $cell/$pin]
+            }
+        }
+    }
+    foreach key [array names ::clock_arrival::chosen clk,*] {
+        set pin [sta::sta_to_db_pin $::clock_arrival::chosen($key)]
+        if {$pin ne "NULL" && [dict exists $names [[$pin getInst] getName]]} {
+            lappend chosen [[$pin getInst] getName]
+        }
+    }
+    set launch [path_slack -from $clocks -path_delay max -scenes ss]
+    set hold [expr {min([path_slack -to $data -path_delay min -scenes {ss ff ss_shift ff_shift}],
+                        [path_slack -to [get_pins $gate/ENA] -path_delay min -scenes {ss ff ss_shift ff_shift}])}]
+    set offset [expr {$latest - $mean}]
+    set line [format "gate %s: %d registers, capture %.1f ps, launch %.1f ps, hold %.1f ps, latest %+.1f ps from the mean" \
+        $gate [llength $sinks] $capture $launch $hold $offset]
+    if {[llength $chosen] || $launch < $eco(skew_step) + $eco(skew_margin) || $hold < 0.5 * $eco(skew_step)
+            || $offset + $eco(skew_step) > $eco(skew_limit)} {
+        puts "useful skew $tag refused, $line[expr {[llength $chosen] ? ", holds the reference register $chosen" : ""}]"
+        return 0
+    }
+    puts "useful skew $tag, $line"
+    set inst [$block findInst $gate]
+    lassign [$inst getLocation] x y
+    set name ${gate}_delay_$tag
+    foreach letter {{} a b c d e f g h} {
+        if {[$block findInst $name$letter] eq "NULL"} break
+    }
+    set name $name$letter
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set delay [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net]]
+    $inst setDoNotTouch $kept
+    $delay rename $name
+    [[$delay findITerm Y] getNet] setSigType CLOCK
+    return 1
+}
+
+# A gate that cannot move takes the low-threshold twin of its cell, whose enable setup at SS is about 13 ps shorter
+# (the kit's Liberty, ICGx1 at RVT and LVT). The twins differ only in their threshold implant, with the same pins and
+# obstructions in the kit's LEF, so the gate keeps its wires, and the placement record takes it as unchanged, so
+# that none of its nets is routed again. The registers below it move earlier by the twin's shorter clock-to-GCLK
+# delay, which the repair after it sees.
+proc gate_flavour {gate tag} {
+    upvar #0 record record
+    set inst [[ord::get_db_block] findInst $gate]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_R$} $master _L twin_name]} {
+        puts "useful skew $tag refused, gate $gate is $master, which has no faster twin"
+        return 0
+    }
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} {
+        puts "useful skew $tag refused, gate $gate has no $twin_name in the libraries"
+        return 0
+    }
+    $inst swapMaster $twin
+    if {[[$inst getMaster] getName] ne $twin_name} {
+        error "gate $gate kept $master in place of $twin_name"
+    }
+    if {[info exists record] && [dict exists $record $gate]} {
+        dict set record $gate [list $twin_name {*}[$inst getLocation] [$inst getOrient]]
+    }
+    puts "useful skew $tag, gate $gate from $master to $twin_name"
+    return 1
+}
+
 proc eco_useful_skew {} {
     global eco
     if {[info procs delay_in_front] eq ""} {
@@ -244,10 +361,20 @@ proc skew_pass {tag} {
     use_mode func
     set mean [mean_clock_arrival clk ss]
     set failing [dict create]
+    set gates [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0 \
             -scenes ss] {
         set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
         if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+        # A clock gate's enable check (CLOCK GATES below)
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set slack [get_property $path slack]
+            set name [$inst getName]
+            if {![dict exists $gates $name] || $slack < [dict get $gates $name]} {
+                dict set gates $name $slack
+            }
+            continue
+        }
         set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
         if {$leaf eq "NULL" || ![regexp {^clock_\w+_leaf_\d+$} [[$leaf getInst] getName]]} continue
         set name [[$leaf getInst] getName]
@@ -302,6 +429,13 @@ proc skew_pass {tag} {
         puts "useful skew $tag, $line"
         delay_in_front $leaf BUFx2_ASAP7_75t_L $tag
         incr moved
+    }
+    dict for {gate capture} $gates {
+        if {[gate_skew $gate $capture $mean $reference $tag] || [gate_flavour $gate $tag]} {
+            incr moved
+        } else {
+            incr refused
+        }
     }
     sta::delays_invalid
     report_checks -path_delay max -scenes ss -group_path_count 5 -format end

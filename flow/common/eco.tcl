@@ -319,28 +319,36 @@ est::set_parasitics_src placement
 
 set connections [connection_record]
 
-# CLOCK BALANCE
-# Once more on the extraction, with the delay buffers that it adds estimated from placement. A level's ECO script can
-# mend its clock nets first, and can leave the balance out with eco(balance) 0.
-if {[info procs repair_clock_slew] ne ""} {
-    repair_clock_slew
-}
-if {[file exists flow/$::env(BLOCK)/clock_balance.tcl] && (![info exists eco(balance)] || $eco(balance))} {
-    source flow/$::env(BLOCK)/clock_balance.tcl
-    balance_clock -extracted
-}
-# A level's ECO script can move clock leaves for useful skew after the balance.
-if {[info procs eco_useful_skew] ne ""} {
-    eco_useful_skew
-}
+# ROUTE ONLY
+# With ECO_ROUTE_ONLY=1 a round changes no cell: it routes again only the nets of the cells that its access list
+# names (ACCESS), as when sign-off reads spacing misses between a round's new wires and held ones (runs T18).
+set route_only [expr {[info exists ::env(ECO_ROUTE_ONLY)] && $::env(ECO_ROUTE_ONLY)}]
+if {$route_only} {
+    puts "route only: no clock, slew or timing repair in this round"
+} else {
+    # CLOCK BALANCE
+    # Once more on the extraction, with the delay buffers that it adds estimated from placement. A level's ECO script
+    # can mend its clock nets first, and can leave the balance out with eco(balance) 0.
+    if {[info procs repair_clock_slew] ne ""} {
+        repair_clock_slew
+    }
+    if {[file exists flow/$::env(BLOCK)/clock_balance.tcl] && (![info exists eco(balance)] || $eco(balance))} {
+        source flow/$::env(BLOCK)/clock_balance.tcl
+        balance_clock -extracted
+    }
+    # A level's ECO script can move clock leaves for useful skew after the balance.
+    if {[info procs eco_useful_skew] ne ""} {
+        eco_useful_skew
+    }
 
-set wire_limit [expr {[info exists eco(max_wire_length)] ? [list -max_wire_length $eco(max_wire_length)] : {}}]
-release_scan_enable
-repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) {*}$wire_limit
-hold_scan_enable
+    set wire_limit [expr {[info exists eco(max_wire_length)] ? [list -max_wire_length $eco(max_wire_length)] : {}}]
+    release_scan_enable
+    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) {*}$wire_limit
+    hold_scan_enable
 
-repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $eco(hold_margin)
+    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+    repair_timing -hold -hold_margin $eco(hold_margin)
+}
 global_connect
 
 # LEGALIZATION

@@ -7,7 +7,8 @@
 # round's database, extraction and reports become the stage's.
 #
 # Usage: eco_rounds.sh BLOCK FOLDER ROUNDS THREADS [ATTEMPTS], from the project root. OPENROAD names the program.
-# ATTEMPTS (default 4) caps the attempts of one round (ACCESS below).
+# ATTEMPTS (default 4) caps the attempts of one round (ACCESS below). ECO_ROUTE_ONLY=1 and ECO_SEED are passed to
+# flow/common/eco.tcl and read below.
 set -u
 block=$1
 dir=$2
@@ -50,6 +51,10 @@ while [ $round -lt "$rounds" ]; do
     # held ones, runs again with the cells there named, up to ATTEMPTS in all (flow/common/eco.tcl, ACCESS and
     # RESUME).
     rm -f "$folder/6_eco_access.txt" "$folder/6_eco_placed.odb" "$folder/6_eco_placed.tcl"
+    # ECO_SEED can name a file of cells whose nets every round's first attempt routes again, as ACCESS does.
+    if [ -n "${ECO_SEED:-}" ]; then
+        cp "$ECO_SEED" "$folder/6_eco_access.txt"
+    fi
     attempt=1
     until ECO_ROUND=$round NUM_THREADS=$threads BLOCK=$block BLOCK_SETUP=flow/$block/setup.tcl \
             OUT_DIR=$folder $openroad -no_init -threads "$threads" -exit flow/$block/eco.tcl \
