@@ -429,10 +429,10 @@ after the RTL was written.
        7,854. Those nets are routed anew with no timing repair after them,
        and the round's hold at FF read -3.4 ps once extracted. The second
        round also needed six attempts (one ``DRT-1231``, four ending with 3
-       to 23 violations). Still open: the pins without access of a whole
-       attempt at once, and violations beside held wires that outlast five
-       passes.
-     - runs E10, P11, T15, T16, T17
+       to 23 violations), and the third four (T18). Still open: the pins
+       without access of a whole attempt at once, and violations beside held
+       wires that outlast five passes.
+     - runs E10, P11, T15, T16, T17, T18
    * - I19
      - The top's worst paths are set by the clock plan's leaves as much as
        by their logic: the credit loop's ingress leaves sat 10 to 29 ps
@@ -454,5 +454,36 @@ after the RTL was written.
        ingress clock gate's enable, whose clock pin no leaf move reaches
        (the third round's repair stopped there at -6.8 ps); each round's
        repair ended worse on ``res_ready`` than it began; and port skew,
-       judged by sign-off, is not measured after the moves.
-     - runs T16, T17
+       judged by sign-off, is not measured after the moves. From commit
+       ``aa06589`` a clock gate whose enable fails moves later on the
+       leaves' terms, taken over every register below it, or else takes its
+       LVT twin, whose enable setup at SS is about 13 ps shorter and whose
+       pins and obstructions match. The twin keeps its wires, so the round
+       does not route the gate's nets again. In T18 the ingress gate could
+       not move (launch 13.3 ps, hold 5.2 ps, latest register +37.5 ps from
+       the mean) and took the twin; the third round read +2.1 ps of setup
+       once extracted, and sign-off the same, with port skew at 40.0 ps
+       (T17's second round: 39.9 ps). The margin is thin: the worst path is
+       now ``grant_bank[3]`` into the collector.
+     - runs T16, T17, T18
+   * - I20
+     - The held ECO's router does not see corner spacing against held
+       wires. Sign-off read corner-to-corner misses of 20 nm (M2 and M4)
+       between a net that a round had routed and a held one: four on T17's
+       second round, three more on T18's third, none reported by the
+       router. Rerouting also gave ``clock_ingress_head_net``, a neighbour
+       of named cells in T18's third round, a detour to the die's edge:
+       82.5 ps of slew at SS at ``clock_ingress_left/A``, over the 80 ps of
+       the clock nets' limit (the project's own check; sign-off's 60 ps at
+       TT is judged at register clock pins and passed).
+     - serious
+     - ``ECO_ROUTE_ONLY=1`` with ``ECO_SEED`` runs a round that changes no
+       cell and routes again the nets of the named cells and their
+       neighbours (commit ``aa06589``). T18's route-only fourth round named
+       the 18 cells within 2 um of the three misses on their nets, and
+       routed 518 nets again in one attempt, and sign-off then passed
+       routing and DRC with setup at +2.9 ps. Still open: the cause, which
+       was not traced in the router (held wires reach it as special wires);
+       a check in the round itself, so that only sign-off now finds these
+       misses; and the clock net's detour.
+     - runs T17, T18

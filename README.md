@@ -26,24 +26,23 @@ apb_registers), and the bench runs `snapshot_reset` and `clear_apb_reset`
 (commit `83b10c9`) fail before it and pass after (runs H1). The partition's
 RTL is unchanged, and it signed off again on `c144c71` (SIGNOFF PASS, 30
 checks, runs T16); its route, ECO, final and views stages on the current
-flow give the same DEF, SPEF and views byte for byte (runs P12). The top is
-not yet signed off on the mended RTL. T16's route stage missed its gate at
--30.6 ps of setup on the global route and was routed with
-`ROUTE_OPEN_TIMING=1` (-33.6 ps once extracted). Its ECO stage now moves
-failing capture leaves later (useful skew), and resumes each retry from the
-first attempt's repaired database. On T16's routed database (runs T17) the
-first round repaired to -2.8 ps on its estimates (T16: -20.8 ps), routed
-clean in its sixth attempt, and read -10.7 ps of setup (`res_ready` into the
-egress registers) and -3.4 ps of hold at FF once extracted. Its second
-round, run by hand from the first round's database with two later-round
-settings changed since (Open), routed clean in its sixth attempt and read
--8.8 ps of setup on two `fp_valid` paths into the ingress, +6.4 ps of hold
-at FF and no slew miss once extracted. No final database or sign-off of the
-top has run on the mended RTL. The top's rows below are therefore T14's, of
-the RTL before the mend. The project's own trunk check still fails at both
-levels (Open). Figures of the SRAMs rest on their typical-only views and are
-estimates. The closure note (`doc/closure.rst`) gives the figures of release
-1.0 by level.
+flow give the same DEF, SPEF and views byte for byte (runs P12).
+
+The top is signed off on the mended RTL (SIGNOFF PASS, 30 checks) on T18's
+final database (commit
+`aa06589`'s flow, runs T18). That database took four ECO rounds on T16's
+routed top, which its route stage had left at -33.6 ps of setup with
+`ROUTE_OPEN_TIMING=1`: round 1 under make (T17), rounds 2 and 3 by hand with
+the stage's round script, and a fourth, route-only round by hand that routed
+again the nets at three corner-spacing misses that sign-off had read beside
+held wires. The third round's clock-gate step gave the ingress gate its LVT
+twin, which cleared the last `fp_valid` misses. Sign-off read +2.9 ps of
+setup at SS and +13.7 ps of hold at FF. It is not one make run, and a clean
+`make` does not remake it (Open). The project's own clock slew check fails
+at 82.5 ps at SS on one clock net that the third round routed again, and the
+trunk check fails at both levels (Open). Figures of the SRAMs rest on their
+typical-only views and are estimates. The closure note (`doc/closure.rst`)
+gives the figures of release 1.0 by level.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,21 +56,21 @@ estimates. The closure note (`doc/closure.rst`) gives the figures of release
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.6 ps | T16 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | T16 |
 | partition cells | 17,000 | 17,084 at synthesis, 17,762 final | T16 |
-| top sign-off | SIGNOFF PASS | not yet run on the mended RTL (T16, T17); T14, RTL before the mend: 29 passed, electrical failed only on a stale pending row, removed by `1577d6a` | T14, commit `b35bea6` |
-| top setup and hold, both modes | 0 ps | +11.2 ps SS, +16.0 ps FF | T14 |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 39.1 ps; 29.3 ps | T14 |
-| top data slew at SS | 150 ps | no pin over | T14 |
-| top DRC, LVS | no class beyond a stock block's | none beyond stock; LVS pass | T14 |
-| top static IR drop | 2.0% | 1.58% VDD, 1.47% VSS | T14 |
-| top die area | at most 100,000 um2 | 98,446 um2 | T14 |
-| top cells of its own | 46,500 | 45,928 at synthesis (T16); 45,821 and 59,237 final (T14) | T16, T14 |
-| power on the workload | | 14.85 mW partition (T16); 106.2 mW top with the partitions (T14) | T16, T14 |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks | T18, commit `aa06589`'s flow on T17's databases (runs T18) |
+| top setup and hold, both modes | 0 ps | +2.9 ps SS, +13.7 ps FF | T18 |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 40.0 ps; 27.2 ps | T18 |
+| top data slew at SS | 150 ps | no pin over (sign-off); worst 123.3 ps on the ECO's extraction | T18 |
+| top DRC, LVS | no class beyond a stock block's | none beyond stock (207 of 1,032 windows); LVS pass | T18 |
+| top static IR drop | 2.0% | 1.57% VDD, 1.47% VSS | T18 |
+| top die area | at most 100,000 um2 | 98,446 um2 | T18 |
+| top cells of its own | 46,500 | 45,928 at synthesis (T16); 58,096 final without fill and taps (T18) | T16, T18 |
+| power on the workload | | 14.85 mW partition (T16); 104.2 mW top with the partitions (T18) | T16, T18 |
 | idle over full-load cell power | 15% | 0.14% partition (T16); 2.65% top (T12) | T16, T12 |
-| SLVT share | 25% | 0% at both levels | T14 |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition (T16); 21 of 21 top, 23,158 bits (T14) | T16, T14 |
-| clock slew at SS, own script | 80 ps | 63.3 ps partition (T16); 74.5 ps top (T14) | T16, T14 |
-| trunks off their layer pair | none | 40.12 um partition (T16); 185.77 um top on T16's routed database; both FAIL | T16 |
-| flat timing across the hierarchy | 0 ps | +11.2 ps setup, +9.3 ps hold; +42.1 and +24.1 ps across the partition pins | T14 |
+| SLVT share | 25% | 0% at both levels | T16, T18 |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition (T16); 21 of 21 top, 23,158 bits (T18) | T16, T18 |
+| clock slew at SS, own script | 80 ps | 63.3 ps partition (T16); 82.5 ps top, FAIL (T18) | T16, T18 |
+| trunks off their layer pair | none | 40.12 um partition (T16); 962.75 um top (T18); both FAIL | T16, T18 |
+| flat timing across the hierarchy | 0 ps | +2.9 ps setup, +8.0 ps hold; +35.1 and +8.0 ps across the partition pins | T18 |
 
 ## Using it
 
@@ -120,26 +119,25 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- The top is not signed off on the mended RTL of `c144c71`. T16's route
-  stage missed its gate (-30.6 ps of setup after repair on the global route,
-  on `res_ready` into the egress registers) and routed with
-  `ROUTE_OPEN_TIMING=1` at -33.6 ps once extracted. On that database the ECO
-  with useful skew (runs T17; design review I19) read -10.7 ps of setup and
-  -3.4 ps of hold after its first round, and -8.8 ps of setup (two `fp_valid`
-  paths into the ingress, its write pointer and its clock gate's enable),
-  +6.4 ps of hold and no slew miss after its second. A third round's
-  repair stopped at -6.8 ps on its estimates at the ingress clock gate's
-  enable, which no leaf move reaches; its route had not ended when this was
-  written. Its sign-off, hand-off
-  views, own checks and idle power are not measured on the mended RTL.
-- T17's rounds are not one make run: its first round ran under make on
-  `c853f3b`, and its later rounds by hand with the stage's own round script
-  of `cf76392` from the first round's database, since two settings of later
-  rounds changed in between (slew margin back to 20%, useful skew to 50 ps
-  from the mean). A clean `make` on the current commit runs the first round
-  with the 50 ps limit, so it does not remake T17's databases, and its
-  route stage still stops at the gate on this placement unless run with
-  `ROUTE_OPEN_TIMING=1`.
+- The top's signed-off database (runs T18) is not one make run: round 1 of
+  its ECO ran under make on `c853f3b`, round 2 by hand with the round script
+  of `cf76392`, round 3 by hand on `aa06589` with its first attempt naming
+  the cells at four corner-spacing misses, and round 4 by hand, route only
+  (`ECO_ROUTE_ONLY=1`, `ECO_SEED`). A clean `make` on the current commit
+  runs the rounds from the routed database in one go with none of those
+  steps, so it does not remake T18's databases, and its route stage still
+  stops at the gate on this placement unless run with `ROUTE_OPEN_TIMING=1`.
+- The held ECO's router does not see corner spacing against held wires:
+  sign-off read four such misses after T17's second round and three after
+  T18's third, none reported by the router (design review I20). Only a
+  sign-off run finds them, and a route-only round mends them.
+- Clock slew at SS, own script: 82.5 ps at `clock_ingress_left/A` on T18's
+  final database, over the 80 ps limit of clock nets. The third round
+  routed `clock_ingress_head_net` again as a neighbour of named cells, with
+  a detour to the die's edge (T17's second round: 63.3 ps). Sign-off's
+  clock slew check (60 ps at TT, at register clock pins) passes.
+- The top's setup margin is thin: +2.9 ps at SS (`grant_bank[3]` into the
+  collector), +6.6 ps on `res_ready` (runs T18).
 - Trunks leave their layer pair: 40.12 um in the partition, none longer
   than 0.82 um, and 185.77 um at the top on T16's routed database, none
   longer than 3.06 um (runs T16). Routed first on a global route of their
@@ -152,9 +150,12 @@ step not run.
   memory stays as it was before its stubborn-tile passes (design review
   I18). The router names one pin without access an attempt: T17's first
   round needed six attempts and routed 7,854 nets again, with no timing
-  repair of the nets that the named cells freed. Settling in at most two
-  rounds at the top, and sign-off within 5 ps of the ECO, are not shown.
-- The top's idle power was last measured to its end on T12 (2.65%).
+  repair of the nets that the named cells freed; T18's third needed four.
+  Settling in at most two rounds at the top is not shown. Sign-off read
+  within 0.2 ps of the ECO's own extraction on T17's second round and
+  T18's third and fourth.
+- The top's idle power was last measured to its end on T12 (2.65%); T18's
+  own run of it had not ended when this was written.
 - The final stage's own timing report takes its port reference before the
   extraction (design review I15); both levels' ECOs no longer do.
 - One mutant survives (102 in earlier draws, 103 from `c144c71` on): it
