@@ -225,9 +225,12 @@ APB side holds its request until it sees the core's synchronized acknowledge,
 and the core holds its acknowledge until it sees the request fall. The
 acknowledge flops have no reset, so a core reset in the middle of a handshake
 leaves a raised acknowledge up and the core never answers one request twice.
-The core loads its counter snapshot only on the edge that raises the snapshot
-acknowledge, never in reset, so the snapshot stands still from two
-``apb_clk`` edges before the APB copy until after it. A clear whose request an
+The core loads its counter snapshot out of reset on every edge until it sees
+the request, and once more if a core reset came before the acknowledge. The
+snapshot acknowledge rises on the next edge, only out of reset, and that edge
+loads nothing. A load that an asserting core reset may have cut is therefore
+never acknowledged, and the snapshot stands still from two ``apb_clk`` edges
+before the APB copy until after it. A clear whose request an
 APB reset withdraws still runs to its end, but raises no acknowledge.
 
 The bound on commands across an APB reset (``clk`` at least twice as fast as

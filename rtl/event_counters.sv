@@ -27,7 +27,8 @@ module event_counters (
   logic [31:0] duplicate_count_q;
   logic [31:0] stall_count_q;
   logic        ack_q;
-  logic        take;
+  logic        loaded_q;
+  logic        load;
   logic [31:0] accepted_snapshot_q;
   logic [31:0] returned_snapshot_q;
   logic [31:0] duplicate_snapshot_q;
@@ -78,24 +79,48 @@ module event_counters (
   end
 
   // SNAPSHOT
-  // The copy loads only on the edge that raises the acknowledge, never in reset. The
-  // acknowledge has no reset and stays high through a core reset until the request has
-  // dropped, so the APB side copies a held value and each request is answered once.
-  assign take = rst_n & request_sync & !ack_q;
+  // The copy loads on every edge out of reset until the core sees the request, and once
+  // more after a core reset that comes before the acknowledge. The acknowledge rises on the
+  // edge after the last load, only out of reset, and that edge loads nothing. A reset that
+  // asserts near a load edge can cut that load in part, and is then low on the next edge,
+  // so no acknowledge follows it and the core loads again after the reset. The acknowledge
+  // has no reset and stays high through a core reset until the request has dropped, so the
+  // APB side copies a held value and each request is answered once.
+  assign load = rst_n & !ack_q & (!request_sync | !loaded_q);
 
   always_ff @(posedge clk) begin
-    if (take)
+    if (!rst_n)
+      loaded_q <= 1'b0;
+    else
+      loaded_q <= load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && request_sync && loaded_q)
       ack_q <= 1'b1;
     else if (!request_sync)
       ack_q <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (load) begin
       accepted_snapshot_q  <= accepted_count_q;
       returned_snapshot_q  <= returned_count_q;
       duplicate_snapshot_q <= duplicate_count_q;
       stall_snapshot_q     <= stall_count_q;
+    end
+  end
+
+  // The acknowledge never rises on an edge that loads the snapshot. The previous values have
+  // no load and synthesis drops them.
+  logic ack_previous;
+  logic load_previous;
+
+  always_ff @(posedge clk) begin
+    ack_previous  <= ack_q;
+    load_previous <= load;
+    if (ack_q && !ack_previous) begin
+      assert (!load_previous);
     end
   end
 

@@ -68,11 +68,11 @@ scheme = "synchroniser"
 from = ["clear_ack", "clear_request", "count_enable", "intake_enable", "snapshot_ack", "snapshot_request", "core_reset_sync_n"]
 reason = "CTRL bits and the clear and snapshot handshakes, and the core's reset state for STATUS, each a level held until acknowledged"
 
-# counter snapshot, loaded with the acknowledge and held until the request drops
+# counter snapshot, loaded on the edge before the acknowledge and held until the request drops
 [[crossing]]
 scheme = "qualified"
 from = ["snapshot_accepted", "snapshot_returned", "snapshot_duplicates", "snapshot_stalls"]
-reason = "the APB copies load only on an edge that sees the synchronized snapshot acknowledge with the request high; the core loads its snapshot only on the edge that raises the acknowledge and never in reset, and the acknowledge has no reset and falls only after the request, so the snapshot is unchanged from before the first synchronizer stage samples the acknowledge until after the copy (an assertion in apb_registers checks this in simulation)"
+reason = "the APB copies load only on an edge that sees the synchronized snapshot acknowledge with the request high; the core stops loading its snapshot on the edge before the one that raises the acknowledge, loads only out of reset, raises the acknowledge only out of reset so that a load that an asserting reset may have cut is never acknowledged, and the acknowledge has no reset and falls only after the request, so the snapshot is unchanged from before the first synchronizer stage samples the acknowledge until after the copy (assertions in apb_registers and event_counters check this in simulation)"
 
 # scan inputs to the partitions in function mode
 [[crossing]]

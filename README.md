@@ -28,8 +28,8 @@ RTL is unchanged, and it signed off again on `c144c71` (SIGNOFF PASS, 30
 checks, runs T16); its route, ECO, final and views stages on the current
 flow give the same DEF, SPEF and views byte for byte (runs P12).
 
-The top is signed off on the mended RTL (SIGNOFF PASS, 30 checks) on T18's
-final database (commit
+The top is signed off on the RTL of `c144c71` (SIGNOFF PASS, 30 checks) on
+T18's final database (commit
 `aa06589`'s flow, runs T18). That database took four ECO rounds on T16's
 routed top, which its route stage had left at -33.6 ps of setup with
 `ROUTE_OPEN_TIMING=1`: round 1 under make (T17), rounds 2 and 3 by hand with
@@ -44,6 +44,16 @@ trunk check fails at both levels (Open). Figures of the SRAMs rest on their
 typical-only views and are estimates. The closure note (`doc/closure.rst`)
 gives the figures of release 1.0 by level.
 
+A later commit mends one more instant of the snapshot handshake: a core reset
+asserting at the edge that loaded the snapshot and raised its acknowledge
+could have the acknowledge rise over a partial copy. The acknowledge now
+rises on the edge after the last load, only out of reset, and an assertion
+checks that no edge both loads and raises it; the bench fails on the RTL
+before and passes after (runs H2). Only the top's `event_counters` changed,
+so the partition's sign-off stands, but the top is not laid out or signed off
+on that RTL: T18 signs off the RTL before it, and `signoff run` on the
+current commit's top needs a new top run (Open).
+
 | target | limit | measured | run |
 |---|---|---|---|
 | fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | bench on commit `83b10c9` (T14 the same) |
@@ -56,7 +66,7 @@ gives the figures of release 1.0 by level.
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.6 ps | T16 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | T16 |
 | partition cells | 17,000 | 17,084 at synthesis, 17,762 final | T16 |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | T18, commit `aa06589`'s flow on T17's databases (runs T18) |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks, on the RTL of `c144c71`; not run on the current RTL (H2) | T18, commit `aa06589`'s flow on T17's databases (runs T18) |
 | top setup and hold, both modes | 0 ps | +2.9 ps SS, +13.7 ps FF | T18 |
 | top port skew, clock slew at TT | 58.8 ps, 60 ps | 40.0 ps; 27.2 ps | T18 |
 | top data slew at SS | 150 ps | no pin over (sign-off); worst 123.3 ps on the ECO's extraction | T18 |
@@ -119,6 +129,10 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
+- The top is not laid out on the current RTL, whose `event_counters`
+  acknowledges a snapshot one edge after its last load (runs H2). T18, the
+  top's sign-off, is on the RTL of `c144c71`; a new top run from synthesis,
+  or a functional ECO of T18's database, is needed, with its own sign-off.
 - The top's signed-off database (runs T18) is not one make run: round 1 of
   its ECO ran under make on `c853f3b`, round 2 by hand with the round script
   of `cf76392`, round 3 by hand on `aa06589` with its first attempt naming
