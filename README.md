@@ -59,8 +59,8 @@ current commit's top needs a new top run (Open).
 | fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | bench on commit `83b10c9` (T14 the same) |
 | uncontended latency | at most 14 cycles | 11 | bench on commit `83b10c9` |
 | throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8`, T16 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | commit `83b10c9`, `signoff run --only lock,design,bench,mutants,coverage` |
-| coverage over all bench runs: lines, branches | at least 90% each | 99.63%, 99.52% | commit `83b10c9`, as above |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | commit `cf8363a`, `make ci` |
+| coverage over all bench runs: lines, branches | at least 90% each | 99.64%, 99.53% | commit `cf8363a`, `make ci` |
 | partition sign-off | SIGNOFF PASS | PASS, 30 checks | T16, commit `c144c71` |
 | partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +3.1 ps SS, +11.5 ps FF, 24.6 ps | T16 |
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.6 ps | T16 |
@@ -172,7 +172,7 @@ step not run.
   own run of it had not ended when this was written.
 - The final stage's own timing report takes its port reference before the
   extraction (design review I15); both levels' ECOs no longer do.
-- One mutant survives (102 in earlier draws, 103 from `c144c71` on): it
+- One mutant survives (102, 103 on `c144c71` to `4e79e9a`): it
   corrupts queue slot 20, which the credit loop never fills (design review
   I3).
 - The bench leaves the first four clk edges after a core reset's release
