@@ -29,30 +29,29 @@ checks, runs T16); its route, ECO, final and views stages on the current
 flow give the same DEF, SPEF and views byte for byte (runs P12).
 
 The top is signed off on the RTL of `c144c71` (SIGNOFF PASS, 30 checks) on
-T18's final database (commit
-`aa06589`'s flow, runs T18). That database took four ECO rounds on T16's
-routed top, which its route stage had left at -33.6 ps of setup with
-`ROUTE_OPEN_TIMING=1`: round 1 under make (T17), rounds 2 and 3 by hand with
-the stage's round script, and a fourth, route-only round by hand that routed
-again the nets at three corner-spacing misses that sign-off had read beside
-held wires. The third round's clock-gate step gave the ingress gate its LVT
-twin, which cleared the last `fp_valid` misses. Sign-off read +2.9 ps of
-setup at SS and +13.7 ps of hold at FF. It is not one make run, and a clean
-`make` does not remake it (Open). The project's own clock slew check fails
-at 82.5 ps at SS on one clock net that the third round routed again, and the
-trunk check fails at both levels (Open). Figures of the SRAMs rest on their
-typical-only views and are estimates. The closure note (`doc/closure.rst`)
-gives the figures of release 1.0 by level.
+T18's final database (commit `aa06589`'s flow, runs T18). That database took
+four ECO rounds on T16's routed top, which its route stage had left at -33.6
+ps of setup with `ROUTE_OPEN_TIMING=1`: round 1 under make (T17), rounds 2 and
+3 by hand with the stage's round script, and a fourth, route-only round by
+hand that routed again the nets at three corner-spacing misses that sign-off
+had read beside held wires. The third round's clock-gate step gave the ingress
+gate its LVT twin, which cleared the last `fp_valid` misses. Sign-off read
++2.9 ps of setup at SS and +13.7 ps of hold at FF. It is not one make run, and
+a clean `make` does not remake it (Open). The project's own clock slew check
+fails at 82.5 ps at SS on one clock net that the third round routed again, and
+the trunk check fails at both levels (Open). Figures of the SRAMs rest on
+their typical-only views and are estimates. The closure note
+(`doc/closure.rst`) gives the figures of release 1.0 by level.
 
-A later commit mends one more instant of the snapshot handshake: a core reset
-asserting at the edge that loaded the snapshot and raised its acknowledge
-could have the acknowledge rise over a partial copy. The acknowledge now
-rises on the edge after the last load, only out of reset, and an assertion
-checks that no edge both loads and raises it; the bench fails on the RTL
-before and passes after (runs H2). Only the top's `event_counters` changed,
-so the partition's sign-off stands, but the top is not laid out or signed off
-on that RTL: T18 signs off the RTL before it, and `signoff run` on the
-current commit's top needs a new top run (Open).
+Commit `cf8363a` mends one more instant of the snapshot handshake: a core
+reset asserting at the edge that loaded the snapshot and raised its
+acknowledge could have the acknowledge rise over a partial copy. The
+acknowledge now rises on the edge after the last load, only out of reset, and
+an assertion checks that no edge both loads and raises it; the bench fails on
+the RTL before and passes after (runs H2). Only the top's `event_counters`
+changed, so the partition's sign-off stands, but the top is not laid out or
+signed off on that RTL: T18 signs off the RTL before it, and `signoff run` on
+the current commit's top needs a new top run (Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -75,7 +74,7 @@ current commit's top needs a new top run (Open).
 | top die area | at most 100,000 um2 | 98,446 um2 | T18 |
 | top cells of its own | 46,500 | 45,928 at synthesis (T16); 58,096 final without fill and taps (T18) | T16, T18 |
 | power on the workload | | 14.85 mW partition (T16); 104.2 mW top with the partitions (T18) | T16, T18 |
-| idle over full-load cell power | 15% | 0.14% partition (T16); 2.65% top (T12) | T16, T12 |
+| idle over full-load cell power | 15% | 0.14% partition (T16); 2.80% top (T18) | T16, T18 |
 | SLVT share | 25% | 0% at both levels | T16, T18 |
 | scan shift through every chain, final netlists | all chains | 4 of 4 partition (T16); 21 of 21 top, 23,158 bits (T18) | T16, T18 |
 | clock slew at SS, own script | 80 ps | 63.3 ps partition (T16); 82.5 ps top, FAIL (T18) | T16, T18 |
@@ -168,8 +167,6 @@ step not run.
   Settling in at most two rounds at the top is not shown. Sign-off read
   within 0.2 ps of the ECO's own extraction on T17's second round and
   T18's third and fourth.
-- The top's idle power was last measured to its end on T12 (2.65%); T18's
-  own run of it had not ended when this was written.
 - The final stage's own timing report takes its port reference before the
   extraction (design review I15); both levels' ECOs no longer do.
 - One mutant survives (102, 103 on `c144c71` to `4e79e9a`): it
