@@ -130,8 +130,11 @@ step not run.
 
 - The top is not laid out on the current RTL, whose `event_counters`
   acknowledges a snapshot one edge after its last load (runs H2). T18, the
-  top's sign-off, is on the RTL of `c144c71`; a new top run from synthesis,
-  or a functional ECO of T18's database, is needed, with its own sign-off.
+  top's sign-off, is on the RTL of `c144c71`. A top run from synthesis on
+  the current RTL (runs T19) read +4.5 ps of setup at SS after its tree,
+  and its route stage stopped with a floating-point exception inside
+  `insert_buffer` in its first clock balance on the global route; route,
+  ECO and sign-off are still to run.
 - The top's signed-off database (runs T18) is not one make run: round 1 of
   its ECO ran under make on `c853f3b`, round 2 by hand with the round script
   of `cf76392`, round 3 by hand on `aa06589` with its first attempt naming
