@@ -60,10 +60,13 @@ proc clock_instances {pattern} {
     }]
 }
 
-# On the global route, the changes of a round are routed incrementally.
+# On the global route, the changes of a round are routed incrementally. insert_buffer legalizes its buffer with the
+# detailed placer, which stopped the route stage with SIGFPE (in pointOffMacro) when it had not yet run in that
+# session (T19). A detailed placement of the legal placement sets it up first, inside the incremental route.
 proc begin_changes {source} {
     if {$source eq "-global_routing"} {
         global_route -start_incremental
+        detailed_placement
     }
 }
 
