@@ -209,7 +209,26 @@ proc restore_fill {fill cells changed} {
 # route with DRT-1231 (a trial on T14's routed top), a new wire can be left in violation beside a held one that the
 # router cannot move (8 on M2 in a partition trial), and a second pin access in the same session stops with DRT-0300.
 # The round is then run again (eco_rounds.sh) with the cells at those places named, whose nets and whose
-# neighbours' nets within 1 um are routed again with the changed ones.
+# neighbours' nets within 1 um are routed again with the changed ones. A clock trunk net is left held unless the
+# round changed it: routed again among the signal nets, trunks left their layer pair. In T19's first round two
+# collector branches went from 4.6 and 3.9 um to 42.1 and 82.9 um off M6-M7, and the first from 62.7 to 96.0 ps at
+# SS, on the launch side of the worst path.
+proc trunk_net {net} {
+    if {[$net getSigType] ne "CLOCK"} {
+        return 0
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+            return 0
+        }
+    }
+    expr {$loads > 0}
+}
+
 proc free_access_neighbours {touched} {
     global out
     set block [ord::get_db_block]
@@ -230,7 +249,7 @@ proc free_access_neighbours {touched} {
                         || [$other_box yMin] > [$box yMax] + $margin || [$other_box yMax] < [$box yMin] - $margin} continue
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![trunk_net $net]} {
                         dict set touched [$net getName] $net
                     }
                 }
