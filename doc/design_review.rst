@@ -482,8 +482,16 @@ after the RTL was written.
        neighbours (commit ``aa06589``). T18's route-only fourth round named
        the 18 cells within 2 um of the three misses on their nets, and
        routed 518 nets again in one attempt, and sign-off then passed
-       routing and DRC with setup at +2.9 ps. Still open: the cause, which
-       was not traced in the router (held wires reach it as special wires);
-       a check in the round itself, so that only sign-off now finds these
-       misses; and the clock net's detour.
-     - runs T17, T18
+       routing and DRC with setup at +2.9 ps. The attempts freed the nets
+       of every cell within 1 um of a named cell, clock trunks among them,
+       and these were routed again off their layer pair: in T19's first
+       round two collector branches left M6-M7 by 42.1 and 82.9 um, one of
+       them 33 ps slower at SS. A trunk net that the round did not change
+       now stays held (commit ``ddb40ed``). Still open: the cause of the
+       spacing misses, which was not traced in the router (held wires reach
+       it as special wires); a check in the round itself, so that only
+       sign-off now finds these misses; and changed signal nets routed
+       again longer and lower: in T19b a net whose driver the round
+       resized went from 84.4 um with 44.5 um on M6 to 125.9 um on M2 to
+       M5, and its path from +1.2 to -38.4 ps.
+     - runs T17, T18, T19

@@ -49,9 +49,10 @@ acknowledge could have the acknowledge rise over a partial copy. The
 acknowledge now rises on the edge after the last load, only out of reset, and
 an assertion checks that no edge both loads and raises it; the bench fails on
 the RTL before and passes after (runs H2). Only the top's `event_counters`
-changed, so the partition's sign-off stands, but the top is not laid out or
-signed off on that RTL: T18 signs off the RTL before it, and `signoff run` on
-the current commit's top needs a new top run (Open).
+changed, so the partition's sign-off stands, but the top is not signed off on
+that RTL: T18 signs off the RTL before it. The top's run on the current RTL
+(runs T19, T19b, on the flow of `ddb40ed`) is routed and in its ECO rounds:
+its first round read -38.4 ps of setup at SS once extracted (Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -128,21 +129,25 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- The top is not laid out on the current RTL, whose `event_counters`
+- The top is not signed off on the current RTL, whose `event_counters`
   acknowledges a snapshot one edge after its last load (runs H2). T18, the
-  top's sign-off, is on the RTL of `c144c71`. A top run from synthesis on
-  the current RTL (runs T19) read +4.5 ps of setup at SS after its tree,
-  and its route stage stopped with a floating-point exception inside
-  `insert_buffer` in its first clock balance on the global route; route,
-  ECO and sign-off are still to run.
+  top's sign-off, is on the RTL of `c144c71`. The top's run from synthesis
+  on the current RTL (runs T19, T19b) read +4.5 ps of setup at SS after its
+  tree and +1.1 ps after repair on the global route, routed with 0
+  violations, and read -34.1 ps of setup and -10.1 ps of hold at FF once
+  extracted. Its first ECO round read -38.4 ps of setup, +9.0 ps of hold
+  and 10 slew misses once extracted; the worst path lost 43 ps on one net
+  that the round changed and routed again, longer and off M6 (design
+  review I20). Further rounds and sign-off are still to run.
 - The top's signed-off database (runs T18) is not one make run: round 1 of
   its ECO ran under make on `c853f3b`, round 2 by hand with the round script
   of `cf76392`, round 3 by hand on `aa06589` with its first attempt naming
   the cells at four corner-spacing misses, and round 4 by hand, route only
   (`ECO_ROUTE_ONLY=1`, `ECO_SEED`). A clean `make` on the current commit
   runs the rounds from the routed database in one go with none of those
-  steps, so it does not remake T18's databases, and its route stage still
-  stops at the gate on this placement unless run with `ROUTE_OPEN_TIMING=1`.
+  steps, so it does not remake T18's databases. T16's route stage stopped
+  at the gate on its placement unless run with `ROUTE_OPEN_TIMING=1`; T19's
+  passed it.
 - The held ECO's router does not see corner spacing against held wires:
   sign-off read four such misses after T17's second round and three after
   T18's third, none reported by the router (design review I20). Only a
@@ -151,7 +156,9 @@ step not run.
   final database, over the 80 ps limit of clock nets. The third round
   routed `clock_ingress_head_net` again as a neighbour of named cells, with
   a detour to the die's edge (T17's second round: 63.3 ps). Sign-off's
-  clock slew check (60 ps at TT, at register clock pins) passes.
+  clock slew check (60 ps at TT, at register clock pins) passes. The ECO
+  now keeps a trunk net that a round does not change held (`ddb40ed`,
+  runs T19b); no final database of that flow has been measured.
 - The top's setup margin is thin: +2.9 ps at SS (`grant_bank[3]` into the
   collector), +6.6 ps on `res_ready` (runs T18).
 - Trunks leave their layer pair: 40.12 um in the partition, none longer
@@ -166,7 +173,8 @@ step not run.
   memory stays as it was before its stubborn-tile passes (design review
   I18). The router names one pin without access an attempt: T17's first
   round needed six attempts and routed 7,854 nets again, with no timing
-  repair of the nets that the named cells freed; T18's third needed four.
+  repair of the nets that the named cells freed; T18's third needed four,
+  T19b's first two.
   Settling in at most two rounds at the top is not shown. Sign-off read
   within 0.2 ps of the ECO's own extraction on T17's second round and
   T18's third and fourth.
