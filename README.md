@@ -28,31 +28,35 @@ RTL is unchanged, and it signed off again on `c144c71` (SIGNOFF PASS, 30
 checks, runs T16); its route, ECO, final and views stages on the current
 flow give the same DEF, SPEF and views byte for byte (runs P12).
 
-The top is signed off on the RTL of `c144c71` (SIGNOFF PASS, 30 checks) on
-T18's final database (commit `aa06589`'s flow, runs T18). That database took
-four ECO rounds on T16's routed top, which its route stage had left at -33.6
-ps of setup with `ROUTE_OPEN_TIMING=1`: round 1 under make (T17), rounds 2 and
-3 by hand with the stage's round script, and a fourth, route-only round by
-hand that routed again the nets at three corner-spacing misses that sign-off
-had read beside held wires. The third round's clock-gate step gave the ingress
-gate its LVT twin, which cleared the last `fp_valid` misses. Sign-off read
-+2.9 ps of setup at SS and +13.7 ps of hold at FF. It is not one make run, and
-a clean `make` does not remake it (Open). The project's own clock slew check
-fails at 82.5 ps at SS on one clock net that the third round routed again, and
-the trunk check fails at both levels (Open). Figures of the SRAMs rest on
-their typical-only views and are estimates. The closure note
-(`doc/closure.rst`) gives the figures of release 1.0 by level.
-
 Commit `cf8363a` mends one more instant of the snapshot handshake: a core
 reset asserting at the edge that loaded the snapshot and raised its
 acknowledge could have the acknowledge rise over a partial copy. The
 acknowledge now rises on the edge after the last load, only out of reset, and
 an assertion checks that no edge both loads and raises it; the bench fails on
 the RTL before and passes after (runs H2). Only the top's `event_counters`
-changed, so the partition's sign-off stands, but the top is not signed off on
-that RTL: T18 signs off the RTL before it. The top's run on the current RTL
-(runs T19, T19b, on the flow of `ddb40ed`) is routed and in its ECO rounds:
-its first round read -38.4 ps of setup at SS once extracted (Open).
+changed, so the partition's sign-off stands.
+
+The top on the current RTL is laid out (runs T19, T19b): every stage from
+synthesis ran under make in one clone on the flow of `ddb40ed`, and the ECO
+settled in its second round at +2.1 ps of setup at SS and +11.7 ps of hold at
+FF on its own extraction. It is not yet signed off: the first `signoff run` on
+its final database passed 23 checks, failed none, and was killed out of memory
+with routing, DRC, mutants, rtl, levels, goals, faults and record still to
+report, beside the project's own checks; a second run had not ended when this
+was written (Open). The project's own flat timing fails on it by 15.7 ps on
+one path from a top register into a partition's root clock gate, and the
+trunk check fails at both levels (Open). Figures of the SRAMs rest on their
+typical-only views and are estimates. The closure note (`doc/closure.rst`)
+gives the figures of release 1.0 by level.
+
+T18 signed off the RTL of `c144c71` (SIGNOFF PASS, 30 checks) on a database
+that took four ECO rounds, three of them by hand (runs T17, T18). The current
+layout needs none of those hand steps. They are kept in `runs/t18/`, outside
+the build and CI: patches of the round script `flow/common/eco_rounds.sh` as
+it stood at commit `aa06589`, and the seed lists of the cells that rounds 3
+and 4 routed again. Round 2 ran with the flow of `cf76392`, round 3 with the
+top's ECO script of `aa06589` and the common scripts of `ad30695`, and round 4
+(route only) with the flow of `aa06589`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -66,21 +70,21 @@ its first round read -38.4 ps of setup at SS once extracted (Open).
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.6 ps | T16 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | T16 |
 | partition cells | 17,000 | 17,084 at synthesis, 17,762 final | T16 |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks, on the RTL of `c144c71`; not run on the current RTL (H2) | T18, commit `aa06589`'s flow on T17's databases (runs T18) |
-| top setup and hold, both modes | 0 ps | +2.9 ps SS, +13.7 ps FF | T18 |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks, on the RTL of `c144c71` (T18); on the current RTL 23 checks passed and none failed before the run was killed out of memory, a second run not ended (T19b) | T18, commit `aa06589`'s flow on T17's databases; T19b, the flow of `ddb40ed` |
+| top setup and hold, both modes | 0 ps | +2.9 ps SS, +13.7 ps FF (T18, sign-off); +2.1 ps SS, +11.7 ps FF (T19b, the ECO's extraction) | T18, T19b |
 | top port skew, clock slew at TT | 58.8 ps, 60 ps | 40.0 ps; 27.2 ps | T18 |
 | top data slew at SS | 150 ps | no pin over (sign-off); worst 123.3 ps on the ECO's extraction | T18 |
 | top DRC, LVS | no class beyond a stock block's | none beyond stock (207 of 1,032 windows); LVS pass | T18 |
 | top static IR drop | 2.0% | 1.57% VDD, 1.47% VSS | T18 |
 | top die area | at most 100,000 um2 | 98,446 um2 | T18 |
-| top cells of its own | 46,500 | 45,928 at synthesis (T16); 58,096 final without fill and taps (T18) | T16, T18 |
+| top cells of its own | 46,500 | 45,577 at synthesis, 56,458 final without fill and taps (T19b; 58,096 final on T18) | T19, T19b |
 | power on the workload | | 14.85 mW partition (T16); 104.2 mW top with the partitions (T18) | T16, T18 |
 | idle over full-load cell power | 15% | 0.14% partition (T16); 2.80% top (T18) | T16, T18 |
-| SLVT share | 25% | 0% at both levels | T16, T18 |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition (T16); 21 of 21 top, 23,158 bits (T18) | T16, T18 |
-| clock slew at SS, own script | 80 ps | 63.3 ps partition (T16); 82.5 ps top, FAIL (T18) | T16, T18 |
-| trunks off their layer pair | none | 40.12 um partition (T16); 962.75 um top (T18); both FAIL | T16, T18 |
-| flat timing across the hierarchy | 0 ps | +2.9 ps setup, +8.0 ps hold; +35.1 and +8.0 ps across the partition pins | T18 |
+| SLVT share | 25% | 0% at both levels | T16, T18, T19b |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition (T16); 21 of 21 top, 23,157 bits (T19b; 23,158 on T18) | T16, T19b |
+| clock slew at SS, own script | 80 ps | 63.3 ps partition (T16); 63.8 ps top (T19b; 82.5 ps, FAIL, on T18) | T16, T19b |
+| trunks off their layer pair | none | 40.12 um partition (T16); 398.16 um top (T19b); both FAIL | T16, T19b |
+| flat timing across the hierarchy | 0 ps | -15.7 ps setup, FAIL, +11.5 ps hold; -15.7 and +13.3 ps across the partition pins (T19b; T18 passed at +2.9 and +8.0 ps) | T19b |
 
 ## Using it
 
@@ -130,40 +134,32 @@ Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
 - The top is not signed off on the current RTL, whose `event_counters`
-  acknowledges a snapshot one edge after its last load (runs H2). T18, the
-  top's sign-off, is on the RTL of `c144c71`. The top's run from synthesis
-  on the current RTL (runs T19, T19b) read +4.5 ps of setup at SS after its
-  tree and +1.1 ps after repair on the global route, routed with 0
-  violations, and read -34.1 ps of setup and -10.1 ps of hold at FF once
-  extracted. Its first ECO round read -38.4 ps of setup, +9.0 ps of hold
-  and 10 slew misses once extracted; the worst path lost 43 ps on one net
-  that the round changed and routed again, longer and off M6 (design
-  review I20). Further rounds and sign-off are still to run.
-- The top's signed-off database (runs T18) is not one make run: round 1 of
-  its ECO ran under make on `c853f3b`, round 2 by hand with the round script
-  of `cf76392`, round 3 by hand on `aa06589` with its first attempt naming
-  the cells at four corner-spacing misses, and round 4 by hand, route only
-  (`ECO_ROUTE_ONLY=1`, `ECO_SEED`). A clean `make` on the current commit
-  runs the rounds from the routed database in one go with none of those
-  steps, so it does not remake T18's databases. T16's route stage stopped
-  at the gate on its placement unless run with `ROUTE_OPEN_TIMING=1`; T19's
-  passed it.
+  acknowledges a snapshot one edge after its last load (runs H2); T18, the
+  top's sign-off, is on the RTL of `c144c71`. T19b's final database is the
+  layout for the current RTL. Its first `signoff run` was killed out of
+  memory, beside the own idle-power simulation and flat timing, after 23
+  checks had passed and none had failed; routing, DRC, mutants, rtl, levels,
+  goals, faults and record had not reported. A second run had not ended when
+  this was written.
+- Flat timing across the hierarchy, own script, fails on T19b's final
+  database: -15.7 ps of setup at SS from the top's `partition_clear_start[0]`,
+  clocked at 546.3 ps on a crossbar leaf, into the enable of a partition's
+  root clock gate, which the partition's clock pin clocks at 210.7 ps.
+  Sign-off times the partitions by their views, and its slack check passed.
+- The top's idle power on T19b's database was still in simulation; the last
+  figure is T18's (2.80%).
+- A clean `make` from an empty `build/` has not been run on the current
+  flow. T19 and T19b ran every stage of the top under make in one clone, and
+  every key there is current for `ddb40ed`.
 - The held ECO's router does not see corner spacing against held wires:
   sign-off read four such misses after T17's second round and three after
   T18's third, none reported by the router (design review I20). Only a
   sign-off run finds them, and a route-only round mends them.
-- Clock slew at SS, own script: 82.5 ps at `clock_ingress_left/A` on T18's
-  final database, over the 80 ps limit of clock nets. The third round
-  routed `clock_ingress_head_net` again as a neighbour of named cells, with
-  a detour to the die's edge (T17's second round: 63.3 ps). Sign-off's
-  clock slew check (60 ps at TT, at register clock pins) passes. The ECO
-  now keeps a trunk net that a round does not change held (`ddb40ed`,
-  runs T19b); no final database of that flow has been measured.
-- The top's setup margin is thin: +2.9 ps at SS (`grant_bank[3]` into the
-  collector), +6.6 ps on `res_ready` (runs T18).
+- The top's setup margin is thin: +2.1 ps at SS on T19b's ECO extraction,
+  +2.9 ps at sign-off on T18.
 - Trunks leave their layer pair: 40.12 um in the partition, none longer
-  than 0.82 um, and 185.77 um at the top on T16's routed database, none
-  longer than 3.06 um (runs T16). Routed first on a global route of their
+  than 0.82 um (runs T16), and 398.16 um at the top on T19b's final
+  database, longest 36.00 um on M4 (runs T19b). Routed first on a global route of their
   own and held, the trunks keep the router's jogs at pins; a drawn trunk was
   tried by hand and left out (runs D1; design review I16).
 - Release 1.1 is not made: neither `signoff run --release` nor the hand-off
