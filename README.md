@@ -79,7 +79,7 @@ top's ECO script of `aa06589` and the common scripts of `ad30695`, and round 4
 | top die area | at most 100,000 um2 | 98,446 um2 | T18 |
 | top cells of its own | 46,500 | 45,577 at synthesis, 56,458 final without fill and taps (T19b; 58,096 final on T18) | T19, T19b |
 | power on the workload | | 14.85 mW partition (T16); 104.2 mW top with the partitions (T18) | T16, T18 |
-| idle over full-load cell power | 15% | 0.14% partition (T16); 2.80% top (T18) | T16, T18 |
+| idle over full-load cell power | 15% | 0.14% partition (T16); 2.49% top (T19b; 2.80% on T18) | T16, T19b |
 | SLVT share | 25% | 0% at both levels | T16, T18, T19b |
 | scan shift through every chain, final netlists | all chains | 4 of 4 partition (T16); 21 of 21 top, 23,157 bits (T19b; 23,158 on T18) | T16, T19b |
 | clock slew at SS, own script | 80 ps | 63.3 ps partition (T16); 63.8 ps top (T19b; 82.5 ps, FAIL, on T18) | T16, T19b |
@@ -146,8 +146,6 @@ step not run.
   clocked at 546.3 ps on a crossbar leaf, into the enable of a partition's
   root clock gate, which the partition's clock pin clocks at 210.7 ps.
   Sign-off times the partitions by their views, and its slack check passed.
-- The top's idle power on T19b's database was still in simulation; the last
-  figure is T18's (2.80%).
 - A clean `make` from an empty `build/` has not been run on the current
   flow. T19 and T19b ran every stage of the top under make in one clone, and
   every key there is current for `ddb40ed`.
