@@ -470,8 +470,8 @@ after the RTL was written.
      - The held ECO's router does not see corner spacing against held
        wires. Sign-off read corner-to-corner misses of 20 nm (M2 and M4)
        between a net that a round had routed and a held one: four on T17's
-       second round, three more on T18's third, none reported by the
-       router. Rerouting also gave ``clock_ingress_head_net``, a neighbour
+       second round, three more on T18's third, six on T19b's second, none
+       reported by the router. Rerouting also gave ``clock_ingress_head_net``, a neighbour
        of named cells in T18's third round, a detour to the die's edge:
        82.5 ps of slew at SS at ``clock_ingress_left/A``, over the 80 ps of
        the clock nets' limit (the project's own check; sign-off's 60 ps at
@@ -494,4 +494,18 @@ after the RTL was written.
        again longer and lower: in T19b a net whose driver the round
        resized went from 84.4 um with 44.5 um on M6 to 125.9 um on M2 to
        M5, and its path from +1.2 to -38.4 ps.
-     - runs T17, T18, T19
+     - runs T17, T18, T19, T19b
+   * - I21
+     - Flat timing across the hierarchy, the project's own check, reads
+       -15.7 ps of setup at SS on T19b's final database where sign-off,
+       which times the partitions by their views, passes. The path runs
+       from the top's ``partition_clear_start[0]``, clocked at 546.3 ps on
+       a crossbar leaf, through about 500 ps of top buffers and five gates
+       inside the partition into the enable of the partition's root clock
+       gate, which the partition's clock pin clocks at 210.7 ps. The top's
+       ECO repairs on the views, so it does not see the miss.
+     - serious
+     - Open. Not traced: how the view's setup arc for this input differs
+       from the flat path. A useful-skew move of the launching leaf earlier,
+       or a repair that reads flat timing, are the candidates.
+     - runs T19b
