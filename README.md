@@ -39,11 +39,11 @@ changed, so the partition's sign-off stands.
 The top on the current RTL is laid out (runs T19, T19b): every stage from
 synthesis ran under make in one clone on the flow of `ddb40ed`, and the ECO
 settled in its second round at +2.1 ps of setup at SS and +11.7 ps of hold at
-FF on its own extraction. It is not yet signed off: the first `signoff run` on
-its final database passed 23 checks, failed none, and was killed out of memory
-with routing, DRC, mutants, rtl, levels, goals, faults and record still to
-report, beside the project's own checks; a second run had not ended when this
-was written (Open). The project's own flat timing fails on it by 15.7 ps on
+FF on its own extraction. It is not yet signed off: `signoff run` on its final
+database passed 27 checks, among them slack (+2.1 ps setup at SS, +13.0 ps
+hold at FF), DRC, LVS and equivalence, and failed three: routing, with six
+corner-spacing misses beside held wires; levels, since the partition's report
+predates the current RTL; and record, against release 1.0's figures (Open). The project's own flat timing fails on it by 15.7 ps on
 one path from a top register into a partition's root clock gate, and the
 trunk check fails at both levels (Open). Figures of the SRAMs rest on their
 typical-only views and are estimates. The closure note (`doc/closure.rst`)
@@ -135,12 +135,15 @@ step not run.
 
 - The top is not signed off on the current RTL, whose `event_counters`
   acknowledges a snapshot one edge after its last load (runs H2); T18, the
-  top's sign-off, is on the RTL of `c144c71`. T19b's final database is the
-  layout for the current RTL. Its first `signoff run` was killed out of
-  memory, beside the own idle-power simulation and flat timing, after 23
-  checks had passed and none had failed; routing, DRC, mutants, rtl, levels,
-  goals, faults and record had not reported. A second run had not ended when
-  this was written.
+  top's sign-off, is on the RTL of `c144c71`. On T19b's final database
+  `signoff run` failed routing (six corner-spacing misses of 20 nm between
+  nets that the ECO routed again and held ones, design review I20), levels
+  (the partition's sign-off report is from T16, before `cf8363a` changed a
+  file among its inputs) and record (cell area 7,867 um2 and power 104.04 mW
+  against release 1.0's 8,080 um2 and 106.16 mW in `runs/signoff.csv`, 2%
+  allowed). A route-only round on those misses, the partition's sign-off on
+  the current commit and a sign-off run with `--record` are the next steps
+  (runs T19b).
 - Flat timing across the hierarchy, own script, fails on T19b's final
   database: -15.7 ps of setup at SS from the top's `partition_clear_start[0]`,
   clocked at 546.3 ps on a crossbar leaf, into the enable of a partition's
