@@ -23,16 +23,16 @@ cancrinite_bf,bench_idle_start_ns,4293
 cancrinite_bf,bench_load_end_ns,4238
 cancrinite_bf,bench_load_start_ns,710
 cancrinite_bf,bench_uncontended_latency_cycles,11
-cancrinite_bf,cell_area_um2,8079.99
+cancrinite_bf,cell_area_um2,7867.11
 cancrinite_bf,core_area_um2,95626.1
 cancrinite_bf,die_area_um2,98446
 cancrinite_bf,excepted_endpoints,598
 cancrinite_bf,exceptions,16
-cancrinite_bf,hold_slack_ns,0.013615
+cancrinite_bf,hold_slack_ns,0.013027
 cancrinite_bf,max_delays_ns,1.176
 cancrinite_bf,period_ns,1.176
-cancrinite_bf,power_mw,106.163
-cancrinite_bf,setup_slack_ns,0.002677
-cancrinite_bf,synth_cells,45821
-cancrinite_bf,timed_endpoints,33258
-cancrinite_bf,wire_length_um,518864
+cancrinite_bf,power_mw,104.036
+cancrinite_bf,setup_slack_ns,0.00127
+cancrinite_bf,synth_cells,45577
+cancrinite_bf,timed_endpoints,33262
+cancrinite_bf,wire_length_um,514692

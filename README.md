@@ -34,24 +34,26 @@ acknowledge could have the acknowledge rise over a partial copy. The
 acknowledge now rises on the edge after the last load, only out of reset, and
 an assertion checks that no edge both loads and raises it; the bench fails on
 the RTL before and passes after (runs H2). Only the top's `event_counters`
-changed, so the partition's sign-off stands.
+changed; the partition signed off again on the current commit (SIGNOFF PASS,
+30 checks, runs T19b), since that file is among its sign-off's inputs.
 
 The top on the current RTL is laid out (runs T19, T19b): every stage from
 synthesis ran under make in one clone on the flow of `ddb40ed`, and the ECO
-settled in its second round at +2.1 ps of setup at SS and +11.7 ps of hold at
-FF on its own extraction. It is not yet signed off: `signoff run` on its final
-database passed 27 checks, among them slack (+2.1 ps setup at SS, +13.0 ps
-hold at FF), DRC, LVS and equivalence, and failed three: routing, with six
-corner-spacing misses beside held wires; levels, since the partition's report
-predates the current RTL; and record, against release 1.0's figures (Open). The project's own flat timing fails on it by 15.7 ps on
-one path from a top register into a partition's root clock gate, and the
-trunk check fails at both levels (Open). Figures of the SRAMs rest on their
-typical-only views and are estimates. The closure note (`doc/closure.rst`)
-gives the figures of release 1.0 by level.
+settled in its second round. It is not yet signed off. Sign-off on that
+database read six corner-spacing misses of 20 nm beside held wires; a third,
+route-only round by hand mended those six (its scripts are in `runs/t19b/`),
+and sign-off on its database then read one new such miss on M3, with setup,
+hold, DRC, LVS, equivalence and the rest passing (Open). The project's own
+flat timing fails by 15.7 ps on one path from a top register into a
+partition's root clock gate, which sign-off times on the partition's views and
+passes, and the trunk check fails at both levels (Open). Figures of the SRAMs
+rest on their typical-only views and are estimates. The closure note
+(`doc/closure.rst`) gives the figures of release 1.0 by level.
 
 T18 signed off the RTL of `c144c71` (SIGNOFF PASS, 30 checks) on a database
 that took four ECO rounds, three of them by hand (runs T17, T18). The current
-layout needs none of those hand steps. They are kept in `runs/t18/`, outside
+layout needs none of those steps but a route-only round, which it runs on the
+round script of its own flow. They are kept in `runs/t18/`, outside
 the build and CI: patches of the round script `flow/common/eco_rounds.sh` as
 it stood at commit `aa06589`, and the seed lists of the cells that rounds 3
 and 4 routed again. Round 2 ran with the flow of `cf76392`, round 3 with the
@@ -70,8 +72,8 @@ top's ECO script of `aa06589` and the common scripts of `ad30695`, and round 4
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.6 ps | T16 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | T16 |
 | partition cells | 17,000 | 17,084 at synthesis, 17,762 final | T16 |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks, on the RTL of `c144c71` (T18); on the current RTL 23 checks passed and none failed before the run was killed out of memory, a second run not ended (T19b) | T18, commit `aa06589`'s flow on T17's databases; T19b, the flow of `ddb40ed` |
-| top setup and hold, both modes | 0 ps | +2.9 ps SS, +13.7 ps FF (T18, sign-off); +2.1 ps SS, +11.7 ps FF (T19b, the ECO's extraction) | T18, T19b |
+| top sign-off | SIGNOFF PASS | PASS, 30 checks, on the RTL of `c144c71` (T18); FAIL on the current RTL, routing alone failing on one corner-spacing miss after the route-only round (T19b) | T18, commit `aa06589`'s flow on T17's databases; T19b, the flow of `ddb40ed` and a route-only round by hand |
+| top setup and hold, both modes | 0 ps | +2.9 ps SS, +13.7 ps FF (T18); +1.3 ps SS, +13.0 ps FF on the current RTL (T19b, sign-off's slack check) | T18, T19b |
 | top port skew, clock slew at TT | 58.8 ps, 60 ps | 40.0 ps; 27.2 ps | T18 |
 | top data slew at SS | 150 ps | no pin over (sign-off); worst 123.3 ps on the ECO's extraction | T18 |
 | top DRC, LVS | no class beyond a stock block's | none beyond stock (207 of 1,032 windows); LVS pass | T18 |
@@ -135,15 +137,13 @@ step not run.
 
 - The top is not signed off on the current RTL, whose `event_counters`
   acknowledges a snapshot one edge after its last load (runs H2); T18, the
-  top's sign-off, is on the RTL of `c144c71`. On T19b's final database
-  `signoff run` failed routing (six corner-spacing misses of 20 nm between
-  nets that the ECO routed again and held ones, design review I20), levels
-  (the partition's sign-off report is from T16, before `cf8363a` changed a
-  file among its inputs) and record (cell area 7,867 um2 and power 104.04 mW
-  against release 1.0's 8,080 um2 and 106.16 mW in `runs/signoff.csv`, 2%
-  allowed). A route-only round on those misses, the partition's sign-off on
-  the current commit and a sign-off run with `--record` are the next steps
-  (runs T19b).
+  top's last sign-off, is on the RTL of `c144c71`. On T19b's final database
+  sign-off read six corner-spacing misses of 20 nm between nets that the ECO
+  routed again and held ones (design review I20). A route-only third round
+  by hand mended them, and sign-off on its database read one new miss on M3
+  at (195.507, 24.517) um, between `_33649_` and `net29211`. Another
+  route-only round on that miss, then sign-off, is the next step. The held
+  ECO's own router does not see these misses; only a sign-off run finds them.
 - Flat timing across the hierarchy, own script, fails on T19b's final
   database: -15.7 ps of setup at SS from the top's `partition_clear_start[0]`,
   clocked at 546.3 ps on a crossbar leaf, into the enable of a partition's
@@ -152,12 +152,8 @@ step not run.
 - A clean `make` from an empty `build/` has not been run on the current
   flow. T19 and T19b ran every stage of the top under make in one clone, and
   every key there is current for `ddb40ed`.
-- The held ECO's router does not see corner spacing against held wires:
-  sign-off read four such misses after T17's second round and three after
-  T18's third, none reported by the router (design review I20). Only a
-  sign-off run finds them, and a route-only round mends them.
-- The top's setup margin is thin: +2.1 ps at SS on T19b's ECO extraction,
-  +2.9 ps at sign-off on T18.
+- The top's setup margin is thin: +1.3 ps at SS in sign-off's slack check
+  on T19b's database after the route-only round (+2.9 ps on T18).
 - Trunks leave their layer pair: 40.12 um in the partition, none longer
   than 0.82 um (runs T16), and 398.16 um at the top on T19b's final
   database, longest 36.00 um on M4 (runs T19b). Routed first on a global route of their
