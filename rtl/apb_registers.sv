@@ -164,13 +164,21 @@ module apb_registers (
   end
 
   // The copy has no synchronizer of its own, so the core's snapshot must not change in the
-  // apb_clk cycle before it. The previous value has no load and synthesis drops it.
+  // apb_clk cycle before it. A simulation can start from any state, so the check waits for an
+  // edge in reset. The flag and the previous value have no load and synthesis drops them.
+  logic         armed = 1'b0;
   logic [127:0] snapshot_previous;
 
   always_ff @(posedge clk) begin
     snapshot_previous <= {snapshot_accepted, snapshot_returned, snapshot_duplicates, snapshot_stalls};
-    if (rst_n && snapshot_request_q && snapshot_ack_sync) begin
+    if (armed && rst_n && snapshot_request_q && snapshot_ack_sync) begin
       assert ({snapshot_accepted, snapshot_returned, snapshot_duplicates, snapshot_stalls} == snapshot_previous);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
     end
   end
 

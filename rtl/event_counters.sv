@@ -111,16 +111,24 @@ module event_counters (
     end
   end
 
-  // The acknowledge never rises on an edge that loads the snapshot. The previous values have
-  // no load and synthesis drops them.
+  // The acknowledge never rises on an edge that loads the snapshot. A simulation can start
+  // from any state, so the check waits for an edge in reset. The flag and the previous values
+  // have no load and synthesis drops them.
+  logic armed = 1'b0;
   logic ack_previous;
   logic load_previous;
 
   always_ff @(posedge clk) begin
     ack_previous  <= ack_q;
     load_previous <= load;
-    if (ack_q && !ack_previous) begin
+    if (armed && ack_q && !ack_previous) begin
       assert (!load_previous);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
     end
   end
 
