@@ -110,14 +110,20 @@ ECO_ROUNDS ?= 4
 # and 5 violations beside held wires (runs T16). Attempts after the first resume from its repaired database.
 ECO_ATTEMPTS ?= 8
 
-$(cancrinite_bf_DIR)/6_eco.key: $(cancrinite_bf_DIR)/6_routed.odb FORCE
+# The rounds end with a repair of the paths through the partitions' pins on flat timing, which reads the partition's
+# final netlist and extraction (flow/cancrinite_bf/flat_repair.tcl says why).
+FLAT_INPUTS := flow/cancrinite_bf/flat_repair.sh flow/own/load.tcl $(BUILD)/bank_partition/6_final.v \
+               $(BUILD)/bank_partition/6_final.spef
+
+$(cancrinite_bf_DIR)/6_eco.key: $(cancrinite_bf_DIR)/6_routed.odb $(BUILD)/bank_partition/6_final.odb FORCE
 	$(call update_key,$< $(SESSION) $(CONSTRAINTS) flow/common/modes.tcl flow/common/eco.tcl $(HOLD) flow/common/eco_rounds.sh \
-	    $(cancrinite_bf_FILES),$(cancrinite_bf_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
+	    $(cancrinite_bf_FILES) $(FLAT_INPUTS),$(cancrinite_bf_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
 	    ECO_ATTEMPTS=$(ECO_ATTEMPTS))
 
 $(cancrinite_bf_DIR)/6_eco.odb: $(cancrinite_bf_DIR)/6_eco.key
 	@echo "ECO cancrinite_bf, at most $(ECO_ROUNDS) rounds"
 	@OPENROAD=$(OPENROAD) flow/common/eco_rounds.sh cancrinite_bf $(@D) $(ECO_ROUNDS) $(ROUTE_THREADS) $(ECO_ATTEMPTS)
+	@OPENROAD=$(OPENROAD) STA=$(STA) flow/cancrinite_bf/flat_repair.sh $(@D)
 	@cat $(@D)/6_eco.summary
 
 # CLOCK TREE PICTURE
