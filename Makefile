@@ -59,7 +59,7 @@ signoff:
 	    tail -n 3 build/signoff/$$name.log; echo "$$name: $$result ($$(date +%H:%M))" | tee -a $(SIGNOFF_SUMMARY); }; \
 	step build-bank_partition $(MAKE) final-bank_partition views-bank_partition; \
 	{ step signoff-bank_partition signoff run signoff/bank_partition.toml -j $(SIGNOFF_SIDE_JOBS); \
-	  step own-simulation-bank_partition $(MAKE) -k own-scan-bank_partition own-four-state own-depth8; \
+	  step own-simulation-bank_partition $(MAKE) -k own-scan-bank_partition own-four-state own-random-init own-depth8; \
 	  step own-physical-bank_partition $(MAKE) own-physical-bank_partition; } & side=$$!; \
 	step build-cancrinite_bf $(MAKE) final-cancrinite_bf; \
 	wait $$side; \

@@ -38,11 +38,15 @@ own-four-state:
 own-depth8:
 	$(call own_check,tests/depth8/run.sh --depth 8 --target 750,depth8)
 
-own: own-scan-bank_partition own-scan-cancrinite_bf own-four-state own-depth8
+own-random-init:
+	$(call own_check,tests/random_init/run.sh,random-init)
+
+own: own-scan-bank_partition own-scan-cancrinite_bf own-four-state own-depth8 own-random-init
 
 # BAD INPUTS
 # Scan: two scan outputs swapped in a copy of the netlist. Four-state: CTRL
-# without its reset. Depth: a target above one fingerprint a cycle.
+# without its reset. Depth: a target above one fingerprint a cycle. Random
+# start: the snapshot checks without the flag that waits for a reset.
 own-fault-scan-bank_partition:
 	$(call own_fault,python3 tests/scan/scan_shift.py bank_partition --fault,scan-bank_partition-fault,pattern of chain 1 seen)
 
@@ -59,8 +63,12 @@ own-fault-four-state:
 own-fault-depth8:
 	$(call own_fault,tests/depth8/run.sh --depth 8 --target 1001,depth8-fault,target at least 1001)
 
-own-faults: own-fault-scan-bank_partition own-fault-scan-cancrinite_bf own-fault-four-state own-fault-depth8
+own-fault-random-init:
+	$(call own_fault,tests/random_init/run.sh --fault,random-init-fault,Assertion failed in random_init_tb.dut.u_counters)
+
+own-faults: own-fault-scan-bank_partition own-fault-scan-cancrinite_bf own-fault-four-state own-fault-depth8 \
+	own-fault-random-init
 
 .PHONY: own own-faults own-scan-bank_partition own-scan-cancrinite_bf own-scan-fixture own-four-state own-depth8 \
-	own-fault-scan-bank_partition own-fault-scan-cancrinite_bf own-fault-scan-fixture own-fault-four-state \
-	own-fault-depth8
+	own-random-init own-fault-scan-bank_partition own-fault-scan-cancrinite_bf own-fault-scan-fixture \
+	own-fault-four-state own-fault-depth8 own-fault-random-init

@@ -104,7 +104,7 @@ Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in
 | `make final-bank_partition`, `make final-cancrinite_bf` | a level to its final database and GDS |
 | `make signoff` | every level to GDS, `signoff run` on each level, and the project's own scripts, with a summary in `build/signoff/summary.txt`; the partition's sign-off and own scripts run beside the top's flow, and the top's own scripts beside its sign-off; about 4 hours on 8 threads (T14, 12:12 to the top's own checks at about 16:00) and outside CI |
 | `make own-physical-LEVEL` | the project's physical checks of a level: SLVT share, utilization, clock tree, trunk layers, flat timing, idle power |
-| `make own-scan-LEVEL`, `make own-four-state`, `make own-depth8` | scan shift simulation, four-state simulation, throughput at depth 8 |
+| `make own-scan-LEVEL`, `make own-four-state`, `make own-random-init`, `make own-depth8` | scan shift simulation, four-state simulation, assertions from a random power-up state, throughput at depth 8 |
 | `make own-fault-CHECK-LEVEL` | one of those checks on a bad input, which must make it fail |
 | `make own-clock-groups` | a report of each top clock group's register clock arrivals at SS on the final database |
 | `make handoff` | each level's views for chip integration in `build/handoff/LEVEL/`, from its final database |
