@@ -70,9 +70,13 @@ module bank
     end
   end
 
-  // A simulation can start from any lane state, so the check waits for the
-  // first reset. The flag has no load in the netlist and synthesis drops it.
-  logic armed = 1'b0;
+  // A simulation can start from any state, and the reset reaches the bank
+  // through three flops that it may start at any value (the synchronizer's
+  // output and the crossbar's and the partition's copies), so the check waits
+  // until the reset has been high on three edges in a row. The count and the
+  // flag have no load in the netlist and synthesis drops them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       armed = 1'b0;
 
   always_ff @(posedge bank_clk) begin
     if (!reset) begin
@@ -81,8 +85,12 @@ module bank
   end
 
   always_ff @(posedge bank_clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges == 2'd2) begin
       armed <= 1'b1;
+    end else begin
+      reset_edges <= reset_edges + 2'd1;
     end
   end
 
