@@ -494,7 +494,10 @@ after the RTL was written.
        again longer and lower: in T19b a net whose driver the round
        resized went from 84.4 um with 44.5 um on M6 to 125.9 um on M2 to
        M5, and its path from +1.2 to -38.4 ps.
-     - runs T17, T18, T19, T19b
+       T19c's route-only fourth round named the 3 cells on the one M3 miss
+       that T19b's third round had made, routed 95 nets again, and sign-off
+       then passed routing.
+     - runs T17, T18, T19, T19b, T19c
    * - I21
      - Flat timing across the hierarchy, the project's own check, reads
        -15.7 ps of setup at SS on T19b's final database where sign-off,
@@ -505,7 +508,12 @@ after the RTL was written.
        gate, which the partition's clock pin clocks at 210.7 ps. The top's
        ECO repairs on the views, so it does not see the miss.
      - serious
-     - Open. Not traced: how the view's setup arc for this input differs
-       from the flat path. A useful-skew move of the launching leaf earlier,
-       or a repair that reads flat timing, are the candidates.
-     - runs T19b
+     - The view's setup arc for ``clear_start`` gives 304.5 ps where the flat
+       path needs 343.7 ps inside the partition (T19c); why the arc is 39 ps
+       short was not traced. The top's ECO stage now ends with a repair on
+       flat timing (commit ``9327cb2``): the top's combinational cells on the
+       worst path through the partitions' pins take their LVT twins, which
+       keep every wire, until that path has 10 ps. On T19c it swapped 7 cells
+       and read +55.4 ps through the pins, with no corner's worst setup or
+       hold changed.
+     - runs T19b, T19c
