@@ -32,7 +32,7 @@ cancrinite_bf,hold_slack_ns,0.013027
 cancrinite_bf,max_delays_ns,1.176
 cancrinite_bf,period_ns,1.176
 cancrinite_bf,power_mw,104.036
-cancrinite_bf,setup_slack_ns,0.00127
+cancrinite_bf,setup_slack_ns,0.001472
 cancrinite_bf,synth_cells,45577
 cancrinite_bf,timed_endpoints,33262
-cancrinite_bf,wire_length_um,514692
+cancrinite_bf,wire_length_um,514685

@@ -16,77 +16,81 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 ## Status
 
-Release 1.0 was signed off at both levels on the databases of `make signoff`
-on commit `b35bea6` (runs T14). Its RTL lost the clear and snapshot
-handshakes across a reset of one domain alone: a core reset could tear the
-APB copy of the counters and make the core answer a snapshot twice, and a
-clear cut off by an APB reset could make CLEAR_BUSY read 1 after 0. Commit
-`c144c71` mends the RTL (event_counters, clear_control, an assertion in
-apb_registers), and the bench runs `snapshot_reset` and `clear_apb_reset`
-(commit `83b10c9`) fail before it and pass after (runs H1). The partition's
-RTL is unchanged, and it signed off again on `c144c71` (SIGNOFF PASS, 30
-checks, runs T16); its route, ECO, final and views stages on the current
-flow give the same DEF, SPEF and views byte for byte (runs P12).
+On the current RTL, commit `c944fb1`, `signoff run` gives SIGNOFF PASS on the
+partition (30 checks, runs P13) and on the top (29 checks, runs T19c), on the
+databases of runs T19 to T19c. The project's own scripts pass at both levels,
+flat timing and the clock tree among them, except the trunk check. That check
+has missed after more than three attempts and stays in `signoff/pending` with
+its figure (Open), so the design is not signed off in full while that row
+stands. Figures of the SRAMs rest on their typical-only views and are
+estimates.
 
-Commit `cf8363a` mends one more instant of the snapshot handshake: a core
-reset asserting at the edge that loaded the snapshot and raised its
-acknowledge could have the acknowledge rise over a partial copy. The
-acknowledge now rises on the edge after the last load, only out of reset, and
-an assertion checks that no edge both loads and raises it; the bench fails on
-the RTL before and passes after (runs H2). Only the top's `event_counters`
-changed; the partition signed off again on the current commit (SIGNOFF PASS,
-30 checks, runs T19b), since that file is among its sign-off's inputs.
+Release 1.0 was signed off on the databases of `make signoff` on commit
+`b35bea6` (runs T14). Since then the RTL has changed in three steps, and the
+bench or an own run fails before each and passes after:
 
-The top on the current RTL is laid out (runs T19, T19b): every stage from
-synthesis ran under make in one clone on the flow of `ddb40ed`, and the ECO
-settled in its second round. It is not yet signed off. Sign-off on that
-database read six corner-spacing misses of 20 nm beside held wires; a third,
-route-only round by hand mended those six (its scripts are in `runs/t19b/`),
-and sign-off on its database then read one new such miss on M3, with setup,
-hold, DRC, LVS, equivalence and the rest passing (Open). The project's own
-flat timing fails by 15.7 ps on one path from a top register into a
-partition's root clock gate, which sign-off times on the partition's views and
-passes, and the trunk check fails at both levels (Open). Figures of the SRAMs
-rest on their typical-only views and are estimates. The closure note
-(`doc/closure.rst`) gives the figures of release 1.0 by level.
+- `c144c71` mends the clear and snapshot handshakes across a reset of one
+  domain alone, which could tear the APB copy of the counters, have the core
+  answer a snapshot twice, or make CLEAR_BUSY read 1 after 0 (bench runs
+  `snapshot_reset` and `clear_apb_reset`, runs H1).
+- `cf8363a` raises the snapshot acknowledge on the edge after the last load,
+  only out of reset, so that a core reset asserting at the load edge can no
+  longer have the acknowledge rise over a partial copy (runs H2).
+- `696eaaf` and `c944fb1` make the assertions of `event_counters`,
+  `apb_registers`, `bank` and `bank_queue` wait for the reset, since they read
+  flops that a power-up leaves at any value (`make own-random-init`, runs H3).
 
-T18 signed off the RTL of `c144c71` (SIGNOFF PASS, 30 checks) on a database
-that took four ECO rounds, three of them by hand (runs T17, T18). The current
-layout needs none of those steps but a route-only round, which it runs on the
-round script of its own flow. They are kept in `runs/t18/`, outside
-the build and CI: patches of the round script `flow/common/eco_rounds.sh` as
-it stood at commit `aa06589`, and the seed lists of the cells that rounds 3
-and 4 routed again. Round 2 ran with the flow of `cf76392`, round 3 with the
-top's ECO script of `aa06589` and the common scripts of `ad30695`, and round 4
-(route only) with the flow of `aa06589`.
+The last step changes only checks that synthesis drops. The signed-off
+netlists are therefore the synthesis of earlier RTL text, the top's of
+`a1a5a77` and the partition's of its RTL as it stood from `c3977b8`, and
+sign-off's equivalence and rtl checks compare them with the current RTL.
+Yosys maps the current text to other netlists (45,944 and 17,006 cells), so a
+`make` from an empty `build/` lays out new databases, which has not been run
+(Open).
+
+The top's layout ran under make on the flow of `ddb40ed` from synthesis to
+its ECO stage, which settled in its second round (runs T19, T19b). Two
+route-only rounds by hand followed, each on the corner-spacing misses that
+sign-off read beside held wires (design review I20), and the flat repair of
+`9327cb2` then ran by hand on their database (runs T19c). The hand rounds'
+scripts are in `runs/t19b/`: patches of the round script
+`flow/common/eco_rounds.sh` of `ddb40ed` that continue after rounds 2 and 3,
+their seed lists and the scripts that wrote them. T18 signed off the RTL of
+`c144c71` on a database that took four ECO rounds, three of them by hand;
+the current layout needs none of those steps, and their scripts are kept in
+`runs/t18/`, outside the build and CI (round 2 ran with the flow of
+`cf76392`, round 3 with the top's ECO script of `aa06589` and the common
+scripts of `ad30695`, and round 4 with the flow of `aa06589`). The closure
+note (`doc/closure.rst`) gives the figures of release 1.0 by level.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | bench on commit `83b10c9` (T14 the same) |
-| uncontended latency | at most 14 cycles | 11 | bench on commit `83b10c9` |
+| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | top sign-off on `c944fb1` (T19c) |
+| uncontended latency | at most 14 cycles | 11 | top sign-off on `c944fb1` (T19c) |
 | throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8`, T16 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | commit `cf8363a`, `make ci` |
-| coverage over all bench runs: lines, branches | at least 90% each | 99.64%, 99.53% | commit `cf8363a`, `make ci` |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks | T16, commit `c144c71` |
-| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +3.1 ps SS, +11.5 ps FF, 24.6 ps | T16 |
-| partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.6 ps | T16 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | top sign-off on `c944fb1` (T19c) |
+| coverage over all bench runs: lines, branches | at least 90% each | 99.65%, 99.54% | top sign-off on `c944fb1` (T19c) |
+| partition sign-off | SIGNOFF PASS | PASS, 30 checks | P13 |
+| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +3.1 ps SS, +11.5 ps FF, 24.6 ps | P13 (T16 the same) |
+| partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.6 ps | P13 (T16 the same) |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | T16 |
 | partition cells | 17,000 | 17,084 at synthesis, 17,762 final | T16 |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks, on the RTL of `c144c71` (T18); FAIL on the current RTL, routing alone failing on one corner-spacing miss after the route-only round (T19b) | T18, commit `aa06589`'s flow on T17's databases; T19b, the flow of `ddb40ed` and a route-only round by hand |
-| top setup and hold, both modes | 0 ps | +2.9 ps SS, +13.7 ps FF (T18); +1.3 ps SS, +13.0 ps FF on the current RTL (T19b, sign-off's slack check) | T18, T19b |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 40.0 ps; 27.2 ps | T18 |
-| top data slew at SS | 150 ps | no pin over (sign-off); worst 123.3 ps on the ECO's extraction | T18 |
-| top DRC, LVS | no class beyond a stock block's | none beyond stock (207 of 1,032 windows); LVS pass | T18 |
-| top static IR drop | 2.0% | 1.57% VDD, 1.47% VSS | T18 |
-| top die area | at most 100,000 um2 | 98,446 um2 | T18 |
-| top cells of its own | 46,500 | 45,577 at synthesis, 56,458 final without fill and taps (T19b; 58,096 final on T18) | T19, T19b |
-| power on the workload | | 14.85 mW partition (T16); 104.2 mW top with the partitions (T18) | T16, T18 |
-| idle over full-load cell power | 15% | 0.14% partition (T16); 2.49% top (T19b; 2.80% on T18) | T16, T19b |
-| SLVT share | 25% | 0% at both levels | T16, T18, T19b |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition (T16); 21 of 21 top, 23,157 bits (T19b; 23,158 on T18) | T16, T19b |
-| clock slew at SS, own script | 80 ps | 63.3 ps partition (T16); 63.8 ps top (T19b; 82.5 ps, FAIL, on T18) | T16, T19b |
-| trunks off their layer pair | none | 40.12 um partition (T16); 398.16 um top (T19b); both FAIL | T16, T19b |
-| flat timing across the hierarchy | 0 ps | -15.7 ps setup, FAIL, +11.5 ps hold; -15.7 and +13.3 ps across the partition pins (T19b; T18 passed at +2.9 and +8.0 ps) | T19b |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | T19c |
+| top setup and hold, both modes | 0 ps | +1.5 ps SS, +13.0 ps FF | T19c |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 42.1 ps; 32.3 ps | T19c |
+| top data slew at SS | 150 ps | no pin over; worst 122.9 ps | T19c |
+| top DRC, LVS | no class beyond a stock block's | none beyond stock (207 of 1,032 windows); LVS pass | T19c |
+| top static IR drop | 2.0% | 1.57% VDD, 1.47% VSS | T19c |
+| top die area | at most 100,000 um2 | 98,446 um2 | T19c |
+| top cells of its own | 46,500 | 45,577 at synthesis, 56,458 final without fill and taps | T19, T19c |
+| power on the workload | | 14.85 mW partition; 104.04 mW top with the partitions | P13, T19c |
+| idle over full-load cell power | 15% | 0.14% partition; 2.49% top | P13, T19c |
+| SLVT share | 25% | 0% at both levels | P13, T19c |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 644 bits; 21 of 21 top, 23,157 bits | P13, T19c |
+| clock slew at SS, own script | 80 ps | 63.3 ps partition; 63.8 ps top | P13, T19c |
+| trunks off their layer pair | none | 40.12 um partition; 398.16 um top; both FAIL | P13, T19c |
+| flat timing across the hierarchy | 0 ps | +1.5 ps setup SS, +11.5 ps hold FF; +55.4 and +13.1 ps across the partition pins | T19c |
+| assertions from a random power-up state | no seed fails | 0 of 128 seeds | `make own-random-init` on `c944fb1` (H3) |
 
 ## Using it
 
@@ -135,30 +139,19 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- The top is not signed off on the current RTL, whose `event_counters`
-  acknowledges a snapshot one edge after its last load (runs H2); T18, the
-  top's last sign-off, is on the RTL of `c144c71`. On T19b's final database
-  sign-off read six corner-spacing misses of 20 nm between nets that the ECO
-  routed again and held ones (design review I20). A route-only third round
-  by hand mended them, and sign-off on its database read one new miss on M3
-  at (195.507, 24.517) um, between `_33649_` and `net29211`. Another
-  route-only round on that miss, then sign-off, is the next step. The held
-  ECO's own router does not see these misses; only a sign-off run finds them.
-- Flat timing across the hierarchy, own script, fails on T19b's final
-  database: -15.7 ps of setup at SS from the top's `partition_clear_start[0]`,
-  clocked at 546.3 ps on a crossbar leaf, into the enable of a partition's
-  root clock gate, which the partition's clock pin clocks at 210.7 ps.
-  Sign-off times the partitions by their views, and its slack check passed.
-- A clean `make` from an empty `build/` has not been run on the current
-  flow. T19 and T19b ran every stage of the top under make in one clone, and
-  every key there is current for `ddb40ed`.
-- The top's setup margin is thin: +1.3 ps at SS in sign-off's slack check
-  on T19b's database after the route-only round (+2.9 ps on T18).
-- Trunks leave their layer pair: 40.12 um in the partition, none longer
-  than 0.82 um (runs T16), and 398.16 um at the top on T19b's final
-  database, longest 36.00 um on M4 (runs T19b). Routed first on a global route of their
-  own and held, the trunks keep the router's jogs at pins; a drawn trunk was
-  tried by hand and left out (runs D1; design review I16).
+- Trunks leave their layer pair: 40.12 um in the partition, none longer than 0.82 um (runs P13) and
+  398.16 um at the top, longest 36.00 um on M4 (runs T19c). Routed first on
+  a global route of their own and held, the trunks keep the router's jogs at
+  pins; a drawn trunk was tried by hand and left out (runs D1; design review
+  I16).
+- A clean `make` from an empty `build/` has not been run on the current flow
+  and RTL. It would synthesize other netlists than the signed-off ones
+  (Status) and lay them out anew, and the top's layout took two route-only
+  rounds by hand beyond its ECO stage (runs T19c).
+- The held ECO's router does not see corner spacing against held wires, so
+  only a sign-off run finds such misses, and each route-only round can make
+  a new one (design review I20).
+- The top's setup margin is thin: +1.5 ps at SS in sign-off's slack check.
 - Release 1.1 is not made: neither `signoff run --release` nor the hand-off
   targets ran on the current flow.
 - The held ECO reruns a round whose pins lose their access points or whose
@@ -167,10 +160,10 @@ step not run.
   I18). The router names one pin without access an attempt: T17's first
   round needed six attempts and routed 7,854 nets again, with no timing
   repair of the nets that the named cells freed; T18's third needed four,
-  T19b's first two.
-  Settling in at most two rounds at the top is not shown. Sign-off read
-  within 0.2 ps of the ECO's own extraction on T17's second round and
-  T18's third and fourth.
+  T19b's first two. Settling in at most two rounds at the top is not shown.
+- Why the partition view's setup arc for `clear_start` is 39 ps shorter than
+  the flat path was not traced (design review I21). The flat repair covers
+  it at the top.
 - The final stage's own timing report takes its port reference before the
   extraction (design review I15); both levels' ECOs no longer do.
 - One mutant survives (102, 103 on `c144c71` to `4e79e9a`): it
@@ -180,6 +173,8 @@ step not run.
   uncertain for the counters, where the interface note says stalls count
   from the third, so it checks the first counted stall more loosely than
   the note (runs H1).
+- Gate-level runs of the random-start bench were not made; its checks are
+  assertions that synthesis drops.
 
 ## Release notes
 
