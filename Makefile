@@ -48,8 +48,14 @@ ci-early: build/bank_partition/4_placed.odb build/bank_partition/early_views.don
 # Every level to GDS, then the command on each level and the project's own scripts. The partition's sign-off and own
 # scripts run beside the top's flow, on SIGNOFF_SIDE_JOBS threads, and end before the top's sign-off starts, because
 # the top's levels check reads the partition's verdict. The top's own scripts run beside its sign-off. A step that
-# fails leaves its line in the summary and the rest go on; the target fails at the end if any step failed.
+# fails leaves its line in the summary and the rest go on; the target fails at the end if any step failed. The builds
+# route on where timing is still open at global route (ROUTE_OPEN_TIMING, flow/common/route.tcl), with a warning in
+# the stage's log, so that the ECO repairs what the route leaves and sign-off judges every level; a stage made alone
+# stops there.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
+# The top's idle-power bench takes about 20 GB to build, as the top's sign-off does, so it runs after the sign-off
+# and the top's other own checks run beside it.
+TOP_BESIDE_SIGNOFF := $(addprefix own-,$(addsuffix -cancrinite_bf,$(filter-out idle-power,$(PHYSICAL_CHECKS_cancrinite_bf))))
 SIGNOFF_SIDE_JOBS ?= 6
 
 signoff:
@@ -57,16 +63,17 @@ signoff:
 	@step() { name=$$1; shift; echo "== $$name started $$(date +%H:%M)"; \
 	    if "$$@" > build/signoff/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
 	    tail -n 3 build/signoff/$$name.log; echo "$$name: $$result ($$(date +%H:%M))" | tee -a $(SIGNOFF_SUMMARY); }; \
-	step build-bank_partition $(MAKE) final-bank_partition views-bank_partition; \
+	step build-bank_partition env ROUTE_OPEN_TIMING=1 $(MAKE) final-bank_partition views-bank_partition; \
 	{ step signoff-bank_partition signoff run signoff/bank_partition.toml -j $(SIGNOFF_SIDE_JOBS); \
 	  step own-simulation-bank_partition $(MAKE) -k own-scan-bank_partition own-four-state own-random-init own-depth8; \
 	  step own-physical-bank_partition $(MAKE) own-physical-bank_partition; } & side=$$!; \
-	step build-cancrinite_bf $(MAKE) final-cancrinite_bf; \
+	step build-cancrinite_bf env ROUTE_OPEN_TIMING=1 $(MAKE) final-cancrinite_bf; \
 	wait $$side; \
 	{ step own-simulation-cancrinite_bf $(MAKE) own-scan-cancrinite_bf; \
-	  step own-physical-cancrinite_bf $(MAKE) own-physical-cancrinite_bf; } & side=$$!; \
+	  step own-physical-cancrinite_bf $(MAKE) -k $(TOP_BESIDE_SIGNOFF); } & side=$$!; \
 	step signoff-cancrinite_bf signoff run signoff/cancrinite_bf.toml -j $(NUM_THREADS); \
 	wait $$side; \
+	step own-idle-power-cancrinite_bf $(MAKE) own-idle-power-cancrinite_bf; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    grep -h "^SIGNOFF" build/signoff/signoff-$$level.log | sed "s/^/$$level: /" >> $(SIGNOFF_SUMMARY); \
 	done; \

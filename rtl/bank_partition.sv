@@ -21,6 +21,8 @@ module bank_partition
 
   logic                                      root_clk;
   logic                                      root_enable;
+  logic                                      pin_enable;
+  logic                                      held_enable;
   logic                                      reset;
   logic                                      rst_n_q;
   logic [LANES-1:0]                          lane_valid;
@@ -36,17 +38,26 @@ module bank_partition
   logic [BANKS_PER_PARTITION-1:0]            bank_busy;
 
   // ROOT CLOCK GATE
-  // The pins enter the enable directly because the edge that registers them must open.
-  assign root_enable = |req_valid
-                    || clear_start
-                    || !rst_n
-                    || reset
+  // The pins enter the enable directly because the edge that registers them must open. Their budget
+  // leaves them a quarter of the cycle after the clock tree, while synthesis times every input from the
+  // start of the cycle and would merge them anywhere into the OR of the held terms. So they meet the
+  // held terms in one instantiated gate, the last ahead of the clock gate.
+  assign pin_enable = |req_valid
+                   || clear_start
+                   || !rst_n;
+  assign held_enable = reset
                     || |lane_valid
                     || clear_start_q
                     || clearing
                     || |bank_busy
                     || |ans_valid
                     || clear_busy;
+
+  OR2x2_ASAP7_75t_R u_root_enable (
+    .A (pin_enable),
+    .B (held_enable),
+    .Y (root_enable)
+  );
 
   clock_gate u_root_gate (
     .clk         (clk),

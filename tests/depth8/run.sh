@@ -35,7 +35,7 @@ if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $out/obj --cc --main --exe --build -j $threads \
         --prefix Vbench --top-module cancrinite_bf_tb -o bench \
         --x-initial unique --x-assign unique -I$out/rtl -Itb \
-        tests/scan/icg_cells.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
+        tests/scan/icg_cells.v tests/rtl_cells.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
         $sources $bench > $out/build.log 2>&1; then
     tail -20 $out/build.log
     echo "DEPTH FAIL: bench build at QUEUE_DEPTH $depth"

@@ -22,7 +22,7 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['
     echo "FOUR-STATE FAIL: file list not read from design.json"; exit 1; }
 sources=$(for file in $files; do echo "$rtl_dir/${file#rtl/}"; done)
 
-if ! iverilog -g2012 -o $out/sim.vvp -s four_state_tb tests/scan/icg_cells.v models/*.v $sources \
+if ! iverilog -g2012 -o $out/sim.vvp -s four_state_tb tests/scan/icg_cells.v tests/rtl_cells.v models/*.v $sources \
         tests/four_state/four_state_tb.sv > $out/compile.log 2>&1; then
     grep -v "sorry: constant selects\|cannot be synthesized" $out/compile.log | tail -20
     echo "FOUR-STATE FAIL: compile"

@@ -46,7 +46,7 @@ sources=$(for file in $files; do echo "$rtl_dir/${file#rtl/}"; done)
 if ! verilator --binary --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $out/obj -j $threads \
         --top-module random_init_tb -o bench --x-initial unique --x-assign unique -I$rtl_dir \
-        tests/scan/icg_cells.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
+        tests/scan/icg_cells.v tests/rtl_cells.v models/fakeram_256x128.v models/fakeregfile_128x64.v \
         $sources tests/random_init/random_init_tb.sv > $out/build.log 2>&1; then
     tail -20 $out/build.log
     echo "RANDOM-INIT FAIL: bench build"
