@@ -124,7 +124,10 @@ beside the pins.
 
 Every pin is registered inside the partition except the root gate's enable,
 which ORs ``req_valid``, ``clear_start`` and ``rst_n`` with the partition's
-busy terms. That path has 1176 - 35 - 500 = 641 ps for the OR and the gate's
+busy terms. The RTL ORs the pins apart and joins them to the busy terms in an
+instantiated ``OR2x2_ASAP7_75t_R`` (``u_root_enable``), the last gate ahead of
+the clock gate, because synthesis times every input from the start of the
+cycle and would otherwise place a pin anywhere in the OR tree. That path has 1176 - 35 - 500 = 641 ps for the OR and the gate's
 setup. After placement the OR takes 367 ps and the setup 53 ps, which leaves
 221 ps with ideal clocks. The gate sits at the clock pin, ahead of the
 registers that set the mean arrival, so the insertion delay below the gate

@@ -44,6 +44,7 @@ module fp_ingress
   logic [2:0]             fifo_count_q;
   logic                   fifo_empty;
   logic                   fifo_push;
+  logic                   held_enable;
   logic                   fifo_pop;
   logic [2:0]             beats_pending;
   logic [COUNT_WIDTH-1:0] tags_pending;
@@ -152,14 +153,21 @@ module fp_ingress
 
   // CLOCK ENABLE
   // While the gate is closed only intake_hold can change fp_ready_next, so the gate also
-  // opens whenever fp_ready_q differs from !intake_hold. fp_valid enters last because it
-  // arrives late from the port.
-  assign clock_enable = !rst_n
-                      | retire
-                      | ingress_valid_q
-                      | store_valid_q
-                      | !fifo_empty
-                      | (fp_ready_q ^ !intake_hold)
-                      | fp_valid;
+  // opens whenever fp_ready_q differs from !intake_hold. fp_valid arrives late from the port,
+  // while synthesis times every input from the start of the cycle and would merge it anywhere
+  // into the OR of the held terms, so it enters through one instantiated gate, the last ahead
+  // of the clock gate.
+  assign held_enable = !rst_n
+                     | retire
+                     | ingress_valid_q
+                     | store_valid_q
+                     | !fifo_empty
+                     | (fp_ready_q ^ !intake_hold);
+
+  OR2x2_ASAP7_75t_R u_enable (
+    .A (fp_valid),
+    .B (held_enable),
+    .Y (clock_enable)
+  );
 
 endmodule
