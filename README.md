@@ -16,81 +16,61 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 ## Status
 
-On the current RTL, commit `c944fb1`, `signoff run` gives SIGNOFF PASS on the
-partition (30 checks, runs P13) and on the top (29 checks, runs T19c), on the
-databases of runs T19 to T19c. The project's own scripts pass at both levels,
-flat timing and the clock tree among them, except the trunk check. That check
-has missed after more than three attempts and stays in `signoff/pending` with
-its figure (Open), so the design is not signed off in full while that row
-stands. Figures of the SRAMs rest on their typical-only views and are
+`make signoff` on commit `8cd97cd`, in a fresh clone with `build/` empty, is
+the run that the figures below come from (runs P14, T20). The partition's part
+of it is complete: `signoff run signoff/bank_partition.toml` gives SIGNOFF
+PASS (29 checks), and its figures are recorded in `runs/signoff.csv`. The
+top's part was still running when this was written: it has no sign-off on the
+current RTL yet, and the top's figures in the table are those of runs T19c on
+the RTL of `c944fb1`, marked so (Open). The project's own scripts pass at the
+partition except the trunk check, which stays in `signoff/pending` with its
+figure (Open). Figures of the SRAMs rest on their typical-only views and are
 estimates.
 
+The RTL changed twice to let that run finish. In `5bc0e55` the partition's
+pins `req_valid`, `clear_start` and `rst_n` reach the root clock gate's enable
+through one instantiated `OR2x2_ASAP7_75t_R`, and in `8cd97cd` the top's
+`fp_valid` reaches the ingress gate's enable the same way. Synthesis had put
+these late pins deep into the OR of the held terms, and a clean `make
+signoff` on `b15ee30` stopped at the partition's route gate with -26.9 ps of
+setup on that enable (runs P14); on `5bc0e55` the top's tree stage read
+-84.8 ps on the ingress enable (runs T20). `make signoff` now builds with
+`ROUTE_OPEN_TIMING=1`, so that a level whose global route is still open goes
+on to its ECO and to a verdict, and it runs the top's idle-power bench after
+the top's sign-off rather than beside it.
+
 Release 1.0 was signed off on the databases of `make signoff` on commit
-`b35bea6` (runs T14). Since then the RTL has changed in three steps, and the
-bench or an own run fails before each and passes after:
-
-- `c144c71` mends the clear and snapshot handshakes across a reset of one
-  domain alone, which could tear the APB copy of the counters, have the core
-  answer a snapshot twice, or make CLEAR_BUSY read 1 after 0 (bench runs
-  `snapshot_reset` and `clear_apb_reset`, runs H1).
-- `cf8363a` raises the snapshot acknowledge on the edge after the last load,
-  only out of reset, so that a core reset asserting at the load edge can no
-  longer have the acknowledge rise over a partial copy (runs H2).
-- `696eaaf` and `c944fb1` make the assertions of `event_counters`,
-  `apb_registers`, `bank` and `bank_queue` wait for the reset, since they read
-  flops that a power-up leaves at any value (`make own-random-init`, runs H3).
-
-The last step changes only checks that synthesis drops. The signed-off
-netlists are therefore the synthesis of earlier RTL text, the top's of
-`a1a5a77` and the partition's of its RTL as it stood from `c3977b8`, and
-sign-off's equivalence and rtl checks compare them with the current RTL.
-Yosys maps the current text to other netlists (45,944 and 17,006 cells), so a
-`make` from an empty `build/` lays out new databases, which has not been run
-(Open).
-
-The top's layout ran under make on the flow of `ddb40ed` from synthesis to
-its ECO stage, which settled in its second round (runs T19, T19b). Two
-route-only rounds by hand followed, each on the corner-spacing misses that
-sign-off read beside held wires (design review I20), and the flat repair of
-`9327cb2` then ran by hand on their database (runs T19c). The hand rounds'
-scripts are in `runs/t19b/`: patches of the round script
-`flow/common/eco_rounds.sh` of `ddb40ed` that continue after rounds 2 and 3,
-their seed lists and the scripts that wrote them. T18 signed off the RTL of
-`c144c71` on a database that took four ECO rounds, three of them by hand;
-the current layout needs none of those steps, and their scripts are kept in
-`runs/t18/`, outside the build and CI (round 2 ran with the flow of
-`cf76392`, round 3 with the top's ECO script of `aa06589` and the common
-scripts of `ad30695`, and round 4 with the flow of `aa06589`). The closure
-note (`doc/closure.rst`) gives the figures of release 1.0 by level.
+`b35bea6` (runs T14); the closure note (`doc/closure.rst`) gives its figures
+by level.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | top sign-off on `c944fb1` (T19c) |
-| uncontended latency | at most 14 cycles | 11 | top sign-off on `c944fb1` (T19c) |
-| throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8`, T16 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | top sign-off on `c944fb1` (T19c) |
-| coverage over all bench runs: lines, branches | at least 90% each | 99.65%, 99.54% | top sign-off on `c944fb1` (T19c) |
-| partition sign-off | SIGNOFF PASS | PASS, 30 checks | P13 |
-| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +3.1 ps SS, +11.5 ps FF, 24.6 ps | P13 (T16 the same) |
-| partition IR drop, port skew | 0.5%, 58.8 ps | 0.13%, 36.6 ps | P13 (T16 the same) |
-| partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | T16 |
-| partition cells | 17,000 | 17,084 at synthesis, 17,762 final | T16 |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks | T19c |
-| top setup and hold, both modes | 0 ps | +1.5 ps SS, +13.0 ps FF | T19c |
+| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | partition sign-off on `8cd97cd` (P14) |
+| uncontended latency | at most 14 cycles | 11 | partition sign-off on `8cd97cd` (P14) |
+| throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8` on `8cd97cd` (P14) |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one more proved equivalent) and 20 of 20 | partition sign-off on `8cd97cd` (P14) |
+| coverage over all bench runs: lines, branches | at least 90% each | 100%, 100% of the partition's RTL | partition sign-off on `8cd97cd` (P14) |
+| partition sign-off | SIGNOFF PASS | PASS, 29 checks | P14 (`8cd97cd`) |
+| partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +74.6 ps SS, +13.0 ps FF, 21.1 ps | P14 |
+| partition IR drop, port skew | 0.5%, 58.8 ps | 0.12% VSS, 0.12% VDD; 32.2 ps | P14 |
+| partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | P14 |
+| partition cells | 17,000 | 17,052 at synthesis, 17,668 final | P14 |
+| top sign-off | SIGNOFF PASS | not run on the current RTL; PASS, 29 checks, on the RTL of `c944fb1` | T19c |
+| top setup and hold, both modes (RTL of `c944fb1`) | 0 ps | +1.5 ps SS, +13.0 ps FF | T19c |
 | top port skew, clock slew at TT | 58.8 ps, 60 ps | 42.1 ps; 32.3 ps | T19c |
 | top data slew at SS | 150 ps | no pin over; worst 122.9 ps | T19c |
 | top DRC, LVS | no class beyond a stock block's | none beyond stock (207 of 1,032 windows); LVS pass | T19c |
 | top static IR drop | 2.0% | 1.57% VDD, 1.47% VSS | T19c |
 | top die area | at most 100,000 um2 | 98,446 um2 | T19c |
 | top cells of its own | 46,500 | 45,577 at synthesis, 56,458 final without fill and taps | T19, T19c |
-| power on the workload | | 14.85 mW partition; 104.04 mW top with the partitions | P13, T19c |
-| idle over full-load cell power | 15% | 0.14% partition; 2.49% top | P13, T19c |
-| SLVT share | 25% | 0% at both levels | P13, T19c |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 644 bits; 21 of 21 top, 23,157 bits | P13, T19c |
-| clock slew at SS, own script | 80 ps | 63.3 ps partition; 63.8 ps top | P13, T19c |
-| trunks off their layer pair | none | 40.12 um partition; 398.16 um top; both FAIL | P13, T19c |
+| power on the workload | | 14.85 mW partition; 104.04 mW top with the partitions (RTL of `c944fb1`) | P14, T19c |
+| idle over full-load cell power | 15% | 0.14% partition; 2.49% top (RTL of `c944fb1`) | P14, T19c |
+| SLVT share | 25% | 0% at both levels | P14, T19c |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 644 bits; 21 of 21 top, 23,157 bits (RTL of `c944fb1`) | P14, T19c |
+| clock slew at SS, own script | 80 ps | 61.9 ps partition; 63.8 ps top (RTL of `c944fb1`) | P14, T19c |
+| trunks off their layer pair | none | 50.95 um partition; 398.16 um top (RTL of `c944fb1`); both FAIL | P14, T19c |
 | flat timing across the hierarchy | 0 ps | +1.5 ps setup SS, +11.5 ps hold FF; +55.4 and +13.1 ps across the partition pins | T19c |
-| assertions from a random power-up state | no seed fails | 0 of 128 seeds | `make own-random-init` on `c944fb1` (H3) |
+| assertions from a random power-up state | no seed fails | 0 of 128 seeds | `make own-random-init` on `8cd97cd` (P14) |
 
 ## Using it
 
@@ -106,7 +86,7 @@ Icarus Verilog, KLayout, the ASAP7 platform files of OpenROAD-flow-scripts in
 | `make place` | both levels through placement |
 | `make views-bank_partition` | the partition's abstract and timing views, from its routed database |
 | `make final-bank_partition`, `make final-cancrinite_bf` | a level to its final database and GDS |
-| `make signoff` | every level to GDS, `signoff run` on each level, and the project's own scripts, with a summary in `build/signoff/summary.txt`; the partition's sign-off and own scripts run beside the top's flow, and the top's own scripts beside its sign-off; about 4 hours on 8 threads (T14, 12:12 to the top's own checks at about 16:00) and outside CI |
+| `make signoff` | every level to GDS, `signoff run` on each level, and the project's own scripts, with a summary in `build/signoff/summary.txt`; the partition's sign-off and own scripts run beside the top's flow, the top's own scripts beside its sign-off, and the top's idle power after it; a level whose global route is still open routes on (`ROUTE_OPEN_TIMING=1`); about 4 hours on 8 threads (T14) and outside CI |
 | `make own-physical-LEVEL` | the project's physical checks of a level: SLVT share, utilization, clock tree, trunk layers, flat timing, idle power |
 | `make own-scan-LEVEL`, `make own-four-state`, `make own-random-init`, `make own-depth8` | scan shift simulation, four-state simulation, assertions from a random power-up state, throughput at depth 8 |
 | `make own-fault-CHECK-LEVEL` | one of those checks on a bad input, which must make it fail |
@@ -139,19 +119,16 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- Trunks leave their layer pair: 40.12 um in the partition, none longer than 0.82 um (runs P13) and
-  398.16 um at the top, longest 36.00 um on M4 (runs T19c). Routed first on
-  a global route of their own and held, the trunks keep the router's jogs at
-  pins; a drawn trunk was tried by hand and left out (runs D1; design review
-  I16).
-- A clean `make` from an empty `build/` has not been run on the current flow
-  and RTL. It would synthesize other netlists than the signed-off ones
-  (Status) and lay them out anew, and the top's layout took two route-only
-  rounds by hand beyond its ECO stage (runs T19c).
+- The top has no sign-off on the current RTL: its part of `make signoff` on
+  `8cd97cd` (runs T20) had not ended when this was written.
+- Trunks leave their layer pair: 50.95 um in the partition, longest 1.78 um
+  on M4 (runs P14), and at the top 398.16 um, longest 36.00 um on M4, on the
+  RTL of `c944fb1` (runs T19c). Routed first on a global route of their own
+  and held, the trunks keep the router's jogs at pins; a drawn trunk was
+  tried by hand and left out (runs D1; design review I16).
 - The held ECO's router does not see corner spacing against held wires, so
   only a sign-off run finds such misses, and each route-only round can make
   a new one (design review I20).
-- The top's setup margin is thin: +1.5 ps at SS in sign-off's slack check.
 - Release 1.1 is not made: neither `signoff run --release` nor the hand-off
   targets ran on the current flow.
 - The held ECO reruns a round whose pins lose their access points or whose
