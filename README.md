@@ -21,8 +21,11 @@ the run that the figures below come from (runs P14, T20). The partition's part
 of it is complete: `signoff run signoff/bank_partition.toml` gives SIGNOFF
 PASS (29 checks), and its figures are recorded in `runs/signoff.csv`. The
 top's part was still running when this was written: it has no sign-off on the
-current RTL yet, and the top's figures in the table are those of runs T19c on
-the RTL of `c944fb1`, marked so (Open). The project's own scripts pass at the
+current RTL yet: its build ran under make from synthesis to GDS, with two
+ECO rounds and no step by hand (setup +16.2 ps at SS, hold +14.2 ps at FF on
+its final extraction, runs T20), and its sign-off had not ended. The top's
+figures in the table are those of runs T19c on the RTL of `c944fb1`, marked
+so (Open). The project's own scripts pass at the
 partition except the trunk check, which stays in `signoff/pending` with its
 figure (Open). Figures of the SRAMs rest on their typical-only views and are
 estimates.
@@ -119,8 +122,9 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- The top has no sign-off on the current RTL: its part of `make signoff` on
-  `8cd97cd` (runs T20) had not ended when this was written.
+- The top has no sign-off on the current RTL: its sign-off on the databases
+  of `make signoff` on `8cd97cd` (runs T20) had not ended when this was
+  written.
 - Trunks leave their layer pair: 50.95 um in the partition, longest 1.78 um
   on M4 (runs P14), and at the top 398.16 um, longest 36.00 um on M4, on the
   RTL of `c944fb1` (runs T19c). Routed first on a global route of their own
