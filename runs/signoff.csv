@@ -23,16 +23,16 @@ cancrinite_bf,bench_idle_start_ns,4293
 cancrinite_bf,bench_load_end_ns,4238
 cancrinite_bf,bench_load_start_ns,710
 cancrinite_bf,bench_uncontended_latency_cycles,11
-cancrinite_bf,cell_area_um2,7867.11
+cancrinite_bf,cell_area_um2,7862.03
 cancrinite_bf,core_area_um2,95626.1
 cancrinite_bf,die_area_um2,98446
 cancrinite_bf,excepted_endpoints,598
 cancrinite_bf,exceptions,16
-cancrinite_bf,hold_slack_ns,0.013027
+cancrinite_bf,hold_slack_ns,0.015659
 cancrinite_bf,max_delays_ns,1.176
 cancrinite_bf,period_ns,1.176
-cancrinite_bf,power_mw,104.036
-cancrinite_bf,setup_slack_ns,0.001472
-cancrinite_bf,synth_cells,45577
+cancrinite_bf,power_mw,103.784
+cancrinite_bf,setup_slack_ns,0.01531
+cancrinite_bf,synth_cells,45675
 cancrinite_bf,timed_endpoints,33262
-cancrinite_bf,wire_length_um,514685
+cancrinite_bf,wire_length_um,514744

@@ -16,63 +16,60 @@ seen at its ports and registers in the Cancrinite-BF interface note, both in
 
 ## Status
 
-`make signoff` on commit `8cd97cd`, in a fresh clone with `build/` empty, is
-the run that the figures below come from (runs P14, T20). The partition's part
-of it is complete: `signoff run signoff/bank_partition.toml` gives SIGNOFF
-PASS (29 checks), and its figures are recorded in `runs/signoff.csv`. The
-top's part was still running when this was written: it has no sign-off on the
-current RTL yet: its build ran under make from synthesis to GDS, with two
-ECO rounds and no step by hand (setup +16.2 ps at SS, hold +14.2 ps at FF on
-its final extraction, runs T20), and its sign-off had not ended. The top's
-figures in the table are those of runs T19c on the RTL of `c944fb1`, marked
-so (Open). The project's own scripts pass at the
-partition except the trunk check, which stays in `signoff/pending` with its
-figure (Open). Figures of the SRAMs rest on their typical-only views and are
-estimates.
+`make signoff` on commit `8cd97cd`, in a fresh clone with `build/` empty, made
+the databases that every figure below comes from (runs P14, T20), and
+`signoff run` gives SIGNOFF PASS on both of them: the partition with 29 checks
+and the top with 29. Every stage of both levels ran under make, from synthesis
+to GDS, with no step by hand. The figures are recorded in `runs/signoff.csv`
+from those runs (`--record`). The later commits change only records and
+documents, so their make finds every stage current. The project's own scripts
+pass at both levels, flat timing and the clock tree among them, except the
+trunk check, which stays in `signoff/pending` with its figure (Open). The top's
+idle power on these databases had not been measured to its end (Open).
+Figures of the SRAMs rest on their typical-only views and are estimates.
 
-The RTL changed twice to let that run finish. In `5bc0e55` the partition's
-pins `req_valid`, `clear_start` and `rst_n` reach the root clock gate's enable
-through one instantiated `OR2x2_ASAP7_75t_R`, and in `8cd97cd` the top's
-`fp_valid` reaches the ingress gate's enable the same way. Synthesis had put
-these late pins deep into the OR of the held terms, and a clean `make
-signoff` on `b15ee30` stopped at the partition's route gate with -26.9 ps of
-setup on that enable (runs P14); on `5bc0e55` the top's tree stage read
--84.8 ps on the ingress enable (runs T20). `make signoff` now builds with
-`ROUTE_OPEN_TIMING=1`, so that a level whose global route is still open goes
-on to its ECO and to a verdict, and it runs the top's idle-power bench after
-the top's sign-off rather than beside it.
+How the run went: the sign-off steps inside `make signoff` failed only
+`record`, which still held the figures of the earlier layouts (the partition's,
+P14), and the top's step was stopped and run by hand with `--record` on the
+same databases (T20). The RTL changed twice to let the run finish. In
+`5bc0e55` the partition's pins `req_valid`, `clear_start` and `rst_n` reach
+the root clock gate's enable through one instantiated `OR2x2_ASAP7_75t_R`, and
+in `8cd97cd` the top's `fp_valid` reaches the ingress gate's enable the same
+way; the logic is unchanged. `make signoff` builds with `ROUTE_OPEN_TIMING=1`,
+so that a level whose global route is still open goes on to its ECO and to a
+verdict, and it runs the top's idle-power bench after the top's sign-off.
 
 Release 1.0 was signed off on the databases of `make signoff` on commit
 `b35bea6` (runs T14); the closure note (`doc/closure.rst`) gives its figures
-by level.
+by level, and has not been written again for this run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | partition sign-off on `8cd97cd` (P14) |
-| uncontended latency | at most 14 cycles | 11 | partition sign-off on `8cd97cd` (P14) |
+| fingerprints per 1000 cycles, random digests, cleared filter | at least 750 | 985 | top sign-off (T20) |
+| uncontended latency | at most 14 cycles | 11 | top sign-off (T20) |
 | throughput at `QUEUE_DEPTH` 8 | at least 750 | 915 | `make own-depth8` on `8cd97cd` (P14) |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30 (one more proved equivalent) and 20 of 20 | partition sign-off on `8cd97cd` (P14) |
-| coverage over all bench runs: lines, branches | at least 90% each | 100%, 100% of the partition's RTL | partition sign-off on `8cd97cd` (P14) |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 at the top; 28 of 30 and 20 of 20 in the partition | T20, P14 |
+| coverage over all bench runs: lines, branches | at least 90% each | 99.65%, 99.54% | top sign-off (T20) |
 | partition sign-off | SIGNOFF PASS | PASS, 29 checks | P14 (`8cd97cd`) |
 | partition setup, hold, clock slew at TT | 0 ps, 0 ps, 60 ps | +74.6 ps SS, +13.0 ps FF, 21.1 ps | P14 |
 | partition IR drop, port skew | 0.5%, 58.8 ps | 0.12% VSS, 0.12% VDD; 32.2 ps | P14 |
 | partition die area, utilization | at most 15,700 um2, 54% | 15,685 um2, 53.8% | P14 |
 | partition cells | 17,000 | 17,052 at synthesis, 17,668 final | P14 |
-| top sign-off | SIGNOFF PASS | not run on the current RTL; PASS, 29 checks, on the RTL of `c944fb1` | T19c |
-| top setup and hold, both modes (RTL of `c944fb1`) | 0 ps | +1.5 ps SS, +13.0 ps FF | T19c |
-| top port skew, clock slew at TT | 58.8 ps, 60 ps | 42.1 ps; 32.3 ps | T19c |
-| top data slew at SS | 150 ps | no pin over; worst 122.9 ps | T19c |
-| top DRC, LVS | no class beyond a stock block's | none beyond stock (207 of 1,032 windows); LVS pass | T19c |
-| top static IR drop | 2.0% | 1.57% VDD, 1.47% VSS | T19c |
-| top die area | at most 100,000 um2 | 98,446 um2 | T19c |
-| top cells of its own | 46,500 | 45,577 at synthesis, 56,458 final without fill and taps | T19, T19c |
-| power on the workload | | 14.85 mW partition; 104.04 mW top with the partitions (RTL of `c944fb1`) | P14, T19c |
-| idle over full-load cell power | 15% | 0.14% partition; 2.49% top (RTL of `c944fb1`) | P14, T19c |
-| SLVT share | 25% | 0% at both levels | P14, T19c |
-| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 644 bits; 21 of 21 top, 23,157 bits (RTL of `c944fb1`) | P14, T19c |
-| clock slew at SS, own script | 80 ps | 61.9 ps partition; 63.8 ps top (RTL of `c944fb1`) | P14, T19c |
-| trunks off their layer pair | none | 50.95 um partition; 398.16 um top (RTL of `c944fb1`); both FAIL | P14, T19c |
-| flat timing across the hierarchy | 0 ps | +1.5 ps setup SS, +11.5 ps hold FF; +55.4 and +13.1 ps across the partition pins | T19c |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | T20 (`8cd97cd`) |
+| top setup and hold, both modes | 0 ps | +15.3 ps SS, +15.7 ps FF | T20 |
+| top port skew, clock slew at TT | 58.8 ps, 60 ps | 7.1 ps SS; 22.1 ps | T20 |
+| top data slew at SS | 150 ps | no pin over; worst 120.0 ps | T20 |
+| top DRC, LVS | no class beyond a stock block's | none beyond stock (207 of 1,032 windows); LVS pass | T20 |
+| top static IR drop | 2.0% | 1.57% VDD, 1.47% VSS | T20 |
+| top die area | at most 100,000 um2 | 98,446 um2 | T20 |
+| top cells of its own | 46,500 | 45,675 at synthesis, 56,556 final without fill and taps | T20 |
+| power on the workload | | 14.85 mW partition; 103.78 mW top with the partitions | P14, T20 |
+| idle over full-load cell power | 15% | 0.14% partition; top not measured on T20 (2.49% on T19c) | P14 |
+| SLVT share | 25% | 0% at both levels | P14, T20 |
+| scan shift through every chain, final netlists | all chains | 4 of 4 partition, 644 bits; 21 of 21 top, 23,177 bits | P14, T20 |
+| clock slew at SS, own script | 80 ps | 61.9 ps partition; 63.0 ps top | P14, T20 |
+| trunks off their layer pair | none | 50.95 um partition; 223.66 um top; both FAIL | P14, T20 |
+| flat timing across the hierarchy | 0 ps | +6.6 ps setup SS, +11.0 ps hold FF; +42.8 and +11.0 ps across the partition pins | T20 |
 | assertions from a random power-up state | no seed fails | 0 of 128 seeds | `make own-random-init` on `8cd97cd` (P14) |
 
 ## Using it
@@ -122,14 +119,17 @@ closes with a count of the sign-off checks that it ran. Build results go to
 Every item below is a row of `signoff/pending`, a failing own check or a
 step not run.
 
-- The top has no sign-off on the current RTL: its sign-off on the databases
-  of `make signoff` on `8cd97cd` (runs T20) had not ended when this was
-  written.
+- The top's idle power on T20's databases was not measured to its end:
+  `make own-idle-power-cancrinite_bf` was still running when this was
+  written (T19c, on the RTL of `c944fb1`: 2.49%).
+- A second `make signoff` on a commit after the figures were recorded has not
+  been run, so its passing `record` rests on make finding every stage current
+  and the flow repeating at its pinned thread count.
 - Trunks leave their layer pair: 50.95 um in the partition, longest 1.78 um
-  on M4 (runs P14), and at the top 398.16 um, longest 36.00 um on M4, on the
-  RTL of `c944fb1` (runs T19c). Routed first on a global route of their own
-  and held, the trunks keep the router's jogs at pins; a drawn trunk was
-  tried by hand and left out (runs D1; design review I16).
+  on M4 (runs P14), and 223.66 um at the top on 105 of 114 nets, longest
+  5.42 um on M5 (runs T20). Routed first on a global route of their own and
+  held, the trunks keep the router's jogs at pins; a drawn trunk was tried by
+  hand and left out (runs D1; design review I16).
 - The held ECO's router does not see corner spacing against held wires, so
   only a sign-off run finds such misses, and each route-only round can make
   a new one (design review I20).
@@ -147,9 +147,10 @@ step not run.
   it at the top.
 - The final stage's own timing report takes its port reference before the
   extraction (design review I15); both levels' ECOs no longer do.
-- One mutant survives (102, 103 on `c144c71` to `4e79e9a`): it
-  corrupts queue slot 20, which the credit loop never fills (design review
-  I3).
+- One control mutant survives: 103 in T20's draw, a constant in the queue's
+  shift of entries (`rtl/bank_queue.sv:63`). The survivor of earlier draws
+  (102) corrupts queue slot 20, which the credit loop never fills (design
+  review I3); whether 103 also acts on a slot never filled was not checked.
 - The bench leaves the first four clk edges after a core reset's release
   uncertain for the counters, where the interface note says stalls count
   from the third, so it checks the first counted stall more loosely than
