@@ -21,8 +21,8 @@ the databases that every figure below comes from (runs P14, T20), and
 `signoff run` gives SIGNOFF PASS on both of them: the partition with 29 checks
 and the top with 29. Every stage of both levels ran under make, from synthesis
 to GDS, with no step by hand. The figures are recorded in `runs/signoff.csv`
-from those runs (`--record`). The later commits change only records and
-documents, so their make finds every stage current. The project's own scripts
+from those runs (`--record`). The commits after `8cd97cd` change only
+records and documents, none of them an input of a flow stage. The project's own scripts
 pass at both levels, flat timing and the clock tree among them, except the
 trunk check, which stays in `signoff/pending` with its figure (Open). The top's
 idle power on these databases had not been measured to its end (Open).
