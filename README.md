@@ -123,8 +123,11 @@ step not run.
   `make own-idle-power-cancrinite_bf` was still running when this was
   written (T19c, on the RTL of `c944fb1`: 2.49%).
 - A second `make signoff` on a commit after the figures were recorded has not
-  been run, so its passing `record` rests on make finding every stage current
-  and the flow repeating at its pinned thread count.
+  been run, so its passing `record` rests on the flow repeating at its pinned
+  thread count. The partition built twice from the same inputs (the working
+  copy and T20's clone) gave the same final netlist and extraction, but
+  databases of other bytes, so a stage key is current only within one build
+  folder.
 - Trunks leave their layer pair: 50.95 um in the partition, longest 1.78 um
   on M4 (runs P14), and 223.66 um at the top on 105 of 114 nets, longest
   5.42 um on M5 (runs T20). Routed first on a global route of their own and
